@@ -10,6 +10,7 @@ include model/rules.mk
 include tb/rules.mk
 include flow/viterbi_decoder/rules.mk
 include flow/hsscch_detector/rules.mk
+include scripts/targets.mk
 
 # Function checks of each level: lock, design, bench and mutants
 CI_CHECKS ?= lock,design,bench,mutants

@@ -47,10 +47,10 @@ at least 1.08 um at each end and between neighbours, so a copy may be at most
 of the 10.8 um M7 supply straps, 8 x 10.8 = 86.40 um (1,600 sites). Each pair of M7 straps is
 centred in its pitch, so the pairs stand at the same places in R0 and MY copies.
 
-The height is the fewest rows at which the cells and the two RAMs fill no more than 60% of the
+The height is the fewest rows at which the cells and the two RAMs fill no more than 68% of the
 outline. The cells are counted from the synthesized netlist after the synthesis buffers are
 removed, with every flop at the area of its scan twin (SDFHx1 for DFFHQNx1):
-7,410.9 / (0.60 x 86.40) = 142.96 um, rounded up to 530 rows of 0.27 um.
+7,410.9 / (0.68 x 86.40) = 126.14 um, rounded up to 468 rows of 0.27 um.
 
 =========================================== ==================
 item                                        value
@@ -62,22 +62,32 @@ cell area with scan flops                   4,298.7 um\ :sup:`2`
 survivor RAMs, 2 x 33.25 x 46.80 um         3,112.2 um\ :sup:`2`
 cells and RAMs                              7,410.9 um\ :sup:`2`
 widest copy in the top's row                86.796 um
-die, 1,600 sites by 530 rows                86.40 x 143.10 um, 12,363.8 um\ :sup:`2`
-cells and RAMs over the die                 59.9%
-core, with a 1.08 um margin all round       84.24 x 140.94 um, 11,872.8 um\ :sup:`2`
-cells and RAMs over the core                62.4%
+die, 1,600 sites by 468 rows                86.40 x 126.36 um, 10,917.5 um\ :sup:`2`
+cells and RAMs over the die                 67.9%
+core, with a 1.08 um margin all round       84.24 x 124.20 um, 10,462.6 um\ :sup:`2`
+cells and RAMs over the core                70.8%
 =========================================== ==================
+
+The limit was 60% at first, as the plan's review asked for the partition that holds the shuffle
+network and the ACS loop. With the top's real size that left the top a band of 22.68 um over
+the row of partitions, and the top's global routing overflowed by 120,217 tracks there
+(``runs/hsscch_detector_global_route.rst``). The die is fixed at 56% for all levels, so the top
+can only grow at the partitions' expense. At 68% the band is 39.42 um tall, and the same top
+netlist routes globally with 14 tracks of overflow in 12 tiles at the bank pins, against
+120,217 (``runs/hsscch_detector_band.rst``). The partition routed globally with its M2 to M7
+a third to two thirds used at 60%, which leaves room for the denser core. The change is listed
+in the design review as L1.
 
 The floorplan stage derives the width and the height from the settings in
 ``flow/viterbi_decoder/config.mk`` (the top's core width, the number of copies, the channel and
-the strap pitch) and from the netlist, and stops when the cells and RAMs fill more than 60% of
+the strap pitch) and from the netlist, and stops when the cells and RAMs fill more than 68% of
 the outline. It writes the figures to ``build/viterbi_decoder/reports/2_1_floorplan_cells.txt``.
 The figures above come from ``make place-viterbi_decoder`` on the current RTL. A larger netlist
 makes the partition taller, and the top's macro stage stops when a copy no longer fits under the
 banks.
 
 The RAM column reaches 96.48 um (two RAMs, each on the first row boundary that puts its pins on
-M4 tracks), and its 2.16 um halo brings its top to 98.64 um. That leaves a band of 43.4 um above
+M4 tracks), and its 2.16 um halo brings its top to 98.64 um. That leaves a band of 26.7 um above
 the column, under the north pins, for the fetch, report and control logic, and a strip 45.6 um
 wide west of the column and its pin channel for the path metric store. The synthesized logic is about 1.5 times
 the plan's first estimate of 2,800 um\ :sup:`2`, mostly in the path metric store and its read
@@ -292,7 +302,7 @@ from the placed database instead, with ideal clocks. Until the routed database e
 in ``build/viterbi_decoder/views`` come from the global route (``make
 viterbi_decoder-views-write VITERBI_VIEW_SOURCE=5_1_grt``), with the tree and parasitics
 estimated from the global routes. There ``fetch_valid`` follows the clock by 472 ps at SS and
-274 ps at FF. Figures at the top that rest on them are estimates. The abstract is 86.40 x 143.10 um and
+274 ps at FF. Figures at the top that rest on them are estimates. The abstract is 86.40 x 126.36 um and
 blocks M1 to M7 over the core, so the partition is closed to the top's routing. Its VDD and VSS
 pins are the eight M7 strap pairs, which the top reaches from M8.
 
@@ -381,8 +391,8 @@ the partition's report, counts the top's cells and banks, writes all the figures
 
 The outline bounds each partition. Three partitions and four channels of at least 1.08 um must
 fit the core's width, and a bank of 11.20 um with its clearance must fit above them, so a
-partition may be at most 86.796 um wide. The partition is 86.40 x 143.10 um, which leaves a band
-of 22.68 um for the top. The macro stage stops when a partition is too wide for the row or too
+partition may be at most 86.796 um wide. The partition is 86.40 x 126.36 um, which leaves a band
+of 39.42 um for the top. The macro stage stops when a partition is too wide for the row or too
 tall for the banks.
 
 Partitions and banks

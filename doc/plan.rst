@@ -322,13 +322,14 @@ of 34,200 um\ :sup:`2` is about 234 x 146 um.
 Placement
 ~~~~~~~~~
 
-The three decoder partitions stand in a row along the south edge. Each is sized from its trial
-synthesis so that cells and RAMs start at no more than 60% of its area, because it holds the
-shuffle network and the one-cycle ACS loop. At the first estimate that is
-(2,800 + 2 x 1,556) / 0.6 = 9,850 um\ :sup:`2`, about 74 x 133 um. The band to the north, about
-13 um high, holds the 11.2 um banks and the top's logic. The top's own area (about
-4,700 um\ :sup:`2` with the strips beside the partitions) then holds about 1,400 um\ :sup:`2` of
-cells and banks, near 30%, and the outline as a whole stays at 56%.
+The three decoder partitions stand in a row along the south edge. Each is sized from its
+synthesis so that cells and RAMs start at no more than 68% of its area. The band to the north
+holds the 11.2 um banks and the top's logic. The first estimate was 60%, about 74 x 133 um at
+(2,800 + 2 x 1,556) / 0.6 = 9,850 um\ :sup:`2`, with a band of about 13 um for 1,400 um\ :sup:`2`
+of top cells and banks. The top came out at 2,700 um\ :sup:`2` with its banks, and a band of
+22.68 um over partitions at 60% could not be routed, so the limit was raised to 68%, which
+gives the top a band of 39.42 um (section Outline of the floorplan document). The outline as a
+whole stays at 56%.
 
 Inside a partition the two 64x256 RAMs are stacked in one column along one side with their
 pins (on the M4 edge) facing the logic, and the metric array sits beside them. The ``job``,

@@ -98,6 +98,22 @@ the top's standard-cell area without macros.
      - 120,217
      - not routed
      - 2,580.1
+   * - hsscch_detector_band.rst, M6 and M7 open over 40 um
+     - global routing, probe
+     - n/a
+     - n/a
+     - n/a
+     - 80,946
+     - not routed
+     - 2,580.1
+   * - hsscch_detector_band.rst, band of 39.42 um
+     - global routing, probe
+     - +70.8
+     - 0
+     - -55.0 (FF)
+     - 14
+     - not routed
+     - 2,583
    * - mutants.rst
      - bench and mutants
      - n/a
