@@ -11,6 +11,7 @@ include tb/rules.mk
 include flow/viterbi_decoder/rules.mk
 include flow/hsscch_detector/rules.mk
 include scripts/targets.mk
+include tb/netlist.mk
 
 # Function checks of each level: lock, design, bench and mutants
 CI_CHECKS ?= lock,design,bench,mutants
