@@ -356,11 +356,13 @@ module viterbi_decoder_tb;
     prior_report = {report_tag, report_metric, report_bits};
   end
 
-  // Synchronous reset of the decoder for the given number of cycles
+  // Synchronous reset of the decoder for the given number of cycles. Drive it at the falling edge,
+  // because Verilator makes a task's assignment at a rising edge visible to some samplers of that
+  // edge and not to others.
   task automatic apply_reset(input int length);
-    @(posedge core_clk);
+    @(negedge core_clk);
     core_rst_n <= 1'b0;
-    repeat (length) @(posedge core_clk);
+    repeat (length) @(negedge core_clk);
     core_rst_n <= 1'b1;
 
     // Jobs in hand are lost with the reset
@@ -516,6 +518,7 @@ module viterbi_decoder_tb;
 
     // Reset longer than the minimum from an arbitrary start
     repeat (RESET_CYCLES + 4) @(posedge core_clk);
+    @(negedge core_clk);
     core_rst_n <= 1'b1;
     @(posedge core_clk);
     job_hold = 1'b0;
