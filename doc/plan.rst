@@ -319,6 +319,30 @@ outline at 56%                                      34,200
 The 3,584 metric flops of one decoder alone take 1,306 um\ :sup:`2` as SDFHx1. A 1.6:1 rectangle
 of 34,200 um\ :sup:`2` is about 234 x 146 um.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit baae1ca. Later changes need a reason from a report, a review or a
+failing test, and are listed with that reason in the commit that makes them. The outline is
+fixed from the synthesis of the frozen RTL, with the synthesis buffers left out and every flop
+at the area of its scan twin:
+
+=================================================== ===================
+item                                                area (um\ :sup:`2`)
+=================================================== ===================
+decoder cells with scan flops, 3 x 4,298.7          12,896.1
+survivor RAMs, 6 x 1,556.1                          9,336.6
+top cells with scan flops                           2,202.9
+soft-bit banks, 8 x 5.51 x 11.20 um                 493.7
+all levels                                          24,929.3
+die at 56%                                          44,516.7
+=================================================== ===================
+
+A 1.6:1 rectangle of 44,516.7 um\ :sup:`2` is sqrt(44,516.7 x 1.6) = 266.883 um wide and
+166.802 um tall. On whole sites (0.054 um) and rows (0.27 um), keeping at least that area, the
+die is 266.868 x 166.860 um, 44,529.6 um\ :sup:`2`, and all levels fill 55.98% of it. The
+floorplan document derives the partitions and the band from this outline.
+
 Placement
 ~~~~~~~~~
 
