@@ -130,11 +130,21 @@ module decoder_control (
     end
   end
 
+`ifndef SYNTHESIS
+  // The state is arbitrary until the first reset, so the check below starts after it
+  bit reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the hand-over cannot overrun
   always_ff @(posedge clk) begin
-    if (rst_n && finish) begin
+    if (reset_seen && rst_n && finish) begin
       assert (!done_valid);
     end
   end
+`endif
 
 endmodule

@@ -61,11 +61,21 @@ module survivor_memory (
 
   assign read_word = read_data[read_ram];
 
+`ifndef SYNTHESIS
+  // The state is arbitrary until the first reset, so the check below starts after it
+  bit reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check that a RAM is never written and read together
   always_ff @(posedge clk) begin
-    if (rst_n && update_valid && update_cycle == 3'd7 && read_valid) begin
+    if (reset_seen && rst_n && update_valid && update_cycle == 3'd7 && read_valid) begin
       assert (update_ram != read_ram);
     end
   end
+`endif
 
 endmodule
