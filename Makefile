@@ -3,7 +3,7 @@
 export TMPDIR ?= /tmp
 PYTHON ?= python3
 
-.PHONY: all cases ci ci-function ci-function-viterbi_decoder ci-function-hsscch_detector ci-flow gate-viterbi_decoder clean
+.PHONY: signoff all cases ci ci-function ci-function-viterbi_decoder ci-function-hsscch_detector ci-flow gate-viterbi_decoder clean
 all: place-hsscch_detector
 
 include model/rules.mk
@@ -12,9 +12,10 @@ include flow/viterbi_decoder/rules.mk
 include flow/hsscch_detector/rules.mk
 include scripts/targets.mk
 include tb/netlist.mk
+include scripts/timing.mk
 
-# Function checks of each level: lock, design, bench and mutants
-CI_CHECKS ?= lock,design,bench,mutants
+# Function checks of each level: lock, design, bench, coverage and mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci-function-viterbi_decoder:
 	signoff run signoff/viterbi_decoder.toml --only $(CI_CHECKS) -j $(BENCH_CORES) --out build/signoff/ci_viterbi_decoder
@@ -51,3 +52,25 @@ ci:
 
 clean:
 	rm -rf build/*
+
+# Every level from its RTL to GDS, sign-off at each level, then the project's own checks.
+# Each step runs even when one before it failed; the list of failures ends the run.
+SIGNOFF_CORES ?= 8
+SIGNOFF_STATUS = build/signoff/make_signoff.txt
+signoff_step = ($(1)) && echo "pass  $(2)" >> $(SIGNOFF_STATUS) || echo "FAIL  $(2)" >> $(SIGNOFF_STATUS)
+
+signoff:
+	mkdir -p build/signoff && rm -f $(SIGNOFF_STATUS)
+	@$(call signoff_step,$(MAKE) gds-viterbi_decoder views-viterbi_decoder VITERBI_CORES=$(SIGNOFF_CORES),viterbi_decoder layout and views)
+	@$(call signoff_step,signoff run signoff/viterbi_decoder.toml -j $(SIGNOFF_CORES),signoff viterbi_decoder)
+	@$(call signoff_step,$(MAKE) gds-hsscch_detector views-hsscch_detector HSSCCH_CORES=$(SIGNOFF_CORES),hsscch_detector layout and views)
+	@$(call signoff_step,signoff run signoff/hsscch_detector.toml -j $(SIGNOFF_CORES),signoff hsscch_detector)
+	@$(call signoff_step,openroad -threads 1 -python -exit scripts/check_floorplan.py viterbi_decoder $(VITERBI_BUILD)/results/6_final.odb,floorplan viterbi_decoder)
+	@$(call signoff_step,openroad -threads 1 -python -exit scripts/check_floorplan.py hsscch_detector $(HSSCCH_BUILD)/results/6_final.odb $(HSSCCH_BUILD)/reports/2_1_floorplan_area.txt,floorplan hsscch_detector)
+	@$(call signoff_step,$(MAKE) targets,targets)
+	@$(call signoff_step,$(MAKE) scan-flush-viterbi_decoder scan-flush-hsscch_detector,scan flush)
+	@$(call signoff_step,$(MAKE) four-state-viterbi_decoder four-state-hsscch_detector,four-state simulation)
+	@$(call signoff_step,$(MAKE) clock-tree,clock trees)
+	@$(call signoff_step,$(MAKE) flat-timing,flat timing)
+	@cat $(SIGNOFF_STATUS)
+	@! grep -q '^FAIL' $(SIGNOFF_STATUS)

@@ -526,6 +526,34 @@ port budgets count from the tree's mean arrival, repairs setup, then hold at SS 
 with 10 ps of margin, and legalizes the new cells. It reports the clock arrivals at the top's
 registers, each bank and each partition in ``build/hsscch_detector/reports/4_1_cts.clock.txt``.
 
+Clock tree targets
+~~~~~~~~~~~~~~~~~~
+
+``make clock-tree`` measures both trees on the final netlists with their extracted parasitics,
+in ``func`` and ``shift`` and at SS and FF, one sta session each (``scripts/clock_tree.tcl``).
+It walks ``core_clk`` from the port through the buffers, the clock gates and the partitions'
+clock pins, so the whole design's figures count every copy's registers and RAMs at the top's
+arrival plus the copy's own. It fails when one of these targets is missed:
+
+=========================================== ========= ==================================================
+figure                                      target    reason
+=========================================== ========= ==================================================
+skew of the decoder's sinks, RAMs included  20 ps     the ACS loop's budget allows about 20 ps of local
+                                                      skew (plan, section Add-compare-select)
+insertion delay, whole design               400 ps    a path between the levels shares only the tree's
+                                                      root, so 5% derates on both branches cost it about
+                                                      10% of the insertion; 400 ps keeps that within
+                                                      the 40 ps setup uncertainty
+insertion delay of the decoder alone        360 ps    400 ps less about 40 ps of the top's tree ahead of
+                                                      a partition pin
+skew over all sinks of the whole design     60 ps     every sink within 30 ps of the mean, which the
+                                                      port budgets at both levels count from
+=========================================== ========= ==================================================
+
+It also reports the worst slew at every pin of the tree, buffers, gates and clock pins, with
+its margin to the Liberty limit (320 ps for cells, 227 ps for the RAM clock pins). The
+constraints set no limit on clock-path slew, so the slew is reported and does not fail the run.
+
 Placed results
 --------------
 
