@@ -74,3 +74,12 @@ signoff:
 	@$(call signoff_step,$(MAKE) flat-timing,flat timing)
 	@cat $(SIGNOFF_STATUS)
 	@! grep -q '^FAIL' $(SIGNOFF_STATUS)
+
+# Pictures of the routed levels
+routed_image = QT_QPA_PLATFORM=offscreen IMAGE_DB=$(1) IMAGE_PNG=$(2) IMAGE_WIDTH=$(3) \
+	openroad -gui -no_splash -threads 2 flow/common/routed_image.tcl -exit
+
+.PHONY: images
+images:
+	$(call routed_image,$(VITERBI_BUILD)/results/6_final.odb,$(VITERBI_BUILD)/reports/6_final.png,600)
+	$(call routed_image,$(HSSCCH_BUILD)/results/6_final.odb,$(HSSCCH_BUILD)/reports/6_final.png,1000)

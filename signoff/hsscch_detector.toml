@@ -6,8 +6,8 @@ decoder = "build/viterbi_decoder/views"
 
 [files]
 synth = "build/hsscch_detector/1_synth.v"
-odb = "build/hsscch_detector/6_final.odb"
-gds = "build/hsscch_detector/6_final.gds"
+odb = "build/hsscch_detector/results/6_final.odb"
+gds = "build/hsscch_detector/results/6_final.gds"
 
 [[macro]]
 name = "fakeram7_64x21"
@@ -22,6 +22,10 @@ name = "viterbi_decoder"
 lef = "$decoder/viterbi_decoder.lef"
 gds = "build/viterbi_decoder/results/6_final.gds"
 lib = { slow = "$decoder/viterbi_decoder_slow.lib", fast = "$decoder/viterbi_decoder_fast.lib", typical = "$decoder/viterbi_decoder_typical.lib" }
+
+# Bank RAM power from the statement of work; each partition counts with its own run's power
+[power]
+macro_mw.fakeram7_64x21 = 0.4
 
 [[mode]]
 name = "func"

@@ -17,6 +17,10 @@ gds = "build/viterbi_decoder/results/$stage.gds"
 name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.v"]
 
+# Survivor RAM power from the statement of work; the RAM's view has none
+[power]
+macro_mw.fakeram7_64x256 = 2.5
+
 [[mode]]
 name = "func"
 sdc = ["constraints/viterbi_decoder.func.sdc"]

@@ -32,3 +32,7 @@ export MAX_ROUTING_LAYER = M7
 export ADDER_MAP_FILE :=
 export SYNTH_HIERARCHICAL = 0
 export ABC_AREA = 0
+
+# Stream with the partition's layout; the RAMs have no layout in the kit
+export DECODER_GDS ?= $(PROJECT_ROOT)/build/viterbi_decoder/results/6_final.gds
+export ADDITIONAL_GDS = $(DECODER_GDS)

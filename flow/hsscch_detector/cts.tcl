@@ -96,4 +96,7 @@ report_pair_timing 4_1_cts
 report_clock_tree 4_1_cts
 report_design_area
 
+# Tie the tree and repair buffers to the supplies
+connect_supplies
+
 save_stage 4_1_cts

@@ -12,4 +12,6 @@ report_placed_timing 3_3_detail_place
 report_pair_timing 3_3_detail_place
 report_design_area
 
+connect_supplies
+
 save_stage 3_3_detail_place

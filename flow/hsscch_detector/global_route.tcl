@@ -4,6 +4,10 @@ source [file dirname [info script]]/setup.tcl
 set ::clock_tree_built 1
 load_stage 4_1_cts
 
+# Leave a fifth of each layer to the detailed router, not the stock quarter. With a quarter,
+# two tiles at the middle partition's report pins overflowed by one track each.
+set_global_routing_layer_adjustment M2-M7 0.20
+
 # Take the tree's spacing rule off the clock nets. While tiles overflow, the router
 # otherwise drops the rule from one net at a time and repeats all its iterations each time.
 foreach net [[ord::get_db_block] getNets] {
@@ -13,11 +17,47 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 # Route on the adjusted M2 to M7, and keep a database even when some tiles overflow
+# The router writes its congestion report only when tiles overflow, so clear old ones
 set congestion $build/reports/5_1_global_route.congestion.rpt
-global_route -congestion_iterations 10 -allow_congestion -verbose -congestion_report_file $congestion
+set repair_congestion $build/reports/5_1_global_route_repair.congestion.rpt
+file delete $congestion $repair_congestion
+pin_access
+global_route -congestion_iterations 30 -allow_congestion -verbose -congestion_report_file $congestion
+
+# Stop on overflow, after the database is saved for inspection
+proc overflow_count {report} {
+  set tiles 0
+  set overflow 0
+  if {[file exists $report]} {
+    set file [open $report]
+    foreach {-> count} [regexp -all -inline {overflow:([0-9]+)} [read $file]] {
+      incr tiles
+      incr overflow $count
+    }
+    close $file
+  }
+  return [list $tiles $overflow]
+}
+lassign [overflow_count $congestion] tiles overflow
+if {$tiles > 0} {
+  save_stage 5_1_global_route
+  error "global routing overflows: the congestion report lists $tiles tiles, $overflow tracks over"
+}
+
+# Repair on the global routes, then route the moved nets again
+set_wire_rc -clock -layer M5
+estimate_parasitics -global_routing
+report_placed_timing 5_1_global_route_before_repair
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $repair_congestion
+check_placement -verbose
+lassign [overflow_count $repair_congestion] tiles overflow
 
 # Time on the global routes
-set_wire_rc -clock -layer M5
 estimate_parasitics -global_routing
 report_placed_timing 5_1_global_route
 report_hold_timing 5_1_global_route
@@ -25,20 +65,9 @@ report_pair_timing 5_1_global_route
 report_clock_tree 5_1_global_route
 report_design_area
 
+connect_supplies
 save_stage 5_1_global_route
-
-# Stop on overflow, after the database is saved for inspection
-set tiles 0
-set overflow 0
-if {[file exists $congestion]} {
-  set file [open $congestion]
-  foreach {-> count} [regexp -all -inline {overflow:([0-9]+)} [read $file]] {
-    incr tiles
-    incr overflow $count
-  }
-  close $file
-}
 if {$tiles > 0} {
-  error "global routing overflows: the congestion report lists $tiles tiles, $overflow tracks over"
+  error "global routing after repair overflows: $tiles tiles, $overflow tracks over"
 }
 puts "hsscch_detector: global routing has no overflow"

@@ -108,3 +108,55 @@ early-hsscch_detector: place-hsscch_detector
 image-hsscch_detector: place-hsscch_detector
 	QT_QPA_PLATFORM=offscreen HSSCCH_BUILD=$(abspath $(HSSCCH_BUILD)) DECODER_VIEWS=$(abspath $(HSSCCH_DECODER)) \
 	openroad -gui -no_splash -threads $(HSSCCH_CORES) $(HSSCCH_FLOW)/layout_image.tcl -exit
+
+# Routing, fill and the final database
+HSSCCH_ROUTE_ITERATIONS = 64
+
+.PHONY: route-hsscch_detector eco-hsscch_detector fill-hsscch_detector final-hsscch_detector gds-hsscch_detector \
+	views-hsscch_detector
+
+route-hsscch_detector: global_route-hsscch_detector
+	$(HSSCCH_STAMP) $(HSSCCH_STAMPS)/route $(HSSCCH_STAMPS)/global_route $(HSSCCH_COMMON) $(HSSCCH_FLOW)/detail_route.tcl -- \
+		env HSSCCH_ROUTE_ITERATIONS=$(HSSCCH_ROUTE_ITERATIONS) $(call hsscch_run,detail_route)
+
+# Timing repair on the routed database, with the wires of the touched nets routed again
+HSSCCH_ECO_SETUP_MARGIN = 10
+HSSCCH_ECO_HOLD_MARGIN = 10
+
+# Run the routed-database repair (1), or pass the routed database on unchanged (0)
+HSSCCH_ECO ?= 1
+eco-hsscch_detector: route-hsscch_detector
+	$(HSSCCH_STAMP) $(HSSCCH_STAMPS)/eco $(HSSCCH_STAMPS)/route $(HSSCCH_COMMON) flow/common/eco_nets.tcl $(HSSCCH_FLOW)/eco.tcl -- \
+		env HSSCCH_ROUTE_ITERATIONS=$(HSSCCH_ROUTE_ITERATIONS) HSSCCH_ECO=$(HSSCCH_ECO) HSSCCH_ECO_SETUP_MARGIN=$(HSSCCH_ECO_SETUP_MARGIN) \
+		HSSCCH_ECO_HOLD_MARGIN=$(HSSCCH_ECO_HOLD_MARGIN) $(call hsscch_run,eco)
+
+fill-hsscch_detector: eco-hsscch_detector
+	$(HSSCCH_STAMP) $(HSSCCH_STAMPS)/fill $(HSSCCH_STAMPS)/eco $(HSSCCH_COMMON) $(HSSCCH_FLOW)/fill.tcl -- \
+		$(call hsscch_run,fill)
+
+final-hsscch_detector: fill-hsscch_detector
+	$(HSSCCH_STAMP) $(HSSCCH_STAMPS)/final $(HSSCCH_STAMPS)/fill $(HSSCCH_COMMON) $(HSSCCH_FLOW)/final.tcl -- \
+		$(call hsscch_run,final)
+
+# Stream with the partition's layout merged in
+HSSCCH_DECODER_GDS ?= build/viterbi_decoder/results/6_final.gds
+gds-hsscch_detector: final-hsscch_detector gds-viterbi_decoder
+	$(HSSCCH_STAMP) $(HSSCCH_STAMPS)/gds $(HSSCCH_STAMPS)/final $(HSSCCH_DECODER_GDS) $(HSSCCH_FLOW)/config.mk -- \
+		$(HSSCCH_ORFS) DECODER_GDS=$(abspath $(HSSCCH_DECODER_GDS)) do-gds
+
+# Hand-off views: abstract, one Liberty view a corner in a session of its own, and the
+# netlist, parasitics and constraints of the final database
+HSSCCH_HANDOFF = build/handoff/hsscch_detector
+views-hsscch_detector: gds-hsscch_detector
+	$(HSSCCH_STAMP) $(HSSCCH_STAMPS)/views $(HSSCCH_STAMPS)/gds $(HSSCCH_COMMON) $(HSSCCH_FLOW)/views.tcl -- \
+		$(MAKE) --no-print-directory hsscch_detector-views-write
+
+.PHONY: hsscch_detector-views-write
+hsscch_detector-views-write:
+	mkdir -p $(HSSCCH_HANDOFF) $(HSSCCH_BUILD)/logs
+	$(foreach corner,slow fast typical,HSSCCH_VIEW_CORNER=$(corner) HSSCCH_HANDOFF=$(abspath $(HSSCCH_HANDOFF)) \
+		HSSCCH_BUILD=$(abspath $(HSSCCH_BUILD)) DECODER_VIEWS=$(abspath $(HSSCCH_DECODER)) \
+		openroad -no_init -no_splash -exit -threads $(HSSCCH_CORES) \
+		-log $(HSSCCH_BUILD)/logs/views_$(corner).log $(HSSCCH_FLOW)/views.tcl &&) true
+	cp $(addprefix $(HSSCCH_BUILD)/results/6_final.,gds v spef sdc) $(HSSCCH_HANDOFF)/
+	@echo "hand-off views of hsscch_detector in $(HSSCCH_HANDOFF)"

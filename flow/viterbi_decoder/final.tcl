@@ -3,7 +3,7 @@
 source $::env(PROJECT_ROOT)/flow/viterbi_decoder/corners.tcl
 set corners {slow fast}
 set ::clock_tree_built 1
-open_corners $corners $::env(RESULTS_DIR)/5_3_fill.odb $::env(SDC_FILE)
+open_corners $corners $::env(RESULTS_DIR)/5_4_fill.odb $::env(SDC_FILE)
 
 # Write the database and the DEF before extraction, which drops the router's patches
 global_connect

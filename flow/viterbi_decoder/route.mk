@@ -6,8 +6,16 @@ VITERBI_CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 # Hold margin in ps at both corners; flat timing reads hold inside a block a few ps worse than alone
 VITERBI_HOLD_MARGIN = 15
 
-# Detailed route
-VITERBI_ROUTE_ITERATIONS = 64
+# Detailed route. At 68% the partition's router ends about 20 minutes an iteration with
+# thousands of violations left, so the number of iterations is capped.
+VITERBI_ROUTE_ITERATIONS = 3
+
+# Routed-database repair margins in ps; sign-off's extraction and flat timing read a few ps worse
+VITERBI_ECO_SETUP_MARGIN = 10
+VITERBI_ECO_HOLD_MARGIN = 10
+
+# Run the routed-database repair (1), or pass the routed database on unchanged (0)
+VITERBI_ECO ?= 1
 
 # Views for the top level, from the placed (3_place) or the final (6_final) database
 VITERBI_VIEWS = $(VITERBI_BUILD)/views
@@ -21,9 +29,11 @@ VITERBI_ROUTE_COMMON = $(VITERBI_COMMON) $(VITERBI_FLOW)/route.mk $(VITERBI_FLOW
 viterbi_route_run = $(call viterbi_run,$(1),$(2)) \
 	'VITERBI_CLOCK_BUFFERS=$(VITERBI_CLOCK_BUFFERS)' \
 	VITERBI_HOLD_MARGIN=$(VITERBI_HOLD_MARGIN) \
-	VITERBI_ROUTE_ITERATIONS=$(VITERBI_ROUTE_ITERATIONS)
+	VITERBI_ROUTE_ITERATIONS=$(VITERBI_ROUTE_ITERATIONS) \
+	VITERBI_ECO=$(VITERBI_ECO) VITERBI_ECO_SETUP_MARGIN=$(VITERBI_ECO_SETUP_MARGIN) \
+	VITERBI_ECO_HOLD_MARGIN=$(VITERBI_ECO_HOLD_MARGIN)
 
-.PHONY: cts-viterbi_decoder global_route-viterbi_decoder route-viterbi_decoder fill-viterbi_decoder \
+.PHONY: cts-viterbi_decoder global_route-viterbi_decoder route-viterbi_decoder eco-viterbi_decoder fill-viterbi_decoder \
 	final-viterbi_decoder gds-viterbi_decoder views-viterbi_decoder
 
 cts-viterbi_decoder: place-viterbi_decoder
@@ -40,8 +50,14 @@ route-viterbi_decoder: global_route-viterbi_decoder
 		$(VITERBI_FLOW)/detail_route.tcl -- \
 		$(call viterbi_route_run,detail_route.tcl,5_2_detail_route)
 
-fill-viterbi_decoder: route-viterbi_decoder
-	$(VITERBI_STAMP) $(VITERBI_STAMPS)/fill $(VITERBI_STAMPS)/route $(VITERBI_ROUTE_COMMON) $(VITERBI_FLOW)/fill.tcl -- \
+# Timing repair on the routed database, with the wires of the touched nets routed again
+eco-viterbi_decoder: route-viterbi_decoder
+	$(VITERBI_STAMP) $(VITERBI_STAMPS)/eco $(VITERBI_STAMPS)/route $(VITERBI_ROUTE_COMMON) flow/common/eco_nets.tcl \
+		$(VITERBI_FLOW)/eco.tcl -- \
+		$(call viterbi_route_run,eco.tcl,5_3_eco)
+
+fill-viterbi_decoder: eco-viterbi_decoder
+	$(VITERBI_STAMP) $(VITERBI_STAMPS)/fill $(VITERBI_STAMPS)/eco $(VITERBI_ROUTE_COMMON) $(VITERBI_FLOW)/fill.tcl -- \
 		$(call viterbi_route_run,fill.tcl,5_3_fill)
 
 final-viterbi_decoder: fill-viterbi_decoder

@@ -1,0 +1,37 @@
+# Routed-database ECO helpers
+
+# Each signal net's pins with their instance locations, to find what a repair touched
+proc net_signatures {block} {
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# Drop the detailed wires of nets that are new or whose pins changed or moved,
+# so that the incremental global route and the detailed router route them again
+proc destroy_changed_wires {block before} {
+  set after [net_signatures $block]
+  set count 0
+  dict for {name pins} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+      continue
+    }
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr count
+  }
+  return $count
+}

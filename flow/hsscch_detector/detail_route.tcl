@@ -1,0 +1,19 @@
+# hsscch_detector detailed routing
+
+source [file dirname [info script]]/setup.tcl
+set ::clock_tree_built 1
+load_stage 5_1_global_route
+if {![grt::have_routes]} {
+  error "the database holds no global routes"
+}
+
+# Route along the global routes
+detailed_route -output_drc $build/reports/5_2_detail_route_drc.rpt \
+  -droute_end_iter $::env(HSSCCH_ROUTE_ITERATIONS) -drc_report_iter_step 5 -verbose 1
+
+check_antennas -report_file $build/reports/5_2_detail_route_antennas.txt
+if {![design_is_routed]} {
+  error "some nets are left unrouted"
+}
+
+save_stage 5_2_detail_route

@@ -1,0 +1,64 @@
+# hsscch_detector timing repair on the routed database
+
+source [file dirname [info script]]/setup.tcl
+source flow/common/eco_nets.tcl
+set ::clock_tree_built 1
+load_stage 5_2_detail_route
+set block [ord::get_db_block]
+set_global_routing_layer_adjustment M2-M7 0.20
+set setup_margin $::env(HSSCCH_ECO_SETUP_MARGIN)
+set hold_margin $::env(HSSCCH_ECO_HOLD_MARGIN)
+
+# Extract the routed wires and time both corners on them
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/results/5_2_detail_route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/results/5_2_detail_route.spef
+}
+report_placed_timing 5_3_eco_before
+report_hold_timing 5_3_eco_before
+
+# Repair only when a corner misses its margin
+set repair 0
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {
+  set repair 1
+}
+foreach corner {slow fast} {
+  set ends [find_timing_paths -path_delay min -corner $corner -group_path_count 1 -sort_by_slack]
+  if {[sta::time_sta_ui [[lindex $ends 0] slack]] < $hold_margin} {
+    set repair 1
+  }
+}
+if {!$::env(HSSCCH_ECO) || !$repair} {
+  puts "eco: no change (repair [expr {$::env(HSSCCH_ECO) ? {not needed} : {turned off}}])"
+  save_stage 5_3_eco
+} else {
+  # Repair on the extracted parasitics, then route what moved
+  set before [net_signatures $block]
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  check_placement -verbose
+  set changed [destroy_changed_wires $block $before]
+  puts "eco: $changed nets to route again"
+  global_route -end_incremental -allow_congestion
+  connect_supplies
+  detailed_route -output_drc $build/reports/5_3_eco_drc.rpt \
+    -droute_end_iter $::env(HSSCCH_ROUTE_ITERATIONS) -drc_report_iter_step 5 -verbose 1
+  if {![design_is_routed]} {
+    error "some nets are left unrouted after the ECO"
+  }
+
+  # Time the patched database
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/results/5_3_eco.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/results/5_3_eco.spef
+  }
+  report_placed_timing 5_3_eco
+  report_hold_timing 5_3_eco
+  report_pair_timing 5_3_eco
+  save_stage 5_3_eco
+}

@@ -1,0 +1,59 @@
+# Timing repair on the routed database
+
+source $::env(PROJECT_ROOT)/flow/viterbi_decoder/corners.tcl
+source $::env(PROJECT_ROOT)/flow/common/eco_nets.tcl
+set corners {slow fast}
+set ::clock_tree_built 1
+open_corners $corners $::env(RESULTS_DIR)/5_2_route.odb $::env(SDC_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FASTROUTE_TCL)
+set block [ord::get_db_block]
+
+# Extract the routed wires and time both corners on them
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_route.spef
+foreach corner $corners {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route.spef
+}
+report_corners $::env(REPORTS_DIR)/5_3_eco_before.txt $corners
+
+# Repair only when a corner misses its margin
+set setup_ok [expr {[worst_slack -max] >= $::env(VITERBI_ECO_SETUP_MARGIN)}]
+set hold_ok 1
+foreach corner $corners {
+    if {[worst_slack -min -corner $corner] < $::env(VITERBI_ECO_HOLD_MARGIN)} {
+        set hold_ok 0
+    }
+}
+if {!$::env(VITERBI_ECO) || ($setup_ok && $hold_ok)} {
+    puts "eco: no change (repair [expr {$::env(VITERBI_ECO) ? {not needed} : {turned off}}])"
+    file copy -force $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_3_eco.odb
+} else {
+    # Repair on the extracted parasitics, then route what moved
+    set before [net_signatures $block]
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $::env(VITERBI_ECO_SETUP_MARGIN) -verbose
+    repair_timing -hold -hold_margin $::env(VITERBI_ECO_HOLD_MARGIN) -verbose
+    detailed_placement
+    check_placement -verbose
+    set changed [destroy_changed_wires $block $before]
+    puts "eco: $changed nets to route again"
+    global_route -end_incremental
+    global_connect
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
+        -droute_end_iter $::env(VITERBI_ROUTE_ITERATIONS) -drc_report_iter_step 5 -verbose 1
+    if {![design_is_routed]} {
+        error "some nets are left unrouted after the ECO"
+    }
+    check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas.txt
+
+    # Time the patched database
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/5_3_eco.spef
+    foreach corner $corners {
+        read_spef -corner $corner $::env(RESULTS_DIR)/5_3_eco.spef
+    }
+    report_corners $::env(REPORTS_DIR)/5_3_eco_after.txt $corners
+    write_db $::env(RESULTS_DIR)/5_3_eco.odb
+}
