@@ -81,5 +81,5 @@ routed_image = QT_QPA_PLATFORM=offscreen IMAGE_DB=$(1) IMAGE_PNG=$(2) IMAGE_WIDT
 
 .PHONY: images
 images:
-	$(call routed_image,$(VITERBI_BUILD)/results/6_final.odb,$(VITERBI_BUILD)/reports/6_final.png,600)
+	$(call routed_image,$(VITERBI_BUILD)/results/6_final.odb,$(VITERBI_BUILD)/reports/6_final.png,400)
 	$(call routed_image,$(HSSCCH_BUILD)/results/6_final.odb,$(HSSCCH_BUILD)/reports/6_final.png,1000)

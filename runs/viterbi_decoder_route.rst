@@ -126,6 +126,41 @@ The bench passes on the RTL, so ``report_valid`` rises during a reset only in th
 runs, which start from random or all-ones register values. This is a matter for the RTL or
 the bench, not the layout.
 
+Third run: the partition at 68%
+-------------------------------
+
+The partition was built again at 86.40 x 126.36 um (67.9% at the floorplan, section Outline of
+the floorplan document), so that the top's band routes, with ``global_connect`` at the end of
+every stage. The synthesized netlist is the same as before.
+
+The placement met timing with less margin (+4.4 ps, 73.1% of the core), and the tree with its
+hold repair (2,071 hold buffers) ended at +6.0 ps at SS, hold +34.6 ps at SS and +14.1 ps at
+FF. Global routing had no overflow, with M2 to M7 between 15% and 65% used. On the global
+routes setup fell to -131.1 ps at SS (TNS -119,566.9 ps), against -40.1 ps at 60%: the denser
+core puts more of each net on M2 and M3. The repair on those routes brought it to +0.6 ps, and
+after the incremental route of the repaired nets it read -34.5 ps (TNS -2,396.7 ps), with hold at
++28.6 ps at SS and +12.5 ps at FF::
+
+    [INFO GRT-0096] Final congestion report:
+    M2              188746        116547           61.75%             0 /  0 /  0
+    M3              268080        174573           65.12%             0 /  0 /  0
+    M4              206053        111963           54.34%             0 /  0 /  0
+
+The detailed router started from 27,903 violations after its first iteration (22,638 at 60%),
+and each iteration took about 27 minutes on 8 threads::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+    [INFO DRT-0199]   Number of violations = 27903.
+    [INFO DRT-0195] Start 1st optimization iteration.
+    [INFO DRT-0199]   Number of violations = 8001.
+
+At that rate the router could not finish within the time left for this pass, and it keeps its
+database only at its end. The route was therefore started again with three iterations
+(``VITERBI_ROUTE_ITERATIONS = 3``), and the repair on the routed database was left out
+(``VITERBI_ECO=0``), because its own detailed route would take as long again on a database with
+thousands of violations. The routed database keeps the violations that remain after the third
+iteration, and the final database, the GDS and the views come from it.
+
 What failed or went unchecked
 -----------------------------
 

@@ -31,8 +31,9 @@ foreach corner {slow fast} {
   }
 }
 if {!$::env(HSSCCH_ECO) || !$repair} {
+  # Copy the routed database, since extraction has dropped the router's patches from this one
   puts "eco: no change (repair [expr {$::env(HSSCCH_ECO) ? {not needed} : {turned off}}])"
-  save_stage 5_3_eco
+  file copy -force $build/results/5_2_detail_route.odb $build/results/5_3_eco.odb
 } else {
   # Repair on the extracted parasitics, then route what moved
   set before [net_signatures $block]
@@ -51,7 +52,8 @@ if {!$::env(HSSCCH_ECO) || !$repair} {
     error "some nets are left unrouted after the ECO"
   }
 
-  # Time the patched database
+  # Save before extraction, which drops the router's patches, then time the patched database
+  save_stage 5_3_eco
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $build/results/5_3_eco.spef
   foreach corner {slow fast} {
@@ -60,5 +62,4 @@ if {!$::env(HSSCCH_ECO) || !$repair} {
   report_placed_timing 5_3_eco
   report_hold_timing 5_3_eco
   report_pair_timing 5_3_eco
-  save_stage 5_3_eco
 }

@@ -48,12 +48,12 @@ if {!$::env(VITERBI_ECO) || ($setup_ok && $hold_ok)} {
     }
     check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas.txt
 
-    # Time the patched database
+    # Save before extraction, which drops the router's patches, then time the patched database
+    write_db $::env(RESULTS_DIR)/5_3_eco.odb
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $::env(RESULTS_DIR)/5_3_eco.spef
     foreach corner $corners {
         read_spef -corner $corner $::env(RESULTS_DIR)/5_3_eco.spef
     }
     report_corners $::env(REPORTS_DIR)/5_3_eco_after.txt $corners
-    write_db $::env(RESULTS_DIR)/5_3_eco.odb
 }
