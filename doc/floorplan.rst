@@ -262,30 +262,35 @@ rules and times the routed layout at both corners. The GDS is streamed by the fl
 from the DEF in the results folder, where the layout's LEF paths resolve, so that the vias are
 kept.
 
-The figures below come from ``make route-viterbi_decoder`` on the outline above, with the RAMs
-on M4 tracks. The clock tree and global routing were run to the end, and the detailed route was
-stopped in its third iteration, because its violations fell only from 5,465 to about 5,060 in
-that iteration and it could not finish in the time available. The stages after the power grid
-had left the supply pins of the cells that they added on no net (10,506 pins), and those pins
-overlap the rails, so the stages now end with ``global_connect``. Fill, the final database, the
-GDS and the routed views have not been made yet.
+Between detailed routing and fill, the ECO stage extracts the routed wires, repairs setup and
+hold to 10 ps of margin, routes the touched nets again and saves the database before its own
+extraction, which would drop the router's patches. ``VITERBI_ECO=0`` passes the routed database
+on unchanged. The detailed route is capped at ``VITERBI_ROUTE_ITERATIONS = 3`` (four passes),
+because at 68% each pass takes about 27 minutes on 8 threads.
 
-=============================== ============ ============
-figure                          clock tree   global route
-=============================== ============ ============
-setup WNS / TNS at SS           +1.8 / 0 ps  -8.5 / -92.6 ps
-hold WNS at SS                  +33.1 ps     +37.6 ps
-setup WNS at FF                 +116.0 ps    +111.0 ps
-hold WNS at FF                  +13.0 ps     +11.7 ps
-hold buffers added              1,643        88
-overflow                        not routed   0 (M3 62.5% used)
-design area (cells and RAMs)    7,958 um2    7,967 um2
-=============================== ============ ============
+The figures below come from ``make gds-viterbi_decoder views-viterbi_decoder VITERBI_ECO=0`` on
+the 68% outline (``runs/viterbi_decoder_route.rst``), and the routed column from the whole
+sign-off run on its final database:
 
-Setup and hold are read with wires estimated from placement at the clock tree and from the
-global routes after it. The worst setup path at global route is the add-compare-select loop,
-from a read-select flop of the path metric store (SDFHx1, 277 ps of output slew) through the
-butterfly to a metric flop.
+=============================== ============== ============== ==============
+figure                          clock tree     global route   routed
+=============================== ============== ============== ==============
+setup WNS at SS                 +6.0 ps        -34.5 ps       -72.3 ps
+setup TNS at SS                 0              -2,396.7 ps    -36,930 ps
+hold WNS at SS / FF             +34.6 / +14.1  +28.6 / +12.5  +19.9 / +11.2
+hold buffers added              2,071          143            0
+overflow or router violations   not routed     0              386 (76 shorts)
+slew over 320 ps at SS          not checked    not checked    340 pins
+placed cells                    n/a            n/a            34,072
+design area (cells and RAMs)    7,951 um2      7,971 um2      7,934 um2
+=============================== ============== ============== ==============
+
+The router's violations fell from 27,903 after its first pass to 8,001, 7,332 and 419, and
+sign-off's checker counts 386 on the final database; the kit's DRC deck finds no marker. The
+worst setup path is the add-compare-select loop, from a read-select flop of the path metric
+store through the butterfly to a metric flop, 1,585 of 13,526 endpoints miss. Static IR drop is
+0.73% (VSS) at the partition's 22.68 mW on the workload at TT. The repair on the routed database
+is the next step for both the slack and the slew.
 
 Views for the top level
 -----------------------
@@ -614,14 +619,20 @@ were written for the partition: the placed utilization counts the partitions' ou
 banks of each pair face each other rather than the core's centre, and the chain trace expects
 four chains and stops at the partitions' scan pins and the AND gates on the scan outputs.
 
-Global routing
---------------
+Routing and finishing
+---------------------
 
-Global routing of the database after the tree (``make global_route-hsscch_detector``)
-overflows. With the flow's layer adjustment of 0.25 on M2 to M7 the router reports 120,217
-tracks of overflow after 10 iterations, 111,297 of them on the horizontal layers M2, M4 and M6,
-while M3, M5 and M7 are 5 to 55% used. With no adjustment at all it still reports 46,126. The
-top's 19,500 cells sit in a band of 22.68 x 264.71 um, so almost all their nets run east-west,
-and the band offers too few horizontal tracks for them. The eight banks block M1 to M4 in the
-upper half of the band's middle third, where the overflow is worst. The stage saves its
-database and then stops on the overflow. Detailed routing has not been run.
+In a band of 22.68 um over partitions at 60%, global routing overflowed by 120,217 tracks,
+nearly all on the horizontal layers (``runs/hsscch_detector_global_route.rst``). With the band at
+39.42 um it routes. The global-route stage leaves a fifth of each layer to the detailed router
+(the stock quarter left two tiles at the middle partition's report pins one track over),
+repairs setup and hold on the global routes and stops on any overflow. Detailed routing, the
+ECO stage (as for the partition, ``HSSCCH_ECO=0`` passes the routed database on), fill and the
+final stage follow, and the GDS is merged with the partition's. ``make views-hsscch_detector``
+writes the hand-off views to ``build/handoff/hsscch_detector``: the GDS, the abstract, one
+Liberty view a corner, each written in a session of its own, the netlist, the SPEF and the SDC.
+
+The run in ``runs/hsscch_detector_route.rst`` reached zero router violations in seven passes,
+with +90.5 ps of setup at SS and +12.7 and +0.3 ps of hold at SS and FF on the extracted wires
+(the partition by its global-route views). The whole sign-off run and the flat timing across
+both levels give the figures of the README.

@@ -114,6 +114,22 @@ the top's standard-cell area without macros.
      - 14
      - not routed
      - 2,583
+   * - viterbi_decoder_route.rst, third run, 68%
+     - GDS, sign-off whole
+     - -72.3
+     - -36,930
+     - +11.2 (FF)
+     - 0
+     - 386 router, 0 deck
+     - 7,934
+   * - hsscch_detector_route.rst
+     - GDS, sign-off whole
+     - +90.5
+     - 0
+     - +0.3 (FF)
+     - 0
+     - 0 router
+     - 2,583.8
    * - mutants.rst
      - bench and mutants
      - n/a
@@ -123,7 +139,9 @@ the top's standard-cell area without macros.
      - n/a
      - n/a
 
-The decoder's second routing run reached detailed routing and was stopped in its third
+The third decoder run and the top's run give sign-off's setup slack and TNS for the decoder
+and the flow's own for the top; the decoder's DRC column gives sign-off's router violations and
+the deck's markers. The decoder's second routing run reached detailed routing and was stopped in its third
 iteration; its WNS, TNS and hold are those of its global routes, and its DRC figure is the
 router's violation count at the stop, not a sign-off count. The top's figures on the global routes
 come from detoured routes and are not a timing result.

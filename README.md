@@ -9,52 +9,61 @@ in ASAP7 for an 800 MHz core clock: a top level `hsscch_detector` with eight 64x
 banks, and three copies of the hardened partition `viterbi_decoder`, each with two 64x256
 survivor RAMs (14 SRAM macros in all).
 
-![Placed top level: three decoder partitions along the south edge, the banks and the top logic in the north band](runs/hsscch_detector_place.png)
+![Routed top level: three decoder partitions along the south edge, the banks and the top logic in the north band](runs/hsscch_detector_routed.png)
 
-The design is **not signed off**. Both levels are placed at 1.25 ns and have clock trees, and
-the decoder is routed globally. Detailed routing, GDS and a whole `signoff` run at both levels
-are the next work, and the top's north band must first be given more horizontal routing.
+The design is **not signed off**. Both levels are routed and streamed to GDS, and `signoff` has
+run whole on both. The top level routes clean and meets setup; the partition misses setup at
+SS by 72 ps and keeps 386 router violations, because its detailed route was cut short. Every
+miss stands in `signoff/pending` with its figure. The RTL is frozen at commit baae1ca (two
+simulation-only assertion guards were added later, with the synthesized netlist unchanged).
 
 ## Targets and measured results
 
-Figures come from the runs recorded under `runs/`, on the RTL of commit baae1ca, which is
-unchanged since; each names its run. Figures that rest on the typical-only SRAM timing views are estimates.
+Figures come from the runs recorded under `runs/` (table in `runs/README.rst`) and from the
+whole `signoff` runs of this commit's layouts. Figures that rest on the typical-only SRAM
+timing views, or at the top on the partition's timing views, are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 800 MHz (1.25 ns), slack >= 0 | decoder: -1.9 ps placed, -8.5 ps on its global routes; top: +112.9 ps placed, +78.5 ps after the clock tree | `runs/viterbi_decoder_place.rst`, `runs/viterbi_decoder_route.rst`, `runs/hsscch_detector_place.rst`, `runs/hsscch_detector_cts.rst` |
+| core clock, setup at SS with 5% OCV | 800 MHz (1.25 ns), slack >= 0 | top +90.5 ps (flow, routed); partition -72.3 ps (sign-off, 1,585 of 13,526 endpoints); flat across both levels -72.3 ps, all inside the partitions | `runs/viterbi_decoder_route.rst`, `runs/hsscch_detector_route.rst`, `make flat-timing` |
+| hold at SS and FF | slack >= 0 | partition +19.9 / +11.2 ps (sign-off); between registers across both levels +25.2 / +0.3 ps; port paths in flat timing and the top's scan input in shift miss by up to 57 ps | sign-off, `make flat-timing` |
 | part-1 decision | at most 1,024 cycles | 808 cycles | top testbench, `+test=workload` |
-| bank access, every decoder-bank pair | at most 4 cycles | 4 cycles for all 24 pairs (6 with three decoders on the bank being written) | crossbar unit bench (`make crossbar`) |
-| request and return slack at SS, every pair | reported | request +224.1 to +464.9 ps, return +562.7 to +676.9 ps after the top's clock tree (partition side from its placed view, estimate) | `runs/hsscch_detector_cts.rst` |
-| placed cells | about 52,000 | 110,840 with three decoders (31,116 per decoder, 17,492 top) | `runs/decoder_count.rst` |
+| bank access, every decoder-bank pair | at most 4 cycles | 4 cycles for all 24 pairs | crossbar unit bench, `doc/bank_access.rst` |
+| request and return slack at SS, every pair | reported | request +353.4 to +552.7 ps, return +299.0 to +500.3 ps (flat, routed, extracted) | `doc/bank_access.rst` |
+| placed cells | about 52,000 | about 121,000: 34,072 per partition, about 19,900 at the top | sign-off figures, `runs/decoder_count.rst` |
 | SRAM macros | 14 | 14 (6 fakeram7_64x256, 8 fakeram7_64x21) | |
-| outline | 1.6:1, long side east-west, 56% start | 266.868 x 166.860 um, 55.98% of cells and RAMs (not frozen yet) | `runs/hsscch_detector_place.rst` |
-| partition start utilization | at most 60% (plan) | 59.9% of its 86.40 x 143.10 um outline | `runs/viterbi_decoder_place.rst` |
-| SLVT share | at most 32% of cells | 0% (LVT only so far) | placement runs |
-| pins | soft bits west, result east, register port and strobe north | as specified; decoder ports on its north edge | `scripts/check_floorplan.py` on the decoder |
-| routing | signals M2 to M7, M8 and M9 for power | decoder routed globally on M2 to M7 with no overflow, detailed routing not finished; top global route overflows by 120,217 tracks | `runs/hsscch_detector_global_route.rst` |
-| static IR drop | 3% per rail (2% top, 1% decoder) | not run | |
-| sign-off | SIGNOFF PASS at both levels | not signed off: a whole run on the decoder's global-route database failed (no routed nets, supply pins, gate-level reset runs); no whole run at the top. Every miss is in `signoff/pending` | |
+| outline | 1.6:1, long side east-west, 56% at RTL freeze | 266.868 x 166.860 um, 44,529.6 um2, 55.98% (frozen) | `doc/plan.rst`, section RTL freeze |
+| partition start utilization | at most 68% (plan, changed from 60%) | 67.9% of 86.40 x 126.36 um | `runs/hsscch_detector_band.rst` |
+| SLVT share | at most 32% of all cells | see `make targets` | `scripts/check_targets.py` |
+| pins | soft bits west, result east, register port and strobe north | as specified; partition ports on its north edge | `scripts/check_floorplan.py` |
+| routing | signals M2 to M7, M8 and M9 for power | no signal above M7 at either level; top 0 router violations; partition 386 left | sign-off `routing` |
+| static IR drop | 3% per rail (2% top, 1% partition) | partition 0.73% (VSS), top in its sign-off run | sign-off `ir` |
+| scan | 16 chains, each flushes in shift | 16 chains flush (12 through the partitions) | `make scan-flush-hsscch_detector` |
+| reset | no control output unknown after reset | none unknown at either level | `make four-state-hsscch_detector` |
+| clock trees | insertion 400 ps, skew 60 ps (whole), partition skew 20 ps (plan) | insertion 558.8 ps, skew 151.1 ps, partition skew 32.0 ps: missed | `make clock-tree` |
+| sign-off | SIGNOFF PASS at both levels | FAIL at both; the misses are in `signoff/pending` | `signoff run` |
 
 ## What is closed and what is open
 
-Closed: the specification, the reference model and its cases, the RTL of both levels, the
-testbenches (all runs pass, mutants above the bars at both levels), the constraints of both
-modes, and both levels placed at 1.25 ns within the placed-timing target.
+Closed: the specification, the reference model and its cases, the RTL of both levels (frozen),
+the testbenches (all runs pass on RTL and on both netlists, mutants above the bars, coverage
+100% and 99.7% of lines), the constraints of both modes, both levels routed and streamed, the
+top's routing clean, the scan chains and the four-state check, and the bank access latency.
 
 Open:
-- The top's north band overflows global routing by about a sixth of its horizontal tracks
-  (`runs/hsscch_detector_global_route.rst`). The band's height follows from the 56% outline and
-  the partitions' 60% rule, so the fix is a floorplan change: horizontal routing for the top
-  over the partitions, or another split of the die.
-- The decoder's detailed routing stopped at 5,059 violations in its third iteration. Cells added after the power grid had supply pins on no net; `global_connect` now runs after every stage, and routing is to be run again (`runs/viterbi_decoder_route.rst`).
-- The decoder's gate-level reset runs (`+test=reset`, seeds 3 and 4) fail on both netlists while the RTL passes (`signoff/pending`).
-- The floorplan check (`scripts/check_floorplan.py`) holds the decoder; its rules for the top
-  (16 chains through the partitions, bank pin directions, utilization of the band) are not
-  written yet, and it fails 10 items on the placed top.
-- Not run yet: the scan shift simulation through every chain, the four-state simulation after
-  reset, flat timing across the levels, clock slew and skew measurement, IR drop, and the
-  whole `signoff` run at the top.
+- The partition at 68% is hard to route: four passes of the detailed router left 386 violations
+  and 76 shorts, and setup misses by 72.3 ps in the ACS loop. The routed-database repair stage
+  exists but was turned off for this pass (`VITERBI_ECO=0`), because its detailed route would
+  take as long again. Running it with more router passes is the next work.
+- The top was built on the partition's global-route views; sign-off compares it with the final
+  abstract, whose obstructions reach 0.37 um further, so `macros` fails until the top is rebuilt
+  on the final views (`make` does that from a clean checkout).
+- The top's repair on its routed database crashed in the router (connectivity break on
+  `soft1_data[5]`), so the top's scan inputs miss hold in shift by 17.7 ps.
+- The clock trees miss the project's insertion and skew targets, because the top's registers
+  wait for the partitions' own trees (`make clock-tree`).
+- `make signoff` has not been run from a clean checkout; the figures come from the stage-by-stage
+  runs in `runs/`.
 - The design is about twice the planned cell count (`runs/decoder_count.rst`).
 
 ## Using the repository
@@ -66,11 +75,15 @@ Icarus Verilog, KLayout and Python 3. The project's sign-off is the installed co
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test and case replay, `signoff run --only lock,design,bench,mutants` at both levels, the crossbar unit bench, the decoder flow through detailed placement with its placed-database gate (constraints that match nothing, unconstrained endpoints, illegal macros, unconnected supply pins), its floorplan check and early sign-off, and the top's synthesis with its early sign-off. It took 27 minutes on 15 cores from a clean checkout |
+| `make ci` | the test command: model self-test and case replay, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the crossbar unit bench, the decoder flow through detailed placement with its placed-database gate (constraints that match nothing, unconstrained endpoints, illegal macros, unconnected supply pins), its floorplan check and early sign-off, and the top's synthesis with its early sign-off. It took 27 minutes on 15 cores from a clean checkout |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make bench` | both levels' testbenches through `signoff`, and the crossbar unit bench |
 | `make place-viterbi_decoder` | the partition from RTL through detailed placement |
 | `make place-hsscch_detector` | the top through detailed placement, on the partition's views |
+| `make gds-viterbi_decoder views-viterbi_decoder` | the partition to GDS and its abstract and timing views |
+| `make views-hsscch_detector` | the top to GDS and its hand-off views in `build/handoff/hsscch_detector` (GDS, LEF, Liberty at each corner, netlist, SPEF, SDC) |
+| `make signoff` | every level to GDS, `signoff` at each level, then the project's checks: floorplan, targets, scan flush, four-state, clock trees, flat timing |
+| `make targets`, `make scan-flush-LEVEL`, `make four-state-LEVEL`, `make clock-tree`, `make flat-timing` | the project's own checks on the final databases; `make targets-bad-inputs`, `make scan-flush-fault-LEVEL`, `make four-state-fault-LEVEL` and `make timing-bad-input` show each failing on a bad input |
 
 Each flow stage saves a database under `build/LEVEL/results/` and runs again only when the
 content of its inputs changes. `build/` may be a link to a cache folder.
@@ -81,6 +94,7 @@ content of its inputs changes. `build/` may be a link to a cache folder.
 - `doc/interface.rst`: ports, registers, result words, collision rules and resets.
 - `doc/floorplan.rst`: outlines, macro and pin placement, power grid and port budgets of both levels.
 - `doc/design_review.rst`: the review findings, their fixes and the tests that cover them.
+- `doc/bank_access.rst`: access latency and request and return slack of every decoder-bank pair.
 - `runs/`: the table of runs and a record of each run that decided something.
 
 ## Layout of the repository
@@ -95,5 +109,5 @@ content of its inputs changes. `build/` may be a link to a cache folder.
 | `designs/` | the design descriptions that `signoff` reads |
 | `constraints/` | SDC of each level in `func` and `shift` mode |
 | `flow/` | OpenROAD-flow-scripts settings and the project's Tcl stages |
-| `scripts/` | the floorplan and scan check, layout pictures |
+| `scripts/` | the floorplan, target, scan flush, four-state, clock-tree and flat-timing checks, layout pictures |
 | `signoff/` | locked limits, sign-off configurations and the pending list |
