@@ -12,7 +12,7 @@ survivor RAMs (14 SRAM macros in all).
 ![Routed top level: three decoder partitions along the south edge, the banks and the top logic in the north band](runs/hsscch_detector_routed.png)
 
 The design is **not signed off**. Both levels are routed and streamed to GDS, and `signoff` has
-run whole on both. The top level routes clean and meets setup; the partition misses setup at
+run whole on both. The top level routes clean, passes LVS and meets setup; the partition misses setup at
 SS by 72 ps and keeps 386 router violations, because its detailed route was cut short. Every
 miss stands in `signoff/pending` with its figure. The RTL is frozen at commit baae1ca (two
 simulation-only assertion guards were added later, with the synthesized netlist unchanged).
@@ -25,19 +25,19 @@ timing views, or at the top on the partition's timing views, are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 800 MHz (1.25 ns), slack >= 0 | top +90.5 ps (flow, routed); partition -72.3 ps (sign-off, 1,585 of 13,526 endpoints); flat across both levels -72.3 ps, all inside the partitions | `runs/viterbi_decoder_route.rst`, `runs/hsscch_detector_route.rst`, `make flat-timing` |
-| hold at SS and FF | slack >= 0 | partition +19.9 / +11.2 ps (sign-off); between registers across both levels +25.2 / +0.3 ps; port paths in flat timing and the top's scan input in shift miss by up to 57 ps | sign-off, `make flat-timing` |
+| core clock, setup at SS with 5% OCV | 800 MHz (1.25 ns), slack >= 0 | top: setup met in every mode and corner (sign-off); partition -72.3 ps (sign-off, 1,585 of 13,526 endpoints); flat across both levels -72.3 ps, all inside the partitions | `runs/viterbi_decoder_route.rst`, `runs/hsscch_detector_route.rst`, `make flat-timing` |
+| hold at SS and FF | slack >= 0 | partition +19.9 / +11.2 ps (sign-off); between registers across both levels +25.2 / +0.3 ps; the top's scan input misses hold in shift by 17.7 ps (sign-off), and input ports in flat timing by up to 57 ps | sign-off, `make flat-timing` |
 | part-1 decision | at most 1,024 cycles | 808 cycles | top testbench, `+test=workload` |
 | bank access, every decoder-bank pair | at most 4 cycles | 4 cycles for all 24 pairs | crossbar unit bench, `doc/bank_access.rst` |
 | request and return slack at SS, every pair | reported | request +353.4 to +552.7 ps, return +299.0 to +500.3 ps (flat, routed, extracted) | `doc/bank_access.rst` |
-| placed cells | about 52,000 | about 121,000: 34,072 per partition, about 19,900 at the top | sign-off figures, `runs/decoder_count.rst` |
+| placed cells | about 52,000 | 121,241: 34,072 per partition and 19,025 at the top, fill and taps aside | `make targets`, `runs/decoder_count.rst` |
 | SRAM macros | 14 | 14 (6 fakeram7_64x256, 8 fakeram7_64x21) | |
 | outline | 1.6:1, long side east-west, 56% at RTL freeze | 266.868 x 166.860 um, 44,529.6 um2, 55.98% (frozen) | `doc/plan.rst`, section RTL freeze |
 | partition start utilization | at most 68% (plan, changed from 60%) | 67.9% of 86.40 x 126.36 um | `runs/hsscch_detector_band.rst` |
-| SLVT share | at most 32% of all cells | see `make targets` | `scripts/check_targets.py` |
+| SLVT share | at most 32% of all cells | 0.10% (120 of 121,241) | `make targets` |
 | pins | soft bits west, result east, register port and strobe north | as specified; partition ports on its north edge | `scripts/check_floorplan.py` |
 | routing | signals M2 to M7, M8 and M9 for power | no signal above M7 at either level; top 0 router violations; partition 386 left | sign-off `routing` |
-| static IR drop | 3% per rail (2% top, 1% partition) | partition 0.73% (VSS), top in its sign-off run | sign-off `ir` |
+| static IR drop | 3% per rail (2% top, 1% partition) | partition 0.73% (VSS), top 2.46% (VDD): missed, 3.16% together | sign-off `ir`, `make targets` |
 | scan | 16 chains, each flushes in shift | 16 chains flush (12 through the partitions) | `make scan-flush-hsscch_detector` |
 | reset | no control output unknown after reset | none unknown at either level | `make four-state-hsscch_detector` |
 | clock trees | insertion 400 ps, skew 60 ps (whole), partition skew 20 ps (plan) | insertion 558.8 ps, skew 151.1 ps, partition skew 32.0 ps: missed | `make clock-tree` |
@@ -60,6 +60,8 @@ Open:
   on the final views (`make` does that from a clean checkout).
 - The top's repair on its routed database crashed in the router (connectivity break on
   `soft1_data[5]`), so the top's scan inputs miss hold in shift by 17.7 ps.
+- The top's static IR drop is 2.46% against its 2% share: its M8 and M9 grid needs more straps
+  or vias down to the partitions' M7 pins.
 - The clock trees miss the project's insertion and skew targets, because the top's registers
   wait for the partitions' own trees (`make clock-tree`).
 - `make signoff` has not been run from a clean checkout; the figures come from the stage-by-stage
@@ -75,7 +77,7 @@ Icarus Verilog, KLayout and Python 3. The project's sign-off is the installed co
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test and case replay, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the crossbar unit bench, the decoder flow through detailed placement with its placed-database gate (constraints that match nothing, unconstrained endpoints, illegal macros, unconnected supply pins), its floorplan check and early sign-off, and the top's synthesis with its early sign-off. It took 27 minutes on 15 cores from a clean checkout |
+| `make ci` | the test command: model self-test and case replay, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the crossbar unit bench, the decoder flow through detailed placement with its placed-database gate (constraints that match nothing, unconstrained endpoints, illegal macros, unconnected supply pins), its floorplan check and early sign-off, and the top's synthesis with its early sign-off. It took 25 minutes on 15 cores from a clean checkout with an empty HOME |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make bench` | both levels' testbenches through `signoff`, and the crossbar unit bench |
 | `make place-viterbi_decoder` | the partition from RTL through detailed placement |
