@@ -36,4 +36,12 @@ power on the workload, TT   22.68 mW           the partitions' own plus the top'
 gate-level runs             14 of 14           24 of 24
 =========================== ================== ==================
 
-Not run: ``make signoff`` from a clean checkout, and a whole top run with ``--record``.
+A second whole run of the partition with ``--record``, on the same database and the current
+pending list, wrote its row to ``runs/signoff.csv`` and ended::
+
+    SIGNOFF FAIL viterbi_decoder (not signed off): 23 passed; failed: record; open: routing,
+    lvs, slack, electrical
+
+record failed only on the pending row that waited for it, which is now removed, so the
+partition's verdict on this database is OPEN. Not run: ``make signoff`` from a clean checkout,
+and a whole top run with ``--record``.

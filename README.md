@@ -97,7 +97,7 @@ content of its inputs changes. `build/` may be a link to a cache folder.
 - `doc/floorplan.rst`: outlines, macro and pin placement, power grid and port budgets of both levels.
 - `doc/design_review.rst`: the review findings, their fixes and the tests that cover them.
 - `doc/bank_access.rst`: access latency and request and return slack of every decoder-bank pair.
-- `runs/`: the table of runs and a record of each run that decided something.
+- `runs/`: the table of runs and a record of each run that decided something; `runs/signoff_first_pass.rst` gives the verdicts of the first whole sign-off runs.
 
 ## Layout of the repository
 
