@@ -13,6 +13,7 @@
     "rtl/decoder/fetch_unit.sv",
     "rtl/decoder/job_intake.sv",
     "rtl/decoder/path_metric_store.sv",
+    "rtl/decoder/read_select.sv",
     "rtl/decoder/survivor_memory.sv",
     "rtl/decoder/traceback.sv",
     "rtl/decoder/viterbi_decoder.sv",

@@ -11,14 +11,15 @@ import odb
 # Targets by level
 TARGETS = {
     "viterbi_decoder": {
-        "start_utilization_max": 0.68,
-        "placed_utilization_max": 0.80,
+        "start_utilization_max": 0.64,
+        "placed_utilization_max": 0.70,
         "macros": {"fakeram7_64x256": 2},
         "macro_orientations": {"R0", "MY"},
         "macro_halo_um": 2.16,
         "macro_column": True,
         "pin_sides": [(r".*", "north")],
         "pin_order": ["job_", "fetch_", "report_", "scan_", "core_"],
+        "centre_pins": ["core_clk"],
         "signal_layers": ("M2", "M7"),
         "supply_pin_layer": "M7",
         "chain_clocks": ["core_clk"] * 4,
@@ -29,7 +30,7 @@ TARGETS = {
         "aspect_ratio": 1.6,
         "partition": "viterbi_decoder",
         "decoders": 3,
-        "partition_start_utilization_max": 0.68,
+        "partition_start_utilization_max": 0.64,
         "partition_channel_um": 1.08,
         "bank_row_offset_um": 1.08,
         "placed_utilization_max": 0.70,
@@ -294,10 +295,18 @@ report(not pin_faults, "pins/sides_and_layers", f"{signal_count} signal pins che
 if target["pin_order"]:
     groups = []
     for x, name in sorted(positions):
+        if name in target.get("centre_pins", []):
+            continue
         group = next((index for index, prefix in enumerate(target["pin_order"]) if name.startswith(prefix)),
                      len(target["pin_order"]))
         groups.append(group)
     report(groups == sorted(groups), "pins/order", f"interfaces along the edge: {' '.join(target['pin_order'])}")
+die_box = block.getDieArea()
+for name in target.get("centre_pins", []):
+    x = next((x for x, pin in positions if pin == name), None)
+    offset = None if x is None else abs(x - (die_box.xMin() + die_box.xMax()) / 2) / dbu
+    report(offset is not None and offset <= 1.0, f"pins/centre/{name}",
+           "no pin" if offset is None else f"{offset:.2f} um from the middle of the edge, limit 1 um")
 
 # Scan flops, their share and their enable
 flops = [inst for inst in instances if re.match(r"(DFF|SDF|DHL|DLL)", inst.getMaster().getName())]

@@ -1,6 +1,7 @@
 # Clock tree and timing repair
 
 source $::env(PROJECT_ROOT)/flow/viterbi_decoder/corners.tcl
+source $::env(PROJECT_ROOT)/flow/common/slvt_swap.tcl
 set corners {slow fast}
 open_corners $corners $::env(RESULTS_DIR)/3_place.odb $::env(SDC_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
@@ -57,9 +58,10 @@ estimate_parasitics -placement
 report_clock_skew > $::env(REPORTS_DIR)/4_cts_skew.txt
 report_corners $::env(REPORTS_DIR)/4_cts_before_repair.txt $corners
 
-# Repair setup, then hold at both corners with margin
+# Repair setup with margin for the routes, swap what is still short to SLVT, then repair hold
 repair_design -verbose
-repair_timing -setup -setup_margin $::env(VITERBI_SETUP_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(VITERBI_ROUTE_SETUP_MARGIN) -verbose
+swap_to_slvt $::env(VITERBI_ROUTE_SETUP_MARGIN) $::env(VITERBI_SLVT_BUDGET) $::env(REPORTS_DIR)/4_cts_slvt.txt
 repair_timing -hold -hold_margin $::env(VITERBI_HOLD_MARGIN) -verbose
 detailed_placement
 optimize_mirroring

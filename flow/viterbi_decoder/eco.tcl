@@ -2,6 +2,7 @@
 
 source $::env(PROJECT_ROOT)/flow/viterbi_decoder/corners.tcl
 source $::env(PROJECT_ROOT)/flow/common/eco_nets.tcl
+source $::env(PROJECT_ROOT)/flow/common/route_check.tcl
 set corners {slow fast}
 set ::clock_tree_built 1
 open_corners $corners $::env(RESULTS_DIR)/5_2_route.odb $::env(SDC_FILE)
@@ -26,13 +27,17 @@ foreach corner $corners {
         set hold_ok 0
     }
 }
-if {!$::env(VITERBI_ECO) || ($setup_ok && $hold_ok)} {
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]
+puts "eco: $electrical slew, capacitance and fanout violations"
+if {!$::env(VITERBI_ECO) || ($setup_ok && $hold_ok && $electrical == 0)} {
     puts "eco: no change (repair [expr {$::env(VITERBI_ECO) ? {not needed} : {turned off}}])"
     file copy -force $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_3_eco.odb
 } else {
     # Repair on the extracted parasitics, then route what moved
     set before [net_signatures $block]
     global_route -start_incremental
+    repair_design -verbose
     repair_timing -setup -setup_margin $::env(VITERBI_ECO_SETUP_MARGIN) -verbose
     repair_timing -hold -hold_margin $::env(VITERBI_ECO_HOLD_MARGIN) -verbose
     detailed_placement
@@ -43,10 +48,8 @@ if {!$::env(VITERBI_ECO) || ($setup_ok && $hold_ok)} {
     global_connect
     detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
         -droute_end_iter $::env(VITERBI_ROUTE_ITERATIONS) -drc_report_iter_step 5 -verbose 1
-    if {![design_is_routed]} {
-        error "some nets are left unrouted after the ECO"
-    }
-    check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas.txt
+    check_route_complete $::env(REPORTS_DIR)/5_3_eco_antennas.txt
+    check_route_report $::env(REPORTS_DIR)/5_3_eco_drc.rpt
 
     # Save before extraction, which drops the router's patches, then time the patched database
     write_db $::env(RESULTS_DIR)/5_3_eco.odb

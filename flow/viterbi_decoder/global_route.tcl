@@ -1,6 +1,7 @@
 # Global route and repair on its parasitics
 
 source $::env(PROJECT_ROOT)/flow/viterbi_decoder/corners.tcl
+source $::env(PROJECT_ROOT)/flow/common/slvt_swap.tcl
 set corners {slow fast}
 set ::clock_tree_built 1
 open_corners $corners $::env(RESULTS_DIR)/4_cts.odb $::env(SDC_FILE)
@@ -16,7 +17,8 @@ global_route -congestion_iterations 50 -verbose \
 estimate_parasitics -global_routing
 report_corners $::env(REPORTS_DIR)/5_1_grt_before_repair.txt $corners
 repair_design -verbose
-repair_timing -setup -setup_margin $::env(VITERBI_SETUP_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(VITERBI_ROUTE_SETUP_MARGIN) -verbose
+swap_to_slvt $::env(VITERBI_ROUTE_SETUP_MARGIN) $::env(VITERBI_SLVT_BUDGET) $::env(REPORTS_DIR)/5_1_grt_slvt.txt
 repair_timing -hold -hold_margin $::env(VITERBI_HOLD_MARGIN) -verbose
 global_route -start_incremental
 detailed_placement

@@ -40,6 +40,11 @@ foreach interface $interfaces {
     }
 }
 
+# Put the clock port in the middle of the edge, so that every copy's tree starts at its centre
+# whatever its orientation at the top
+set order [lsearch -all -inline -not -exact $order core_clk]
+set order [linsert $order [expr {([llength $order] + 1) / 2}] core_clk]
+
 # Spread the ports over the north edge on the pin layer's tracks
 set layer [[ord::get_db_tech] findLayer $::env(VITERBI_PIN_LAYER)]
 set tracks [[$block findTrackGrid $layer] getGridX]

@@ -1,14 +1,16 @@
 # flow/viterbi_decoder rules after placement
 
-# Clock tree: LVT buffers up to x12, the largest at the root
-VITERBI_CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# Clock tree: SLVT buffers up to x12, the largest at the root
+VITERBI_CLOCK_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+
+# Scan flops may be resized from the tree on; synthesis and the scan swap keep them out
+VITERBI_ROUTE_DONT_USE = $(filter-out SDF*,$(VITERBI_DONT_USE))
 
 # Hold margin in ps at both corners; flat timing reads hold inside a block a few ps worse than alone
 VITERBI_HOLD_MARGIN = 15
 
-# Detailed route. At 68% the partition's router ends about 20 minutes an iteration with
-# thousands of violations left, so the number of iterations is capped.
-VITERBI_ROUTE_ITERATIONS = 3
+# Detailed route to the router's own limit; the stage fails on any violation left
+VITERBI_ROUTE_ITERATIONS = 64
 
 # Routed-database repair margins in ps; sign-off's extraction and flat timing read a few ps worse
 VITERBI_ECO_SETUP_MARGIN = 10
@@ -22,7 +24,8 @@ VITERBI_VIEWS = $(VITERBI_BUILD)/views
 VITERBI_VIEW_SOURCE ?= 6_final
 VITERBI_VIEW_CORNERS = slow fast typical
 
-VITERBI_ROUTE_COMMON = $(VITERBI_COMMON) $(VITERBI_FLOW)/route.mk $(VITERBI_FLOW)/corners.tcl
+VITERBI_ROUTE_COMMON = $(VITERBI_COMMON) $(VITERBI_FLOW)/route.mk $(VITERBI_FLOW)/corners.tcl \
+	flow/common/slvt_swap.tcl flow/common/route_check.tcl
 
 # Run one of the stages after placement with its settings
 # $(1) stage script, $(2) log name
@@ -31,7 +34,8 @@ viterbi_route_run = $(call viterbi_run,$(1),$(2)) \
 	VITERBI_HOLD_MARGIN=$(VITERBI_HOLD_MARGIN) \
 	VITERBI_ROUTE_ITERATIONS=$(VITERBI_ROUTE_ITERATIONS) \
 	VITERBI_ECO=$(VITERBI_ECO) VITERBI_ECO_SETUP_MARGIN=$(VITERBI_ECO_SETUP_MARGIN) \
-	VITERBI_ECO_HOLD_MARGIN=$(VITERBI_ECO_HOLD_MARGIN)
+	VITERBI_ECO_HOLD_MARGIN=$(VITERBI_ECO_HOLD_MARGIN) \
+	'DONT_USE_CELLS=$(VITERBI_ROUTE_DONT_USE)'
 
 .PHONY: cts-viterbi_decoder global_route-viterbi_decoder route-viterbi_decoder eco-viterbi_decoder fill-viterbi_decoder \
 	final-viterbi_decoder gds-viterbi_decoder views-viterbi_decoder

@@ -28,8 +28,8 @@ module path_metric_store (
   logic [15:0]      load_high;
   logic [15:0]      keep_low;
   logic [15:0]      keep_high;
-  logic [15:0]      read_a;
-  logic [15:0]      read_b;
+  logic [3:0][15:0] read_a;
+  logic [3:0][15:0] read_b;
   logic             preset_zero;
   logic [13:0]      metric [256];
 
@@ -79,9 +79,17 @@ module path_metric_store (
     end
   end
 
-  always_ff @(posedge clk) begin
-    read_a <= read_a_next;
-    read_b <= read_b_next;
+  // Register the read selects once for each group of four butterflies. A single register fans out
+  // to 224 multiplexer inputs, which cost the add-compare-select loop about 250 ps at the slow
+  // corner. Each copy is a module instance of its own, so that synthesis keeps the copies apart.
+  for (genvar group = 0; group < 4; group++) begin : g_select
+    read_select u_read_select (
+      .clk         (clk),
+      .read_a_next (read_a_next),
+      .read_b_next (read_b_next),
+      .read_a      (read_a[group]),
+      .read_b      (read_b[group])
+    );
   end
 
   // Write network: butterfly L[7:4] writes L in pair bits 0 to 3, butterfly L[3:0] in pair bits 4 to 7
@@ -121,8 +129,8 @@ module path_metric_store (
       operand_a[butterfly] = 14'd0;
       operand_b[butterfly] = 14'd0;
       for (int index = 0; index < 16; index++) begin
-        operand_a[butterfly] = operand_a[butterfly] | ({14{read_a[index]}} & source_a[index]);
-        operand_b[butterfly] = operand_b[butterfly] | ({14{read_b[index]}} & source_b[index]);
+        operand_a[butterfly] = operand_a[butterfly] | ({14{read_a[butterfly / 4][index]}} & source_a[index]);
+        operand_b[butterfly] = operand_b[butterfly] | ({14{read_b[butterfly / 4][index]}} & source_b[index]);
       end
       operand_a[butterfly] = operand_a[butterfly] ^ BIAS;
       operand_b[butterfly] = operand_b[butterfly] ^ BIAS;
