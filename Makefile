@@ -13,6 +13,7 @@ include flow/hsscch_detector/rules.mk
 include scripts/targets.mk
 include tb/netlist.mk
 include scripts/timing.mk
+include scripts/handoff.mk
 
 # Function checks of each level: lock, design, bench, coverage and mutants
 CI_CHECKS ?= lock,design,bench,coverage,mutants
@@ -42,13 +43,35 @@ ci-function:
 	$(MAKE) ci-function-viterbi_decoder
 	$(MAKE) ci-function-hsscch_detector
 
-# Test command of the README: the flow and the function checks side by side. Make stops at
-# the first failing step, so the count is printed only when all eleven have passed.
+# Test command of the README: the quick checks, then the function checks beside the flow. Every
+# step runs and leaves its result in CI_STATUS, and the count line is made from those results.
+# CI_FAIL=STEP fails that step after it has run, to show that a failure is counted.
 CI_FLOW_CORES ?= 8
+CI_FIRST ?= model-check cases-replay crossbar
+CI_FUNCTION ?= ci-function-viterbi_decoder ci-function-hsscch_detector
+CI_FLOW ?= ci-flow
+CI_FAIL ?=
+CI_STATUS = build/ci/steps.txt
+ci_steps = for step in $(1); do \
+	if $(MAKE) --no-print-directory $$step && [ "$$step" != "$(CI_FAIL)" ]; then \
+		echo "pass  $$step" >> $(CI_STATUS); else echo "FAIL  $$step" >> $(CI_STATUS); fi; done
+
+.PHONY: ci-function-lane ci-flow-lane
 ci:
-	$(MAKE) model-check cases-replay crossbar
-	$(MAKE) -j2 ci-function ci-flow BENCH_CORES=6
-	@echo "ci: 11 passed, 0 failed"
+	@mkdir -p build/ci && rm -f $(CI_STATUS) && touch $(CI_STATUS)
+	@$(call ci_steps,$(CI_FIRST))
+	@$(MAKE) --no-print-directory -j2 ci-function-lane ci-flow-lane BENCH_CORES=6
+	@cat $(CI_STATUS)
+	@passed=$$(grep -c '^pass' $(CI_STATUS)); failed=$$(grep -c '^FAIL' $(CI_STATUS)); \
+	missing=$$(( $(words $(CI_FIRST) $(CI_FUNCTION) $(CI_FLOW)) - passed - failed )); \
+	[ $$missing -eq 0 ] || { echo "ci: $$missing steps left no result"; failed=$$((failed + missing)); }; \
+	echo "ci: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+ci-function-lane:
+	@$(call ci_steps,$(CI_FUNCTION))
+
+ci-flow-lane:
+	@$(call ci_steps,$(CI_FLOW))
 
 clean:
 	rm -rf build/*

@@ -8,8 +8,9 @@ written from it. The design behind it is described in *HS-SCCH detector*.
 Top-level ports
 ---------------
 
-Every output comes from a register, and every input goes to a register first (through at most
-an enable or reset multiplexer).
+Every output but ``scan_out`` comes from a register, and every input goes to a register first
+(through at most an enable or reset multiplexer). Each ``scan_out`` bit is the last flop of its
+chain through an AND gate with ``scan_en``, so it is 0 whenever ``scan_en`` is low.
 
 ======================= ===== ============== ===========================================================
 port                    dir   width          description

@@ -295,6 +295,88 @@ The port budgets are those of the statement of work: soft-bit ports 625 ps, resu
 slot strobe 500 ps and register port 2.0 ns, each in and out. Every port goes straight to or from
 a register, so each side keeps the rest of the cycle for one wire and one register.
 
+Corrected size
+--------------
+
+The statement of work puts the detector at about 52,000 placed cells. With ``DECODERS`` = 3 it
+synthesizes to 113,088 cells and places about 121,000 (taps and fill aside), with the same 14
+SRAM macros, and that is the planned size. Every unit below carries a function of this
+specification, and none was padded or cut to meet a count. The gap comes from the first estimate
+of 2,800 um\ :sup:`2` of cells per decoder and 900 um\ :sup:`2` at the top. In ASAP7 the path
+metric store alone, with its read network and write multiplexers around 3,584 metric flops,
+maps to about 18,800 small cells, and the four input units and the result queue make the top
+more than twice its estimate.
+
+One decoder partition, from ``make synth-viterbi_decoder`` at commit ac79a91
+(``build/viterbi_decoder/reports/synth_stat.txt``, which keeps the hierarchy):
+
+=================================================== =========== =========== ===========
+unit                                                instances   cells each  total
+=================================================== =========== =========== ===========
+``path_metric_store``, without its read selects     1           18,559      18,559
+``read_select``                                     4           64          256
+``acs_butterfly``                                   16          494         7,904
+``branch_metric``                                   1           2,361       2,361
+``survivor_memory`` (and 2 fakeram7_64x256)         1           1,150       1,150
+``traceback``                                       1           1,090       1,090
+``decoder_control``                                 1           371         371
+``fetch_unit``                                      1           281         281
+``job_intake``                                      1           116         116
+``acs_array``, ``clock_gate``, top module's own     1           10          10
+one decoder, of which 3,233 synthesis buffers                               32,098
+=================================================== =========== =========== ===========
+
+The top's synthesis flattens the design before mapping, so its statistics give no units. The
+split below comes from the same elaborated design
+(``build/hsscch_detector/results/1_1_yosys_canonicalize.rtlil`` of ``make synth-hsscch_detector``,
+RTL frozen at baae1ca) mapped without flattening, to the same LVT libraries at SS with the same
+cells kept out::
+
+    yosys> read_rtlil 1_1_yosys_canonicalize.rtlil; synth -top hsscch_detector
+    yosys> dfflibmap -liberty ...; abc -D 1250 -liberty ...; opt_clean -purge; stat
+
+It gives 15,195 cells, against 15,211 in the flow's flat netlist once its 1,583 buffers are left
+out, so the split holds to within a few cells:
+
+=================================================== =========== ============== ===========
+unit                                                instances   cells each     total
+=================================================== =========== ============== ===========
+``input_unit`` with its ``mask_generator``          4           1,417 to 1,497 5,784
+``soft_bank``                                       8           237            1,896
+``code_selector``                                   1           1,610          1,610
+``result_queue``                                    1           1,311          1,311
+``config_sync`` with its five ``sync_cell``         1           1,134          1,134
+``config_store``                                    1           927            927
+``report_arbiter``                                  1           660            660
+``register_block``                                  1           571            571
+``bank_crossbar``                                   1           523            523
+``crc_checker``                                     1           467            467
+``scheduler``                                       1           275            275
+``reset_sync``                                      2           8              16
+``hsscch_detector``'s own cells                     1           21             21
+top logic mapped by unit                                                       15,195
+=================================================== =========== ============== ===========
+
+The whole design:
+
+=================================================== =========== =========== ===========
+item                                                instances   cells each  total
+=================================================== =========== =========== ===========
+``viterbi_decoder``, synthesized (commit ac79a91)   3           32,098      96,294
+top logic, synthesized (frozen RTL)                 1           16,794      16,794
+all levels, synthesized                                                     113,088
+``viterbi_decoder``, placed (layout of ea8af3f)     3           34,072      102,216
+top logic, placed (layout of ea8af3f)               1           19,025      19,025
+all levels, placed                                                          121,241
+fakeram7_64x256                                     6           1           6
+fakeram7_64x21                                      8           1           8
+=================================================== =========== =========== ===========
+
+The placed counts come from the whole sign-off runs of the layouts of commit ea8af3f (*First
+whole sign-off runs*), whose partition synthesized to 31,894 cells. The partition of commit
+ac79a91 synthesizes 204 cells more, for the read-select registers of each butterfly group, so
+its layout will place a few hundred cells more than the table shows.
+
 Floorplan and power
 -------------------
 

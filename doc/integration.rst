@@ -1,0 +1,329 @@
+Integration
+===========
+
+``hsscch_detector`` is a hard block of 266.868 x 166.860 um that you place as one macro. Its
+three ``viterbi_decoder`` partitions stand along its south edge, and its own logic and eight bank
+RAMs fill a band along the north edge. It runs on two asynchronous clocks, ``core_clk`` at
+800 MHz and ``reg_clk`` at 200 MHz. It takes the soft bits on its west edge, gives the results on
+its east edge and has its register port, clocks, resets and scan ports on its north edge. What
+the ports do is specified in *Interface*, and the pin positions are listed in *Pin order*.
+
+Figures marked "previous layout" come from the layouts of commit ea8af3f and the runs named with
+them (the whole sign-off runs are recorded in *First whole sign-off runs*). They will change when
+both levels are rebuilt, and the "final layout" columns are kept for the figures of the closed
+design. The block is not signed off yet.
+
+Outline and keep-outs
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - item
+     - value
+   * - outline
+     - 266.868 x 166.860 um (44,529.6 um\ :sup:`2`), origin at the south-west corner
+   * - rows
+     - inset 1.08 um from the west and east edges and 0.54 um from the south and north edges,
+       ending in tap cells
+   * - blocked layers
+     - M1 to M9 over the whole outline
+   * - signal pins
+     - M4 on the west and east edges, M5 on the north edge, 0.084 um deep, none on the south edge
+   * - supply pins
+     - M9 straps across the whole height, reaching the north and south edges
+
+The abstract blocks every routing layer of the kit up to M9 over the whole outline, so you route
+nothing across the block. You reach the west and east pins on M4 and the north pins on M5 from
+outside the outline, and the supply straps on M9 from above or at their ends. The pin edges
+follow the statement of work (soft bits west, results east, register port and strobe north), so
+the block is meant to be placed R0.
+
+Supplies and IR drop
+--------------------
+
+The block has one supply pair, VDD and VSS. Its pins are 12 VDD and 13 VSS straps on M9, each
+1.6 um wide, on a 21.6 um pitch, running the full height of the block. Inside, M8 straps over
+the whole core join the partitions' M7 supply pins, and the top's logic is fed by M5 to M7
+straps and M1 and M2 rails. You connect your grid to every M9 strap.
+
+The static drop is limited to 3% of the supply per rail for the block as a whole, measured with
+the supply ideal at the M9 pins. The drops of the two levels add, so the partition takes 1% and
+the top 2%. The drop of your own grid up to the M9 pins is not part of these figures and comes
+on top. The analysis counts 2.5 mW for each fakeram7_64x256 and 0.4 mW for each fakeram7_64x21.
+The figures below come from the ``ir`` check of the whole sign-off run of each level (``signoff
+run signoff/viterbi_decoder.toml`` and ``signoff/hsscch_detector.toml``), and their sum per rail
+from ``make targets``.
+
+=========================== ======= =============================== ==============
+level                       share   previous layout                 final layout
+=========================== ======= =============================== ==============
+``viterbi_decoder``         1%      0.73% (5.09 mV, VSS)
+``hsscch_detector`` top     2%      2.46% (17.24 mV, VDD)
+block, per rail             3%      3.16% (VDD), 3.15% (VSS)
+=========================== ======= =============================== ==============
+
+The previous layout misses both the top's share and the block's 3%. Its sign-off run gives
+95.2 mW for the block on the testbench's workload at TT, with the partitions counted by their
+own run's power and the RAMs at the fixed figures above, so the power is an estimate.
+
+Clocks
+------
+
+============ ======== ======== ============= ============
+clock        func     shift    setup margin  hold margin
+============ ======== ======== ============= ============
+``core_clk`` 1.25 ns  10 ns    40 ps         10 ps
+``reg_clk``  5.0 ns   10 ns    150 ps        10 ps
+============ ======== ======== ============= ============
+
+The two clocks are asynchronous in both modes. The only crossing is the handshake of the
+configuration snapshot and the status inside the block, so you need no timing relation between
+them.
+
+Every port budget counts from the mean arrival of the clock at the block's own registers, not
+from the clock pin. The register at the far end of a port path must see the clock at that mean
+arrival, so your tree must reach the block's clock pin earlier than your own registers by the
+block's insertion delay. The Liberty views count the tree into every arc and give the insertion
+as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin, so a tree builder that
+reads them balances the pin for you.
+
+Insertion delay from the clock pin in the previous layout, from ``make clock-tree`` and from the
+Liberty views of ``make views-hsscch_detector``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 22 22 16
+
+   * - sinks
+     - SS
+     - FF
+     - final layout
+   * - ``core_clk``, the top's registers, which hold every port
+     - 460.1 to 503.5 ps, mean 473.3 ps
+     - 271.8 to 303.7 ps, mean 280.5 ps
+     -
+   * - ``core_clk``, bank RAMs
+     - 495.7 to 558.8 ps
+     - 292.5 to 355.7 ps
+     -
+   * - ``core_clk``, every sink, the partitions' included
+     - 407.7 to 558.8 ps
+     - 249.3 to 355.7 ps
+     -
+   * - ``core_clk``, Liberty view, rising edge
+     - 135.7 to 532.1 ps
+     - 87.2 to 338.7 ps
+     -
+   * - ``reg_clk``, Liberty view, rising edge
+     - 124.6 to 141.5 ps
+     - 70.6 to 81.9 ps
+     -
+
+The minimum of the ``core_clk`` view lies near the arrival at the partitions' clock pins (144.8
+to 158.8 ps at SS), behind which each partition adds its own tree. The project's targets are
+400 ps of insertion and 60 ps of skew over every sink, which the previous layout misses with
+558.8 ps and 151.1 ps at SS.
+
+Port budgets
+------------
+
+The figures are the outside share of each path, written in the constraints as input and output
+delays from the mean clock arrival. The block keeps the rest of the period, less the setup
+margin. Every minimum delay is 0, every input is driven by a BUFx4_ASAP7_75t_L and every output
+carries 10 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 24 18
+
+   * - ports
+     - clock
+     - func
+     - shift
+   * - ``softN_valid``, ``softN_data``, ``softN_code``, ``softN_part``, ``softN_ready``
+     - ``core_clk``
+     - 625 ps in and out
+     - 4,000 ps
+   * - ``result_ready``, ``result_valid``, ``result_data``
+     - ``core_clk``
+     - 560 ps in and out
+     - 4,000 ps
+   * - ``slot_strobe``
+     - ``core_clk``
+     - 500 ps in
+     - 4,000 ps
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``
+     - ``reg_clk``
+     - 2,000 ps in and out
+     - 4,000 ps
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``core_clk``
+     - inputs held at 0, outputs 0
+     - 4,000 ps
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``reg_clk``
+     - inputs held at 0, outputs 0
+     - 4,000 ps
+   * - ``scan_en``
+     - none
+     - held at 0
+     - held at 1
+   * - ``core_rst_n``, ``reg_rst_n``
+     - none
+     - 1,250 ps, no hold check
+     - as in func
+
+The resets assert asynchronously and reach only the clear pins of their synchronizers, so their
+wires are bounded to one core cycle instead of being timed against a clock. The limits are
+those of the block's sign-off configuration, and the constraints are
+``constraints/hsscch_detector.func.sdc`` and ``constraints/hsscch_detector.shift.sdc``. Both
+source the sign-off tool's ``sdc.tcl`` for ``at_mean_arrival``, which turns each budget into a
+delay from the mean clock arrival, so you need that file to read them.
+
+Paths from an input to an output
+--------------------------------
+
+The only combinational paths from an input port to an output port run from ``scan_en`` to each
+``scan_out`` bit, through the AND gate that the flow places after each chain. No budget applies
+to them, because ``scan_en`` is a constant in both modes (0 in ``func``, 1 in ``shift``), so
+``scan_out`` is 0 in functional operation and follows the last flop of its chain in shift. The
+delays below are from the previous layout at SS, with its extracted parasitics, the BUFx4 driver
+and 10 fF:
+
+=================================== ======================= ================
+path                                delay at SS             final layout
+=================================== ======================= ================
+``scan_en`` to ``scan_out[3:0]``    149.3 to 159.6 ps
+``scan_en`` to ``scan_out[7:4]``    1,858.3 to 1,869.6 ps
+``scan_en`` to ``scan_out[11:8]``   672.0 to 796.3 ps
+``scan_en`` to ``scan_out[14:12]``  796.9 to 850.3 ps
+``scan_en`` to ``scan_out[15]``     2,244.5 ps
+=================================== ======================= ================
+
+Every other output comes from a register, and every other input goes to a register.
+``reg_addr`` reaches the read-data register but not ``reg_rdata`` itself, and ``result_ready``
+reaches the result queue's registers through seven cells (456.5 ps at SS) and no output. The
+partition has no such path either, as its timing views hold no combinational arc. To repeat the
+search on a new layout, read the slow libraries, the views of the partition and the bank RAM,
+the netlist and the SPEF into ``sta``, link ``hsscch_detector`` and run
+``report_checks -from [all_inputs] -to [all_outputs] -unconstrained``.
+
+Resets
+------
+
+``core_rst_n`` and ``reg_rst_n`` are active low and assert asynchronously. Each passes through
+its own synchronizer, so the logic sees the reset two clock edges after the pin falls and four
+edges after it rises. Each reset clears its own domain only, and while a domain is in reset its
+ports accept nothing. The two resets may be asserted and released in any order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - reset
+     - minimum length
+     - what it does alone
+   * - ``core_rst_n``
+     - 16 ``core_clk`` cycles
+     - Drops every transfer, candidate and queued result, clears the counters and resets the
+       decoders with their clock gates open. ``softN_ready`` and ``result_valid`` are 0 during
+       the reset, and every ``softN_ready`` stays 0 afterwards until the core has applied the
+       register side's last snapshot again.
+   * - ``reg_rst_n``
+     - 8 ``reg_clk`` cycles
+     - Returns the shadow and snapshot registers to their reset values and sends those to the
+       core as a new snapshot. ``reg_ack`` is 0 during the reset. Open subframes finish with
+       their own snapshot.
+
+A reset shorter than its minimum is not allowed. The full rules are in *Interface*, section
+Resets.
+
+Scan
+----
+
+The block has full scan with muxed-D flops in 4 x ``DECODERS`` + 4 chains, 16 with three
+decoders. Each chain runs from ``scan_in[k]`` to ``scan_out[k]`` and never mixes clocks:
+
+=========== ============ ========================= ====================================
+chains      clock        flops, previous layout    place
+=========== ============ ========================= ====================================
+0 to 11     ``core_clk`` 1,107 each                four in each partition, decoder d on
+                                                   chains 4d to 4d + 3
+12 to 14    ``core_clk`` 817, 818 and 818          the top's core logic
+15          ``reg_clk``  280                       the top's register side
+=========== ============ ========================= ====================================
+
+To shift, hold both resets high, set ``scan_en`` to 1 and run both clocks at up to 100 MHz.
+``scan_en`` is also the test enable of every decoder clock gate, so the decoders shift with their
+gates open. In the previous layout the longest chain takes 1,107 shift cycles to load. To capture, set ``scan_en`` to 0
+and pulse the clocks. ``scan_en`` reaches every scan flop through a buffer tree that no mode
+times, so change it only while the clocks are stopped, or at least one 10 ns shift period before
+the next clock edge. A shift simulation through every chain passed on the previous layout's
+netlists (``make scan-flush-hsscch_detector``). In functional operation tie ``scan_en`` and
+``scan_in`` low.
+
+Decoder count
+-------------
+
+The top's ``DECODERS`` parameter sets the number of ``viterbi_decoder`` copies. It is 3, and the
+specification accepts 4. With 4 the block changes for you in three ways. It gains four
+``scan_in`` and four ``scan_out`` pins (20 chains), its partitions become narrower and taller, so
+the pin order changes, and the part-1 decision estimate falls from 853 to 581 cycles. The same
+sizing rules give an outline of about 44,700 um\ :sup:`2`, more than the frozen outline allows,
+so a new outline must be agreed first. Inside the block the change needs the partition's copy
+count in its flow settings, a new floorplan, both levels rebuilt, and the bank access bench and
+the floorplan check extended to 32 decoder-bank pairs.
+
+Hand-off views
+--------------
+
+``make handoff`` builds both levels to GDS from a clean checkout and gathers their views in
+``build/handoff/hsscch_detector`` and ``build/handoff/viterbi_decoder``. It fails if a file below
+is missing or empty or does not hold its level. You need only the top's folder to place the
+block. The partition's folder serves timing across both levels, in which the SPEF of each copy
+is read with ``-path u_decoderN``. In the names below, LEVEL is ``hsscch_detector`` or
+``viterbi_decoder``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 56 14
+
+   * - file
+     - content
+     - estimate
+   * - ``6_final.gds``
+     - layout, the partitions merged in at the top
+     - no
+   * - ``LEVEL.lef``
+     - abstract: outline, pins, M1 to M9 blocked
+     - no
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing model at SS, TT and FF, from the functional constraints and the extracted
+       parasitics, with the clock tree in the arcs
+     - yes
+   * - ``6_final.v``
+     - netlist without taps, fill and decaps
+     - no
+   * - ``6_final.spef``
+     - parasitics of the one extraction corner
+     - no
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - constraints of each mode
+     - no
+   * - ``6_final.sdc``
+     - the functional constraints as the final stage read them
+     - no
+
+Note these limits of the views:
+
+* The kit has typical timing only for both RAMs, so every Liberty view times the RAMs by their
+  typical view at each corner (the constraints derate them by 10%). The top's views also rest on
+  the partition's views. Figures from the Liberty views are estimates.
+* The kit has no layout of either RAM, so their cells are empty in the GDS.
+* The kit's extraction rules (the platform's ``rcx_patterns.rules``) hold one model, model 0,
+  so the flow extracts one corner and there is one SPEF a level, which serves SS, TT and FF
+  alike.
+* The Liberty views hold the functional mode only. Time the shift mode on the netlist with the
+  SPEF and the shift constraints.
