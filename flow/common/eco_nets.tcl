@@ -12,6 +12,10 @@ proc net_signatures {block} {
       set inst [$iterm getInst]
       lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
     }
+    # Count the ports too: a buffer put in at a port moves the port to a new net
+    foreach bterm [$net getBTerms] {
+      lappend pins "port [$bterm getName]"
+    }
     dict set signatures [$net getName] [lsort $pins]
   }
   return $signatures

@@ -62,22 +62,43 @@ proc driving_register {iterm} {
   return NULL
 }
 
-# Hang each bank on the leaf net of the request register that drives its enable
+# Clock each bank by a buffer of its own beside the leaf buffer of the request register that
+# drives its enable. On the leaf net itself, the RAM's clock pin slowed the register's clock edge
+# (75 ps of slew at TT) and arrived up to 60 ps after the registers.
+set db [ord::get_db]
+set block [ord::get_db_block]
+set bank_clock_master [$db findMaster BUFx8_ASAP7_75t_L]
+set index 0
 foreach bank $banks {
   set register [driving_register [$bank findITerm ce_in]]
   if {$register eq "NULL"} {
     error "no register drives the enable of [$bank getName]"
   }
   set leaf [[$register findITerm CLK] getNet]
-  [$bank findITerm clk] connect $leaf
-  puts "hsscch_detector: [$bank getName] clocked from [$leaf getName], beside [$register getName]"
+  set source $leaf
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm A] ne "NULL"} {
+      set source [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  set clk [$bank findITerm clk]
+  set buffer [odb::dbInst_create $block $bank_clock_master bank_clock_buffer$index]
+  set net [odb::dbNet_create $block bank_clock$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  $clk connect $net
+  set box [$clk getBBox]
+  $buffer setLocation [expr {[$box xMin] - 2000}] [expr {[$box yMin]}]
+  $buffer setPlacementStatus PLACED
+  puts "hsscch_detector: [$bank getName] clocked by [$buffer getName] from [$source getName], beside [$register getName]"
+  incr index
 }
 
 # Time with the tree from here on
 set ::clock_tree_built 1
 read_sdc $func_sdc
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports scan_in[*]]
+free_scan
 set_parasitics
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement

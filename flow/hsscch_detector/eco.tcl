@@ -30,6 +30,12 @@ foreach corner {slow fast} {
     set repair 1
   }
 }
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+  + [sta::max_fanout_violation_count]}]
+puts "eco: $electrical slew, capacitance and fanout violations"
+if {$electrical > 0} {
+  set repair 1
+}
 if {!$::env(HSSCCH_ECO) || !$repair} {
   # Copy the routed database, since extraction has dropped the router's patches from this one
   puts "eco: no change (repair [expr {$::env(HSSCCH_ECO) ? {not needed} : {turned off}}])"
@@ -38,6 +44,7 @@ if {!$::env(HSSCCH_ECO) || !$repair} {
   # Repair on the extracted parasitics, then route what moved
   set before [net_signatures $block]
   global_route -start_incremental
+  repair_design
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement

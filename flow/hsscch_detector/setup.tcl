@@ -45,15 +45,27 @@ proc set_routing {} {
   set_global_routing_layer_adjustment M2-M7 0.25
 }
 
+# Leave scan free in the flow, so that shift paths are timed and buffered too. The chain ports
+# take shift mode's hold budget (no input or output delay beyond the clock's mean arrival), since
+# the functional constraints hold them constant and hold repair would pass them by.
+proc free_scan {} {
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports scan_in[*]]
+  set last [expr {[llength [get_ports scan_in[*]]] - 1}]
+  for {set chain 0} {$chain <= $last} {incr chain} {
+    set clock [expr {$chain == $last ? "reg_clk" : "core_clk"}]
+    set_input_delay {*}[at_mean_arrival $clock] -min 0 [get_ports scan_in[$chain]]
+    set_output_delay {*}[at_mean_arrival $clock] -min 0 [get_ports scan_out[$chain]]
+  }
+}
+
 proc load_stage {name} {
   global build func_sdc
   puts "hsscch_detector: reading $name"
   read_libraries
   read_db $build/results/$name.odb
   read_sdc $func_sdc
-  # Leave scan free in the flow, so that shift paths are timed and buffered too
-  unset_case_analysis [get_ports scan_en]
-  unset_case_analysis [get_ports scan_in[*]]
+  free_scan
   set_parasitics
   set_routing
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}

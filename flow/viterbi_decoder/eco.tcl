@@ -3,6 +3,7 @@
 source $::env(PROJECT_ROOT)/flow/viterbi_decoder/corners.tcl
 source $::env(PROJECT_ROOT)/flow/common/eco_nets.tcl
 source $::env(PROJECT_ROOT)/flow/common/route_check.tcl
+source $::env(PROJECT_ROOT)/flow/common/slvt_swap.tcl
 set corners {slow fast}
 set ::clock_tree_built 1
 open_corners $corners $::env(RESULTS_DIR)/5_2_route.odb $::env(SDC_FILE)
@@ -36,6 +37,8 @@ if {!$::env(VITERBI_ECO) || ($setup_ok && $hold_ok && $electrical == 0)} {
 } else {
     # Repair on the extracted parasitics, then route what moved
     set before [net_signatures $block]
+    # Swap short paths to SLVT first: the twins keep every pin in place, so their wires stay
+    swap_to_slvt $::env(VITERBI_ECO_SETUP_MARGIN) $::env(VITERBI_SLVT_BUDGET) $::env(REPORTS_DIR)/5_3_eco_slvt.txt
     global_route -start_incremental
     repair_design -verbose
     repair_timing -setup -setup_margin $::env(VITERBI_ECO_SETUP_MARGIN) -verbose
