@@ -25,6 +25,11 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_repair.rpt
 check_placement -verbose
 
+# Swap what legalization cost back to SLVT, which moves no cell. Repair, hold buffers and
+# legalization took setup from +40.3 to +1.1 ps.
+estimate_parasitics -global_routing
+swap_to_slvt $::env(VITERBI_ROUTE_SETUP_MARGIN) $::env(VITERBI_SLVT_BUDGET) $::env(REPORTS_DIR)/5_1_grt_slvt_legal.txt
+
 # Timing on the global routes
 estimate_parasitics -global_routing
 report_corners $::env(REPORTS_DIR)/5_1_grt_timing.txt $corners
