@@ -1,6 +1,7 @@
 # hsscch_detector detailed routing
 
 source [file dirname [info script]]/setup.tcl
+source flow/common/route_check.tcl
 set ::clock_tree_built 1
 load_stage 5_1_global_route
 if {![grt::have_routes]} {
@@ -11,9 +12,7 @@ if {![grt::have_routes]} {
 detailed_route -output_drc $build/reports/5_2_detail_route_drc.rpt \
   -droute_end_iter $::env(HSSCCH_ROUTE_ITERATIONS) -drc_report_iter_step 5 -verbose 1
 
-check_antennas -report_file $build/reports/5_2_detail_route_antennas.txt
-if {![design_is_routed]} {
-  error "some nets are left unrouted"
-}
-
+# Save the route, then stop on opens, antennas or any violation the router left
 save_stage 5_2_detail_route
+check_route_complete $build/reports/5_2_detail_route_antennas.txt
+check_route_report $build/reports/5_2_detail_route_drc.rpt

@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/setup.tcl
 source flow/common/eco_nets.tcl
+source flow/common/route_check.tcl
 set ::clock_tree_built 1
 load_stage 5_2_detail_route
 set block [ord::get_db_block]
@@ -55,9 +56,8 @@ if {!$::env(HSSCCH_ECO) || !$repair} {
   connect_supplies
   detailed_route -output_drc $build/reports/5_3_eco_drc.rpt \
     -droute_end_iter $::env(HSSCCH_ROUTE_ITERATIONS) -drc_report_iter_step 5 -verbose 1
-  if {![design_is_routed]} {
-    error "some nets are left unrouted after the ECO"
-  }
+  check_route_complete $build/reports/5_3_eco_antennas.txt
+  check_route_report $build/reports/5_3_eco_drc.rpt
 
   # Save before extraction, which drops the router's patches, then time the patched database
   save_stage 5_3_eco

@@ -116,7 +116,8 @@ HSSCCH_ROUTE_ITERATIONS = 64
 	views-hsscch_detector
 
 route-hsscch_detector: global_route-hsscch_detector
-	$(HSSCCH_STAMP) $(HSSCCH_STAMPS)/route $(HSSCCH_STAMPS)/global_route $(HSSCCH_COMMON) $(HSSCCH_FLOW)/detail_route.tcl -- \
+	$(HSSCCH_STAMP) $(HSSCCH_STAMPS)/route $(HSSCCH_STAMPS)/global_route $(HSSCCH_COMMON) flow/common/route_check.tcl \
+		$(HSSCCH_FLOW)/detail_route.tcl -- \
 		env HSSCCH_ROUTE_ITERATIONS=$(HSSCCH_ROUTE_ITERATIONS) $(call hsscch_run,detail_route)
 
 # Timing repair on the routed database, with the wires of the touched nets routed again
@@ -126,7 +127,8 @@ HSSCCH_ECO_HOLD_MARGIN = 10
 # Run the routed-database repair (1), or pass the routed database on unchanged (0)
 HSSCCH_ECO ?= 1
 eco-hsscch_detector: route-hsscch_detector
-	$(HSSCCH_STAMP) $(HSSCCH_STAMPS)/eco $(HSSCCH_STAMPS)/route $(HSSCCH_COMMON) flow/common/eco_nets.tcl $(HSSCCH_FLOW)/eco.tcl -- \
+	$(HSSCCH_STAMP) $(HSSCCH_STAMPS)/eco $(HSSCCH_STAMPS)/route $(HSSCCH_COMMON) flow/common/eco_nets.tcl \
+		flow/common/route_check.tcl $(HSSCCH_FLOW)/eco.tcl -- \
 		env HSSCCH_ROUTE_ITERATIONS=$(HSSCCH_ROUTE_ITERATIONS) HSSCCH_ECO=$(HSSCCH_ECO) HSSCCH_ECO_SETUP_MARGIN=$(HSSCCH_ECO_SETUP_MARGIN) \
 		HSSCCH_ECO_HOLD_MARGIN=$(HSSCCH_ECO_HOLD_MARGIN) $(call hsscch_run,eco)
 
