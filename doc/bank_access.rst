@@ -27,6 +27,70 @@ With all three decoders and the input unit's writes on one bank, the worst laten
 and 6 cycles for decoders 0, 1 and 2 (the bench's limit is 6, one extra cycle for each
 decoder ahead in the round-robin order), and no write waits more than 4 cycles for its grant.
 
+Measurement on the whole design
+-------------------------------
+
+The top-level testbench measures the same access through the real decoders, crossbar and banks.
+Its bank access run loads all eight banks, then gives each decoder one 16-step job on each bank
+in turn. The other two decoders are idle and no soft bits arrive, so no fetch meets another
+request or a write. For every fetch the bench counts the clock edges from the edge that loads
+the decoder's fetch register (``fetch_valid`` high at the port of ``u_decoderN``) to the edge
+that loads the requested word into the decoder's branch-metric input register (``word_data``
+inside the partition), and it checks the word against the bank. The run fails if any pair takes
+more than 4 cycles, prints the worst count of each pair as the table below and ends with
+``BANK ACCESS PASS`` or ``BANK ACCESS FAIL``.
+
+The bench takes over the decoders' ``job_*`` ports with ``force``, loads the bank RAMs and reads
+the decoder ports, ``word_data`` and ``word_full`` by hierarchical names. The netlists keep all of
+these names, so you can run the same measurement on the RTL and on the gate-level netlists with
+the targets below.
+
+=========================== ==================================================================
+command                     what it runs
+=========================== ==================================================================
+``make bank-access``        the RTL, with Verilator
+``make bank-access-gates``  the top's netlist and the partition's netlist (``HSSCCH_NETLIST``,
+                            ``VITERBI_NETLIST``, by default both ``6_final.v``), with Icarus
+                            and the kit's cell models
+``make bank-access-late``   a copy of the RTL in which bank 7 has one more register in its return
+                            path. It passes only if the measurement fails with 5 cycles for bank 7
+                            and 4 for the other banks.
+=========================== ==================================================================
+
+``make bank-access`` on the RTL of commit ac79a91 gives the table below. ``make bank-access-gates``
+gives the same 24 counts on the top's routed netlist, once with the partition's routed netlist
+built before commit ac79a91 and once with the partition's synthesized netlist of commit ac79a91
+(``VITERBI_NETLIST=build/viterbi_decoder/results/1_2_yosys.v``).
+
+======= ==== ======
+decoder bank cycles
+======= ==== ======
+0       0    4
+0       1    4
+0       2    4
+0       3    4
+0       4    4
+0       5    4
+0       6    4
+0       7    4
+1       0    4
+1       1    4
+1       2    4
+1       3    4
+1       4    4
+1       5    4
+1       6    4
+1       7    4
+2       0    4
+2       1    4
+2       2    4
+2       3    4
+2       4    4
+2       5    4
+2       6    4
+2       7    4
+======= ==== ======
+
 Setup slack of the access paths
 -------------------------------
 

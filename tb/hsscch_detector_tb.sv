@@ -14,6 +14,10 @@ module hsscch_detector_tb;
   localparam int QUIET_CYCLES = 2000;
   localparam int WAIT_LIMIT = 400000;
 
+  // A counter read after a register reset: 4 edges to release the register side, 3 for the next
+  // status copy to land, 2 for the read itself and 1 for where the pin rises in its cycle
+  localparam int COUNTER_RETURN_CYCLES = 10;
+
   // Reset synchronizer (two clearing flops, two plain flops) plus the output register.
   // Outputs must be quiet from this many clock edges after the reset pin falls.
   localparam int RESET_QUIET_EDGES = 4;
@@ -47,6 +51,7 @@ module hsscch_detector_tb;
   localparam logic [15:0] ADDR_FLOOR = 16'h0014;
   localparam logic [15:0] ADDR_APPLY = 16'h0018;
   localparam logic [15:0] ADDR_STATUS = 16'h001C;
+  localparam logic [15:0] ADDR_COUNT_DETECT = 16'h0020;
   localparam logic [31:0] ID_VALUE = 32'h5343_4431;
 
   // Sweeps around the configuration crossing
@@ -144,6 +149,11 @@ module hsscch_detector_tb;
     .scan_in(scan_in),
     .scan_out(scan_out)
   );
+
+  // Bank access measurement, built in only by tb/bank_access.sh
+`ifdef BANK_ACCESS
+  bank_access u_bank_access ();
+`endif
 
   // Run settings
   string test_name;
@@ -274,6 +284,8 @@ module hsscch_detector_tb;
   int reg_gap;
   int reg_polls;
   bit reg_flush;
+  logic [31:0] reg_read_value;
+  int reg_reads_done;
 
   // Part-1 decision measurement
   bit measure_armed;
@@ -486,6 +498,10 @@ module hsscch_detector_tb;
       if (reg_busy && reg_req && reg_ack) begin
         operation = reg_queue[reg_head][49:48];
         reg_busy = 1'b0;
+        if (operation == HOST_READ) begin
+          reg_read_value = reg_rdata;
+          reg_reads_done++;
+        end
         if (operation == HOST_CHECK && reg_rdata !== reg_queue[reg_head][31:0]) begin
           report_error($sformatf("register %04h read %08h, expected %08h", reg_queue[reg_head][47:32], reg_rdata, reg_queue[reg_head][31:0]));
         end
@@ -1039,6 +1055,58 @@ module hsscch_detector_tb;
     end
   endtask
 
+  // Read one register through the host queue
+  task automatic read_register(input logic [15:0] address, output logic [31:0] value);
+    int done;
+    int waited;
+    done = reg_reads_done;
+    push_reg(HOST_READ, address, 32'h0);
+    waited = 0;
+    while (reg_reads_done == done && waited < WAIT_LIMIT / 4) begin
+      @(posedge reg_clk);
+      waited++;
+    end
+    if (reg_reads_done == done) report_error($sformatf("read of register %04h never completed", address));
+    value = reg_read_value;
+  endtask
+
+  // A register reset leaves the counters alone, so COUNT_DETECT must show its value again within
+  // COUNTER_RETURN_CYCLES reg_clk cycles after the reset ends. The resets start at every core_clk
+  // offset across a few rounds of the status copy, so that some land in each of its phases.
+  task automatic check_counters_after_reg_reset(input int offsets);
+    logic [31:0] value;
+    logic [31:0] read_back;
+    longint released;
+    int cycles;
+    int worst;
+    int stall_saved;
+
+    // Read without host gaps, which would hide the delay
+    stall_saved = stall_level;
+    stall_level = 0;
+    worst = 0;
+    read_register(ADDR_COUNT_DETECT, value);
+    $display("counter reads after register resets: COUNT_DETECT is %0d", value);
+    if (value == 32'h0) report_error("COUNT_DETECT is 0, so a reset to 0 cannot be told from the count");
+    for (int offset = 0; offset < offsets; offset++) begin
+      repeat (offset) @(posedge core_clk);
+      pulse_reg_reset(REG_RESET_MIN);
+      released = reg_cycle;
+      do begin
+        read_register(ADDR_COUNT_DETECT, read_back);
+      end while (read_back != value && reg_cycle - released <= longint'(4 * COUNTER_RETURN_CYCLES));
+      cycles = int'(reg_cycle - released);
+      if (cycles > worst) worst = cycles;
+      if (read_back != value) begin
+        report_error($sformatf("COUNT_DETECT reads %0d, not %0d, %0d cycles after a register reset", read_back, value, cycles));
+      end else if (cycles > COUNTER_RETURN_CYCLES) begin
+        report_error($sformatf("COUNT_DETECT took %0d reg_clk cycles to return after a register reset, limit %0d", cycles, COUNTER_RETURN_CYCLES));
+      end
+    end
+    $display("counter reads after %0d register resets: value back within %0d reg_clk cycles at worst", offsets, worst);
+    stall_level = stall_saved;
+  endtask
+
   // Protocol checks on the core side
   always @(negedge core_rst_n) core_fell = 1'b1;
 
@@ -1157,6 +1225,8 @@ module hsscch_detector_tb;
     reg_busy = 1'b0;
     reg_gap = 0;
     reg_polls = 0;
+    reg_read_value = '0;
+    reg_reads_done = 0;
     core_low_edges = 0;
     core_high_edges = 0;
     reg_low_edges = 0;
@@ -1188,7 +1258,15 @@ module hsscch_detector_tb;
     repeat (3) @(posedge core_clk);
     pulse_both_resets(CORE_RESET_MIN + 4, REG_RESET_MIN + 2, 1);
 
-    case (test_name)
+    // Select the bank access run apart, because Icarus reads no string plusarg
+    if ($test$plusargs("test=bank_access")) begin
+`ifdef BANK_ACCESS
+      u_bank_access.measure();
+      error_count += u_bank_access.errors;
+`else
+      report_error("bank_access needs the bench built with BANK_ACCESS defined");
+`endif
+    end else case (test_name)
       "workload": begin
         measure_enabled = 1'b1;
         run_case("workload", QUIET_CYCLES);
@@ -1239,6 +1317,7 @@ module hsscch_detector_tb;
       "reg_reset": begin
         stall_level = seed % 2 == 0 ? 1 : 0;
         run_case("reg_reset", QUIET_CYCLES);
+        check_counters_after_reg_reset(48);
       end
       "both_resets": begin
         stall_level = 1;

@@ -16,3 +16,29 @@ bench-hsscch_detector:
 # Bank access latency from every decoder to every bank
 crossbar:
 	CROSSBAR_JOBS=$(BENCH_CORES) tb/run_crossbar.sh
+
+# Four-cycle bank access of every decoder and bank on the whole design
+BANK_ACCESS_LATE ?= build/bank_access/late
+
+.PHONY: bank-access bank-access-gates bank-access-late
+
+bank-access:
+	BANK_ACCESS_JOBS=$(BENCH_CORES) tb/bank_access.sh rtl
+
+bank-access-gates:
+	tb/bank_access.sh gates $(HSSCCH_NETLIST) $(VITERBI_NETLIST)
+
+# The measurement on a copy of the RTL whose bank 7 returns its words one cycle late. This
+# target passes only if the measurement fails (status 1) with 5 cycles for bank 7 and 4 for
+# every other bank.
+bank-access-late:
+	rm -rf $(BANK_ACCESS_LATE)/source && mkdir -p $(BANK_ACCESS_LATE)/source
+	cp -r rtl $(BANK_ACCESS_LATE)/source/
+	patch -p1 -d $(BANK_ACCESS_LATE)/source < tb/bank_return_stage.patch
+	status=0; BANK_ACCESS_OUT=$(BANK_ACCESS_LATE) BANK_ACCESS_JOBS=$(BENCH_CORES) \
+		tb/bank_access.sh rtl $(BANK_ACCESS_LATE)/source || status=$$?; \
+	test $$status -eq 1 || { echo "bank access: the late bank gave status $$status, not a FAIL"; exit 1; }
+	awk '/^[0-9]+ +[0-9]+ +[0-9]+$$/ { rows++; if ($$3 != ($$2 == 7 ? 5 : 4)) wrong++ } \
+		END { exit !(rows == 24 && wrong == 0) }' $(BANK_ACCESS_LATE)/table.rst || \
+		{ echo "bank access: the late bank did not give 5 cycles on bank 7 and 4 elsewhere"; exit 1; }
+	@echo "bank access: the extra cycle on bank 7 was found"
