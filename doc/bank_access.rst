@@ -13,7 +13,8 @@ Latency
 The unit bench of the crossbar and the banks (``tb/bank_crossbar_tb.sv``, run by
 ``make crossbar``) fills all eight banks, then has each decoder fetch from each bank alone and
 counts the cycles from ``fetch_valid`` to the word at the decoder's input register. It fails
-above 4 cycles. The current run gives:
+above 4 cycles. The run recorded in commit 6889f13, on the crossbar and banks of the frozen RTL
+(commit baae1ca), gives:
 
 ========= ===== ===== ===== ===== ===== ===== ===== =====
 decoder   bank0 bank1 bank2 bank3 bank4 bank5 bank6 bank7
@@ -37,8 +38,8 @@ request or a write. For every fetch the bench counts the clock edges from the ed
 the decoder's fetch register (``fetch_valid`` high at the port of ``u_decoderN``) to the edge
 that loads the requested word into the decoder's branch-metric input register (``word_data``
 inside the partition), and it checks the word against the bank. The run fails if any pair takes
-more than 4 cycles, prints the worst count of each pair as the table below and ends with
-``BANK ACCESS PASS`` or ``BANK ACCESS FAIL``.
+more than 4 cycles, prints the worst count of each pair and ends with ``BANK ACCESS PASS`` or
+``BANK ACCESS FAIL``.
 
 The bench takes over the decoders' ``job_*`` ports with ``force``, loads the bank RAMs and reads
 the decoder ports, ``word_data`` and ``word_full`` by hierarchical names. The netlists keep all of
@@ -57,39 +58,26 @@ command                     what it runs
                             and 4 for the other banks.
 =========================== ==================================================================
 
-``make bank-access`` on the RTL of commit ac79a91 gives the table below. ``make bank-access-gates``
-gives the same 24 counts on the top's routed netlist, once with the partition's routed netlist
-built before commit ac79a91 and once with the partition's synthesized netlist of commit ac79a91
-(``VITERBI_NETLIST=build/viterbi_decoder/results/1_2_yosys.v``).
+``make bank-access`` on the RTL of commit ac79a91 gives the counts below. ``make
+bank-access-gates`` gives the same 24 counts on the top's routed netlist, once with the
+partition's routed netlist built before commit ac79a91 and once with the partition's synthesized
+netlist of commit ac79a91 (``VITERBI_NETLIST=build/viterbi_decoder/results/1_2_yosys.v``).
 
-======= ==== ======
-decoder bank cycles
-======= ==== ======
-0       0    4
-0       1    4
-0       2    4
-0       3    4
-0       4    4
-0       5    4
-0       6    4
-0       7    4
-1       0    4
-1       1    4
-1       2    4
-1       3    4
-1       4    4
-1       5    4
-1       6    4
-1       7    4
-2       0    4
-2       1    4
-2       2    4
-2       3    4
-2       4    4
-2       5    4
-2       6    4
-2       7    4
-======= ==== ======
+========= ===== ===== ===== ===== ===== ===== ===== =====
+decoder   bank0 bank1 bank2 bank3 bank4 bank5 bank6 bank7
+========= ===== ===== ===== ===== ===== ===== ===== =====
+0         4     4     4     4     4     4     4     4
+1         4     4     4     4     4     4     4     4
+2         4     4     4     4     4     4     4     4
+========= ===== ===== ===== ===== ===== ===== ===== =====
+
+On the same RTL, the measurement of the late copy that ``make bank-access-late`` builds fails
+with 5 cycles on bank 7 and gives 4 on the other 21 pairs, as the target requires::
+
+   ERROR at cycle 3989: bank access: decoder 0 to bank 7 takes 5 cycles, limit 4
+   ERROR at cycle 3989: bank access: decoder 1 to bank 7 takes 5 cycles, limit 4
+   ERROR at cycle 3989: bank access: decoder 2 to bank 7 takes 5 cycles, limit 4
+   BANK ACCESS FAIL (3 errors)
 
 Setup slack of the access paths
 -------------------------------
@@ -98,6 +86,7 @@ The access spans two register-to-register paths, each of one 1.25 ns cycle: the 
 from the decoder's fetch register to the bank's request register at the top, and the return
 path from the bank's read register to the decoder's branch-metric input register. The table
 gives the worst setup slack of each at SS with 5% OCV, from flat timing of both levels'
-routed netlists with their extracted parasitics (``make flat-timing``).
+routed netlists with their extracted parasitics (``make flat-timing`` on the layouts of commit
+ea8af3f, table generated in commit c6bae10).
 
 .. include:: generated/pair_slack.rst

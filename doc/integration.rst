@@ -37,8 +37,8 @@ Outline and keep-outs
 The abstract blocks every routing layer of the kit up to M9 over the whole outline, so you route
 nothing across the block. You reach the west and east pins on M4 and the north pins on M5 from
 outside the outline, and the supply straps on M9 from above or at their ends. The pin edges
-follow the statement of work (soft bits west, results east, register port and strobe north), so
-the block is meant to be placed R0.
+are those of the specification (soft bits west, results east, register port and strobe north),
+so the block is meant to be placed R0.
 
 Supplies and IR drop
 --------------------
@@ -112,11 +112,11 @@ Liberty views of ``make views-hsscch_detector``:
      - 407.7 to 558.8 ps
      - 249.3 to 355.7 ps
      -
-   * - ``core_clk``, Liberty view, rising edge
+   * - ``core_clk``, Liberty view, rising edge (estimate)
      - 135.7 to 532.1 ps
      - 87.2 to 338.7 ps
      -
-   * - ``reg_clk``, Liberty view, rising edge
+   * - ``reg_clk``, Liberty view, rising edge (estimate)
      - 124.6 to 141.5 ps
      - 70.6 to 81.9 ps
      -
@@ -257,12 +257,12 @@ chains      clock        flops, previous layout    place
 
 To shift, hold both resets high, set ``scan_en`` to 1 and run both clocks at up to 100 MHz.
 ``scan_en`` is also the test enable of every decoder clock gate, so the decoders shift with their
-gates open. In the previous layout the longest chain takes 1,107 shift cycles to load. To capture, set ``scan_en`` to 0
-and pulse the clocks. ``scan_en`` reaches every scan flop through a buffer tree that no mode
-times, so change it only while the clocks are stopped, or at least one 10 ns shift period before
-the next clock edge. A shift simulation through every chain passed on the previous layout's
-netlists (``make scan-flush-hsscch_detector``). In functional operation tie ``scan_en`` and
-``scan_in`` low.
+gates open. In the previous layout the longest chain takes 1,107 shift cycles to load. To
+capture, set ``scan_en`` to 0 and pulse the clocks. ``scan_en`` reaches every scan flop through a
+buffer tree that no mode times. Change it only while the clocks are stopped, or at least one
+10 ns shift period before the next clock edge. A shift simulation through every chain passed on
+the previous layout's netlists (``make scan-flush-hsscch_detector``). In functional operation tie
+``scan_en`` and ``scan_in`` low.
 
 Decoder count
 -------------

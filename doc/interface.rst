@@ -1,9 +1,11 @@
 Interface
 =========
 
-This document gives everything that can be seen at the ports and registers of
-``hsscch_detector`` and at the ports of its ``viterbi_decoder`` partition. The testbenches are
-written from it. The design behind it is described in *HS-SCCH detector*.
+``hsscch_detector`` takes the soft bits of up to four control codes on each of four carrier
+ports, gives its decisions on one result port and is configured through a register port on a
+clock of its own. Its decoders are copies of the ``viterbi_decoder`` partition, whose ports are
+given at the end. The testbenches are written from this document, and the design behind it is
+described in *HS-SCCH detector*.
 
 Top-level ports
 ---------------
@@ -61,9 +63,9 @@ the transfers of the four codes may be interleaved in any order.
 Coding and bit positions
 ------------------------
 
-The coding is HS-SCCH type 1 of 3GPP TS 25.212 (Multiplexing and channel coding (FDD)): the
-information fields, CRC attachment, rate matching and UE-specific masking of section 4.6, the
-convolutional codes of section 4.2.3.1 and the CRC of section 4.2.1.1. Bit positions below are
+The coding is HS-SCCH type 1 of 3GPP TS 25.212 (Multiplexing and channel coding (FDD)). The
+information fields, CRC attachment, rate matching and UE-specific masking follow section 4.6,
+the convolutional codes section 4.2.3.1 and the CRC section 4.2.1.1. Bit positions below are
 1-based and counted in transmission order.
 
 Information bits
@@ -191,8 +193,8 @@ After a detection the 40 part-2 transfers of the detected code are stored (37 st
 result is queued and the carrier becomes idle.
 
 If a part-1 transfer for a code that is enabled in the subframe's snapshot arrives while the
-carrier still waits for part-2 transfers, part 2 closes first: a part-2 result with crc_ok = 0
-and incomplete = 1 is queued, the count is cleared, and the transfer is then treated as the
+carrier still waits for part-2 transfers, part 2 closes first. A part-2 result with crc_ok = 0
+and incomplete = 1 is queued and the count is cleared. The transfer is then treated as the
 first part-1 transfer of a new subframe with the newest snapshot.
 
 Selection
@@ -315,15 +317,18 @@ four edges after it rises.
        sends those values to the core as if APPLY had been written (APPLY [0] reads 1 until they
        are applied). Subframes that are open keep their own snapshot and finish normally.
        Subframes that open after the reset values arrive see every carrier disabled. The counters
-       are not affected.
+       are not affected, but the register side's copies of them and of STATUS [1] read 0 until
+       the next status copy from the core arrives. After a reset of the minimum length, with the core out of reset
+       and the counts steady, a counter read that completes at the 10th rising edge of
+       ``reg_clk`` after ``reg_rst_n`` rises, or later, returns the counts.
    * - both
      - each its own minimum
      - Everything returns to reset values. The two resets may be asserted and released in any
        order.
 
 A reset shorter than its minimum is not allowed. A transfer offered in the first cycle after a
-reset ends simply waits: ``reg_ack`` follows after the synchronizer releases the register block,
-and ``softN_ready`` rises once the core has applied its snapshot.
+reset ends waits. ``reg_ack`` follows once the synchronizer releases the register block, and
+``softN_ready`` rises once the core has applied its snapshot.
 
 Where requests meet
 -------------------
@@ -425,9 +430,9 @@ model follows exactly:
 * The traceback starts at state 0 after the last step. C is the final metric of state 0 and S
   the sum of the magnitudes of all soft bits of the job.
 
-``report_bits`` holds the decoded inputs of steps 0 to steps - 9, the first in bit steps - 9:
-part 1 uses [7:0] with x\ :sub:`ccs,1` in bit 7, part 2 uses [28:0] with x\ :sub:`tbs,1` in bit 28
-and c\ :sub:`16` in bit 0. Unused upper bits are 0.
+``report_bits`` holds the decoded inputs of steps 0 to steps - 9, the first in bit steps - 9.
+Part 1 uses [7:0] with x\ :sub:`ccs,1` in bit 7, and part 2 uses [28:0] with x\ :sub:`tbs,1` in
+bit 28 and c\ :sub:`16` in bit 0. Unused upper bits are 0.
 
 Bench case files
 ----------------

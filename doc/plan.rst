@@ -201,10 +201,15 @@ total (limit 1,024)                                 853
 =================================================== ========
 
 The margin is 171 cycles (17%). With four decoders the busiest one runs 4 candidates and the
-estimate falls to 853 - 2 x 136 = 581 cycles. The workload run of the top-level testbench
-(``+test=workload``) prints ``FIGURE part1_decision_cycles N``, measured from the last part-1
-soft bit accepted to the last carrier's part-1 result on the port with ``result_ready`` held
-high. No figure has been measured yet, because the RTL is not finished.
+estimate falls to 853 - 2 x 136 = 581 cycles.
+
+The workload run of the top-level testbench (``+test=workload``) measures each subframe from the
+last part-1 soft bit accepted to the last carrier's part-1 result on the port, with
+``result_ready`` held high, and prints the worst as ``FIGURE part1_decision_cycles N``. In the
+top's mutant run of *Mutants and coverage* (``signoff run signoff/hsscch_detector.toml --only
+design,bench,mutants``, RTL of commit ac79a91) it gives 808 cycles, for the subframe in which
+the last part-1 transfers of all four carriers arrive in the same cycle. That is 45 cycles under
+the estimate and 216 under the limit.
 
 Selection
 ---------
@@ -291,9 +296,10 @@ both in shift     10 ns    as above                10 ps
 ================= ======== ======================= ====================
 
 The setup corner is SS, 0.63 V, 100 C with 5% on-chip variation, and hold is also checked at FF.
-The port budgets are those of the statement of work: soft-bit ports 625 ps, result port 560 ps,
-slot strobe 500 ps and register port 2.0 ns, each in and out. Every port goes straight to or from
-a register, so each side keeps the rest of the cycle for one wire and one register.
+The outside share of each port path is 625 ps for the soft-bit ports, 560 ps for the result
+port, 500 ps for the slot strobe and 2.0 ns for the register port, each in and out. Every port
+goes straight to or from a register, so each side keeps the rest of the cycle for one wire and
+one register.
 
 Corrected size
 --------------
@@ -327,16 +333,14 @@ one decoder, of which 3,233 synthesis buffers                               32,0
 =================================================== =========== =========== ===========
 
 The top's synthesis flattens the design before mapping, so its statistics give no units. The
-split below comes from the same elaborated design
-(``build/hsscch_detector/results/1_1_yosys_canonicalize.rtlil`` of ``make synth-hsscch_detector``,
-RTL frozen at baae1ca) mapped without flattening, to the same LVT libraries at SS with the same
-cells kept out::
-
-    yosys> read_rtlil 1_1_yosys_canonicalize.rtlil; synth -top hsscch_detector
-    yosys> dfflibmap -liberty ...; abc -D 1250 -liberty ...; opt_clean -purge; stat
-
-It gives 15,195 cells, against 15,211 in the flow's flat netlist once its 1,583 buffers are left
-out, so the split holds to within a few cells:
+split below comes from ``scripts/unit_cells.tcl``, which is not part of the flow. It reads the
+design that ``make synth-hsscch_detector`` elaborated
+(``build/hsscch_detector/results/1_1_yosys_canonicalize.rtlil``), synthesizes it without
+flattening, maps it to the same LVT libraries at SS with the same cells kept out and writes the
+cells of every module to ``build/unit_cells/unit_cells.txt``. Run with ``yosys -c
+scripts/unit_cells.tcl`` on the top's RTL of commit baae1ca (unchanged since), it gives 15,195
+cells. The flow's flat netlist has 15,211 once its 1,581 buffers and 2 tie cells are left out,
+so the split holds to within a few cells:
 
 =================================================== =========== ============== ===========
 unit                                                instances   cells each     total
@@ -422,8 +426,8 @@ die at 56%                                          44,516.7
 
 A 1.6:1 rectangle of 44,516.7 um\ :sup:`2` is sqrt(44,516.7 x 1.6) = 266.883 um wide and
 166.802 um tall. On whole sites (0.054 um) and rows (0.27 um), keeping at least that area, the
-die is 266.868 x 166.860 um, 44,529.6 um\ :sup:`2`, and all levels fill 55.98% of it. The
-floorplan document derives the partitions and the band from this outline.
+die is 266.868 x 166.860 um, 44,529.6 um\ :sup:`2`, and all levels fill 55.98% of it.
+*Floorplan* derives the partitions and the band from this outline.
 
 Placement
 ~~~~~~~~~
@@ -434,7 +438,7 @@ holds the 11.2 um banks and the top's logic. The first estimate was 60%, about 7
 (2,800 + 2 x 1,556) / 0.6 = 9,850 um\ :sup:`2`, with a band of about 13 um for 1,400 um\ :sup:`2`
 of top cells and banks. The top came out at 2,700 um\ :sup:`2` with its banks, and a band of
 22.68 um over partitions at 60% could not be routed, so the limit was raised to 68%, which
-gives the top a band of 39.42 um (section Outline of the floorplan document). The outline as a
+gives the top a band of 39.42 um (*Floorplan*, section Outline). The outline as a
 whole stays at 56%.
 
 Inside a partition the two 64x256 RAMs are stacked in one column along one side with their

@@ -6,7 +6,7 @@ import os
 import random
 import sys
 
-# Coding, 3GPP TS 25.212 sections 4.2.1, 4.2.3.1 and 4.6
+# Coding of 3GPP TS 25.212, Multiplexing and channel coding (FDD), sections 4.2.1, 4.2.3.1, 4.6
 RATE_THIRD = (0o557, 0o663, 0o711)
 RATE_HALF = (0o561, 0o753)
 TAIL_BITS = 8

@@ -3,8 +3,9 @@ Cell count and the number of decoders
 
 The statement of work sizes the detector at about 52,000 placed cells and accepts three or four
 decoders after the trial synthesis. Both levels were synthesized at full size with three
-decoders (``make synth-viterbi_decoder`` and ``make synth-hsscch_detector``, WC corner, LVT),
-and counted again after detailed placement.
+decoders (``make synth-viterbi_decoder`` and ``make synth-hsscch_detector``, WC corner, LVT) on
+the frozen RTL of commit baae1ca, and counted again after detailed placement. The counts were
+recorded in commit 41a68a7.
 
 ====================================== ============ =============== ===============
 level                                  synthesized  without buffers placed (no taps)
@@ -30,5 +31,5 @@ or cut to reach the planned size. The difference comes from the plan's first est
   input units (depuncturing tables, the write queue and the per-carrier state and
   configuration copies) and the 8-entry result queue.
 
-The locked size limits hold: the size check allows 1.5 times the planned cells of each level
+The locked size limits hold. The size check allows 1.5 times the planned cells of each level
 (45,000 for the decoder, 18,000 for the top), buffers and ties aside.

@@ -2,15 +2,15 @@ HS-SCCH detector clock tree
 ===========================
 
 This is the first clock tree of the top, ``make cts-hsscch_detector`` on the placed database of
-the run with the partition's placed views, on 6 threads. The stage takes the eight banks' clock
-pins off ``core_clk``, builds the tree over the top's registers and the three partitions' clock
-pins, and then joins each bank's clock pin to the leaf net of the request register that drives
-its enable, so that the banks hang on the register tree. It reads the constraints again with
-``clock_tree_built`` set, repairs setup, then hold at SS and FF with 10 ps of margin, and
-legalizes.
+*HS-SCCH detector placed with the partition's views*, on 6 threads, with the stage that commit
+bb817d0 records. The stage takes the eight banks' clock pins off ``core_clk``, builds the tree
+over the top's registers and the three partitions' clock pins, and then joins each bank's clock
+pin to the leaf net of the request register that drives its enable, so that the banks hang on
+the register tree. It reads the constraints again with ``clock_tree_built`` set, repairs setup,
+then hold at SS and FF with 10 ps of margin, and legalizes.
 
 The partition's slow view gives a clock tree path of 10,324 ps, the delay of its unbuffered
-clock net (see the placement run), which the tree builder would try to balance against the
+clock net (see the placement record), which the tree builder would try to balance against the
 top's registers. The stage reads that figure and, since it is longer than a period, leaves the
 partitions' insertion out of the balance (``-no_insertion_delay``), so the partitions' clock
 pins are balanced against the registers::
@@ -40,7 +40,7 @@ in the functional constraints of the flow because the scan enable is left free t
 With propagated clocks the timer no longer adds the view's clock tree path, and the request
 slacks after the tree (+224.1 to +464.9 ps) match the placed figures from the corrected views
 (+240.0 to +468.1 ps). The return slacks are +562.7 to +676.9 ps. The table of all 24 pairs is
-in the floorplan document.
+in *Floorplan*.
 
 ======================================== ======================= =======================
 figure                                   placed                  clock tree built
@@ -72,8 +72,8 @@ registers::
     u_decoder1/core_clk: arrival 142.8 ps
     u_decoder2/core_clk: arrival 151.6 ps
 
-That run is not a result, since the arcs of those views still leave out the partition's tree:
-it shows only that the stage balances by the figure in the views (worst setup slack +80.6 ps,
+That run is not a result, since the arcs of those views still leave out the partition's tree.
+It shows only that the stage balances by the figure in the views (worst setup slack +80.6 ps,
 hold +18.8 and +8.4 ps, 1,167 hold buffers).
 
 The worst setup path after the tree is the one of the placed run, from the code selector's

@@ -2,8 +2,8 @@ HS-SCCH detector global routing overflows in the band
 =====================================================
 
 The first global routing of the top, ``make global_route-hsscch_detector`` on the clock tree
-database, overflows by 120,217 tracks, nearly all of them on the horizontal layers, and the
-stage stops after it has saved its database::
+database with the stage that commit bb817d0 records, overflows by 120,217 tracks, nearly all of
+them on the horizontal layers, and the stage stops after it has saved its database::
 
     Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
     M2              219529        196067           89.31%             9 /  1 / 61506
@@ -39,12 +39,12 @@ no layer adjustment                             46,126               44,096
 If the overflow is taken as demand less capacity in the band's tiles, the two probes give a
 horizontal capacity of about 264,000 and a demand of about 308,000 track tiles. With every
 track counted the band is short by about a sixth, and with the router's margin of 0.25 it needs
-about half as many horizontal tracks again. No setting of the top's flow closes that gap: the
-band's height follows from the die (56% of all levels, fixed) and the partition (86.40 x
-143.10 um at its 60% limit). The fix needs more horizontal tracks for the top, for example M6
-over the partitions left to the top, at least in a strip along their north edges, or a
-different split of the die between the partitions and the top. That is a floorplan
-decision above this flow, and nothing was changed for it.
+about half as many horizontal tracks again. No setting of the top's flow closes that gap,
+because the band's height follows from the die (56% of all levels, fixed) and the partition
+(86.40 x 143.10 um at its 60% limit). The fix needs more horizontal tracks for the top, for
+example M6 over the partitions left to the top, at least in a strip along their north edges, or
+a different split of the die between the partitions and the top. That is a floorplan decision
+above this flow, and nothing was changed for it.
 
 The timing on the global routes reflects the detours and is not a result:
 

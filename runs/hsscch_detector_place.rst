@@ -4,9 +4,9 @@ HS-SCCH detector placed with the partition's views
 The top was synthesized and placed again with the partition's own placed views (abstract of
 86.40 x 143.10 um and Liberty at SS, FF and typical, written from the partition's placed
 database with ideal clocks) in place of the placeholder views of the previous run. The run is
-``make place-hsscch_detector`` on 6 threads, with the RTL and constraints of the previous run.
-Three changes to the top's flow came with it, so that the floorplan check could read the
-database:
+``make place-hsscch_detector`` on 6 threads, with the RTL and constraints of the previous run and
+the flow that commit bb817d0 records. Three changes to the top's flow came with it, so that the
+floorplan check could read the database:
 
 * The floorplan stage now reads the partition's cells and RAMs from its floorplan report,
   derives the outline at 56%, records the starting utilization of all levels in the database
@@ -63,8 +63,8 @@ exceptions). The floorplan check (``make check-hsscch_detector``) passed 141 ite
 10: the placed utilization (91.2%, because it counts the partitions' outlines), the pin side of
 banks 1, 3, 4 and 6 (each pair faces its own gap, not the core's centre), and the scan chains
 (it traces four chains and stops at the partitions' scan pins and at the AND gates on the scan
-outputs). These rules were written for the partition and are left to the check's owner. The
-shift simulation through the chains was not run.
+outputs). These rules were written for the partition, and the check was not changed for the top
+in this run. The shift simulation through the chains was not run.
 
 The placement hides a problem that the global routing run shows: the band's horizontal routing
 is short by a quarter or more. The timing-driven global placement already inflated the cells by

@@ -2,11 +2,12 @@ Mutants and coverage
 ====================
 
 Both levels were first run with ``signoff run signoff/NAME.toml --only design,bench,mutants`` and
-``--only coverage`` after the near-tie decoder jobs and the cases near_ties, noise_metrics and
-strobe_close were added. The earlier runs had passed the bars with five decoder survivors and
-nine top survivors. After the decoder's read selects were registered in four copies (commit
-ac79a91) both levels were run again, the top with the counter check after register resets
-described below:
+``--only coverage`` on the frozen RTL (commit baae1ca) after the near-tie decoder jobs and the
+cases near_ties, noise_metrics and strobe_close were added (the "after" rows, recorded in commit
+aa91e01). The earlier runs had passed the bars with five decoder survivors and nine top
+survivors. After the decoder's read selects were registered in four copies (commit ac79a91)
+both levels were run again, the top with the counter check after register resets described
+below (recorded in commit 00e87a3):
 
 .. code-block:: sh
 
@@ -39,18 +40,19 @@ case) and fails if that takes more than 10 ``reg_clk`` cycles from the rise of `
 The 10 cycles are the 4 edges that release the register side, 3 for the next status copy, 2 for
 the read and 1 for the position of the pin's rise within its cycle.
 
-The design returns the count within 9 cycles at worst for seeds 1 to 4. With the reset of
-``status_ack`` removed by hand (a copy of the RTL in build/, built with ``tb/bank_access.sh rtl``
-and run with ``+test=reg_reset``), a reset that falls while ``status_ack`` is high holds it high
-through the reset, the copy in flight is lost and the next one needs one more handshake. The
-count then returns after 12 cycles, and the run fails on 19 of the 48 resets with seed 1, and
-with seed 2 it stops at its limit of 20 errors::
+The design returns the count within 9 cycles at worst, in the top's mutant run above
+(``+test=reg_reset`` with seed 2) and in RTL runs with seeds 1 to 4. A copy of the RTL in build/
+without the reset of ``status_ack`` was built with ``tb/bank_access.sh rtl`` and run with
+``+test=reg_reset``. There a reset that falls while ``status_ack`` is high holds it high through
+the reset, the copy in flight is lost and the next one needs one more handshake. The count then
+returns after 12 cycles. The run fails on 19 of the 48 resets with seed 1, and with seed 2 it
+stops at its limit of 20 errors::
 
    ERROR at cycle 6814: COUNT_DETECT took 12 reg_clk cycles to return after a register reset, limit 10
 
 The top's survivor ``config_sync.sv:225`` is not that fault. The mutant removes the hold term of
 ``status_ack`` (``status_request_synced & status_ack``), so the acknowledge becomes a pulse of one
-``reg_clk`` cycle instead of staying high until the request falls. Run by hand with
+``reg_clk`` cycle instead of staying high until the request falls. Run alone with
 ``+signoff_mutant=92`` on the mutant run's bench, the new check returns the count within 9 cycles
 for seeds 1 to 4, as the design does. It stays a survivor, with its argument below.
 

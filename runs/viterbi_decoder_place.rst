@@ -8,7 +8,8 @@ down to whole 10.8 um pitches of the M7 supply straps, and the height from the f
 which the cells, with scan flops, and the two RAMs fill no more than 60% of the outline. The
 M7 strap pairs are centred in each pitch, so R0 and MY copies have their supply pins in the
 same places. The run is ``make place-viterbi_decoder`` with 8 threads, on the RTL of the
-previous run.
+previous run. This run and the one with the RAMs on tracks (below) were made before commit
+41a68a7, which records them with their flow changes.
 
 The floorplan report reads::
 

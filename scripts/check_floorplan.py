@@ -1,6 +1,4 @@
 # Floorplan and scan check of a placed level
-#
-# usage: openroad -python -exit scripts/check_floorplan.py LEVEL DATABASE [AREA_REPORT]
 
 import os
 import re

@@ -1,7 +1,4 @@
 # Static IR drop of both levels added per rail
-#
-# usage: python3 scripts/check_ir_sum.py TOP_REPORT DECODER_REPORT
-#        python3 scripts/check_ir_sum.py --plant FAULT FOLDER
 
 import json
 import os

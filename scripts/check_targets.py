@@ -1,7 +1,4 @@
 # Targets of the final layout that sign-off does not judge
-#
-# usage: openroad -python -exit scripts/check_targets.py DECODER_DATABASE TOP_DATABASE
-#        openroad -python -exit scripts/check_targets.py --plant FAULT DATABASE OUTPUT
 
 import fnmatch
 import math

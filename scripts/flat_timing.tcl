@@ -28,7 +28,7 @@ proc decoder_cells {decoder pattern} {
   return $found
 }
 
-# Top registers whose names begin with a prefix; brackets in bank names rule out patterns
+# Top registers by name prefix, since brackets in bank names rule out patterns
 proc top_cells {prefix} {
   set found {}
   foreach cell [all_registers -cells] {

@@ -1,4 +1,4 @@
-# Gate-level simulation helpers
+# Gate-level simulation functions
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 platform=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
