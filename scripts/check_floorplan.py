@@ -9,7 +9,7 @@ import odb
 # Targets by level
 TARGETS = {
     "viterbi_decoder": {
-        "start_utilization_max": 0.68,
+        "start_utilization_max": 0.64,
         "placed_utilization_max": 0.70,
         "macros": {"fakeram7_64x256": 2},
         "macro_orientations": {"R0", "MY"},
@@ -28,7 +28,7 @@ TARGETS = {
         "aspect_ratio": 1.6,
         "partition": "viterbi_decoder",
         "decoders": 3,
-        "partition_start_utilization_max": 0.68,
+        "partition_start_utilization_max": 0.64,
         "partition_channel_um": 1.08,
         "bank_row_offset_um": 1.08,
         "placed_utilization_max": 0.70,

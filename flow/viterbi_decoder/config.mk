@@ -33,7 +33,7 @@ export VITERBI_COPIES       = 3
 export VITERBI_CHANNEL      = 1.08
 export VITERBI_SUPPLY_PIN_PITCH = 10.8
 export VITERBI_CORE_MARGIN  = 1.08
-export VITERBI_START_UTILIZATION_MAX ?= 0.68
+export VITERBI_START_UTILIZATION_MAX ?= 0.64
 
 # Survivor RAM column and its keep-outs in um
 export VITERBI_MACRO_HALO      = 2.16
@@ -47,7 +47,7 @@ export VITERBI_PIN_LAYER     = M5
 export VITERBI_SUPPLY_PIN_LAYER = M7
 
 # Placement
-export PLACE_DENSITY ?= 0.70
+export PLACE_DENSITY ?= 0.66
 export VITERBI_SETUP_MARGIN = 0
 
 # Setup target of the repairs after the tree, and the share of cells that may be swapped to SLVT
