@@ -54,15 +54,16 @@ foreach decoder $decoders {
   incr index
 }
 
-# Banks in a row along the north edge over the middle of the row of decoders.
-# Banks 2c and 2c+1 serve carrier c and turn their pins towards each other, so
-# that the bank logic sits between them and the backs of neighbouring pairs abut.
+# Banks in pairs along the north edge, one pair in the middle of each quarter of the core.
+# Banks 2c and 2c+1 serve carrier c and turn their pins towards each other, so that the bank
+# logic sits between them. All eight in one row over the middle took 13.5 um of the band's
+# height there, and the band of the 64% split overflowed under them by 21,498 tracks.
 set banks [instances_of fakeram7_64x21]
 set bank_master [[lindex $banks 0] getMaster]
 set bank_width [microns [$bank_master getWidth]]
 set bank_height [microns [$bank_master getHeight]]
 set pair_pitch [expr {$decoder_width / ([llength $banks] / 2)}]
-set row_left [expr {$bank_centre - $decoder_width / 2.0}]
+set quarter [expr {($core_right - $core_left) / ([llength $banks] / 2)}]
 set bank_y [expr {$core_bottom + floor(($core_top - $core_bottom - $bank_height) / 0.27) * 0.27}]
 if {$bank_y < $core_bottom + $decoder_height + 0.5} {
   error "banks at $bank_y um overlap the decoders"
@@ -71,10 +72,10 @@ set index 0
 foreach bank $banks {
   set pair [expr {$index / 2}]
   if {$index % 2 == 0} {
-    set x [expr {ceil(($row_left + $pair * $pair_pitch) / $site) * $site}]
+    set x [expr {ceil(($core_left + ($pair + 0.5) * $quarter - $pair_pitch / 2.0) / $site) * $site}]
     set orient MY
   } else {
-    set x [expr {floor(($row_left + ($pair + 1) * $pair_pitch - $bank_width) / $site) * $site}]
+    set x [expr {floor(($core_left + ($pair + 0.5) * $quarter + $pair_pitch / 2.0 - $bank_width) / $site) * $site}]
     set orient R0
   }
   place_macro -macro_name [$bank getName] -location [list $x $bank_y] -orientation $orient
