@@ -4,9 +4,11 @@ source [file dirname [info script]]/setup.tcl
 set ::clock_tree_built 1
 load_stage 4_1_cts
 
-# Leave a fifth of each layer to the detailed router, not the stock quarter. With a quarter,
-# two tiles at the middle partition's report pins overflowed by one track each.
-set_global_routing_layer_adjustment M2-M7 0.20
+# Leave a fifth of M2 and M3 to the detailed router, where the cells' pins are, and a tenth of
+# M4 to M7. With a fifth everywhere, the 31.59 um band overflowed by 174 tracks between the first
+# two partitions' fetch pins; the top's detailed route ends with no violation in four passes.
+set_global_routing_layer_adjustment M2-M3 0.20
+set_global_routing_layer_adjustment M4-M7 0.10
 
 # Take the tree's spacing rule off the clock nets. While tiles overflow, the router
 # otherwise drops the rule from one net at a time and repeats all its iterations each time.
