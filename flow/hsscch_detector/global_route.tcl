@@ -6,7 +6,7 @@ load_stage 4_1_cts
 
 # Leave a fifth of M2 and M3 to the detailed router, where the cells' pins are, and a tenth of
 # M4 to M7. With a fifth everywhere, the 31.59 um band overflowed by 174 tracks between the first
-# two partitions' fetch pins; the top's detailed route ends with no violation in four passes.
+# two partitions' fetch pins.
 set_global_routing_layer_adjustment M2-M3 0.20
 set_global_routing_layer_adjustment M4-M7 0.10
 
