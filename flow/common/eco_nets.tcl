@@ -10,7 +10,9 @@ proc net_signatures {block} {
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
+      # A resized cell has its pins elsewhere; a threshold-voltage twin has the same layout
+      regsub {_(L|SL|R)$} [[$inst getMaster] getName] {} footprint
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] $footprint [$inst getLocation] [$inst getOrient]"
     }
     # Count the ports too: a buffer put in at a port moves the port to a new net
     foreach bterm [$net getBTerms] {
