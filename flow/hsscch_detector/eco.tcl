@@ -10,10 +10,12 @@ set_global_routing_layer_adjustment M2-M7 0.20
 set setup_margin $::env(HSSCCH_ECO_SETUP_MARGIN)
 set hold_margin $::env(HSSCCH_ECO_HOLD_MARGIN)
 
-# Extract the routed wires and time both corners on them
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/results/5_2_detail_route.spef
+# Extract the routed wires in a session of its own, then time both corners on them. Extraction
+# drops the router's patches from the database it works on, and the repair's router then found
+# 1,258 nets broken and crashed.
+exec env EXTRACT_DB=$build/results/5_2_detail_route.odb EXTRACT_RULES=$platform/rcx_patterns.rules \
+  EXTRACT_SPEF=$build/results/5_2_detail_route.spef \
+  openroad -no_init -no_splash -exit -threads 1 flow/common/extract_spef.tcl >@ stdout 2>@ stderr
 foreach corner {slow fast} {
   read_spef -corner $corner $build/results/5_2_detail_route.spef
 }
@@ -61,6 +63,7 @@ if {!$::env(HSSCCH_ECO) || !$repair} {
 
   # Save before extraction, which drops the router's patches, then time the patched database
   save_stage 5_3_eco
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $build/results/5_3_eco.spef
   foreach corner {slow fast} {

@@ -128,7 +128,7 @@ HSSCCH_ECO_HOLD_MARGIN = 10
 HSSCCH_ECO ?= 1
 eco-hsscch_detector: route-hsscch_detector
 	$(HSSCCH_STAMP) $(HSSCCH_STAMPS)/eco $(HSSCCH_STAMPS)/route $(HSSCCH_COMMON) flow/common/eco_nets.tcl \
-		flow/common/route_check.tcl $(HSSCCH_FLOW)/eco.tcl -- \
+		flow/common/route_check.tcl flow/common/extract_spef.tcl $(HSSCCH_FLOW)/eco.tcl -- \
 		env HSSCCH_ROUTE_ITERATIONS=$(HSSCCH_ROUTE_ITERATIONS) HSSCCH_ECO=$(HSSCCH_ECO) HSSCCH_ECO_SETUP_MARGIN=$(HSSCCH_ECO_SETUP_MARGIN) \
 		HSSCCH_ECO_HOLD_MARGIN=$(HSSCCH_ECO_HOLD_MARGIN) $(call hsscch_run,eco)
 

@@ -11,10 +11,13 @@ set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
 
-# Extract the routed wires and time both corners on them
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_2_route.spef
+# Extract the routed wires in a session of its own, then time both corners on them. Extraction
+# drops the router's patches from the database it works on, and the repair's router then finds
+# those nets broken.
+exec env EXTRACT_DB=$::env(RESULTS_DIR)/5_2_route.odb EXTRACT_RULES=$::env(RCX_RULES) \
+    EXTRACT_SPEF=$::env(RESULTS_DIR)/5_2_route.spef \
+    openroad -no_init -no_splash -exit -threads 1 $::env(PROJECT_ROOT)/flow/common/extract_spef.tcl \
+    >@ stdout 2>@ stderr
 foreach corner $corners {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route.spef
 }
@@ -56,6 +59,7 @@ if {!$::env(VITERBI_ECO) || ($setup_ok && $hold_ok && $electrical == 0)} {
 
     # Save before extraction, which drops the router's patches, then time the patched database
     write_db $::env(RESULTS_DIR)/5_3_eco.odb
+    define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $::env(RESULTS_DIR)/5_3_eco.spef
     foreach corner $corners {

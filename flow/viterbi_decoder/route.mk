@@ -57,6 +57,7 @@ route-viterbi_decoder: global_route-viterbi_decoder
 # Timing repair on the routed database, with the wires of the touched nets routed again
 eco-viterbi_decoder: route-viterbi_decoder
 	$(VITERBI_STAMP) $(VITERBI_STAMPS)/eco $(VITERBI_STAMPS)/route $(VITERBI_ROUTE_COMMON) flow/common/eco_nets.tcl \
+		flow/common/extract_spef.tcl \
 		$(VITERBI_FLOW)/eco.tcl -- \
 		$(call viterbi_route_run,eco.tcl,5_3_eco)
 

@@ -1,0 +1,6 @@
+# Routed-database extraction
+
+read_db $::env(EXTRACT_DB)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(EXTRACT_RULES)
+write_spef $::env(EXTRACT_SPEF)
