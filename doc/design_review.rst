@@ -164,8 +164,10 @@ testbench. The decoder bench and the crossbar unit bench are named by their modu
 Changes after the reviews
 -------------------------
 
-One fix of the reviews was changed later, when a run showed that it failed. The change has not
-been through a review of its own.
+One fix of the reviews was changed later, when a run showed that it failed (L1). That change was
+then reviewed from the requirements, the plan, the floorplan document, the run records, the
+pending list and the flow scripts, and the review found five faults (V1 to V5). Where a run showed
+a case to be wrong, the row says so with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -186,6 +188,61 @@ been through a review of its own.
        39.42 um. The partition keeps M2 to M7 and stays closed to the top.
      - ``runs/hsscch_detector_band.rst`` (probe, 14 tracks of overflow), the partition's and the
        top's routed runs in ``runs/README.rst``
+   * - V1
+     - L1 reverses R4. The partition's cell rows are 64.2% full at the start and the placement
+       reached 73.1% of the core, while the band's rows are about 29% full. The placement density
+       went from 0.62 to 0.70 and the floorplan check's placed-utilization rule from 70% to 80%
+       with it, and only two band heights were probed. The 22.68 um probe's demand was said to come
+       from units strung along the band.
+     - high
+     - The 70% rule is back, and the flow starts the partition at 64% (86.40 x 134.19 um, 68.9%
+       placed, density 0.66), which leaves a band of 31.59 um. The case about the band's demand
+       is wrong: fencing the band's units along the data flow raised the overflow at 31.59 um from
+       21,498 to 45,919 tracks and cost 150 ps of placed slack. The overflow lay under the row of
+       bank RAMs, and with the banks in pairs along the north edge and a tenth of M4 to M7 kept
+       for the detailed router the top routes globally without overflow. The layouts of this
+       session were built at 68% before that result and miss the 70% rule (73.2%).
+     - ``runs/viterbi_decoder_split.rst``, ``runs/hsscch_detector_band_b.rst``, the floorplan
+       check in CI
+   * - V2
+     - The add-compare-select loop misses setup at SS: -72.3 ps routed at 68%, with no SLVT cell,
+       and the read-select flops of the path metric store drive 22 fF at 277 ps of slew.
+     - high
+     - The read-select register has four copies, each serving four butterflies (an RTL change,
+       checked by both benches and the mutants). The repairs after the tree and on the global
+       routes aim at 40 ps of margin, cells on paths short of it are swapped to SLVT within 12% of
+       all cells, again after legalization and on the routed database, scan flops may be resized,
+       and the partition's tree uses SLVT buffers. At the global routes the 64% partition had
+       +1.1 ps and the 68% one -31.4 ps (from -100.2 ps before the swap after legalization).
+     - ``runs/viterbi_decoder_split.rst``, ``runs/viterbi_decoder_route.rst``
+   * - V3
+     - The partition's detailed route was capped at four passes and its stage checked only for
+       unrouted nets, so fill, GDS and views went ahead with 386 violations and 76 shorts, and the
+       ECO stage was off.
+     - high
+     - The cap is gone (the router's own 64 passes), and the routed stages of both levels fail on
+       any violation or short in the router's report, on antenna violations and on open nets. On
+       the capped database's report the check failed with 419 violations, 83 of them shorts. The
+       ECO stage is on at both levels, and it now also repairs slew and capacitance.
+     - ``runs/viterbi_decoder_route.rst``, ``runs/hsscch_detector_route.rst``
+   * - V4
+     - Static IR drop sums to 3.16% on VDD and 3.15% on VSS against 3% per rail. The shorter
+       partition is crossed by fewer M8 straps, and the top's M8 and M9 at a 21.6 um pitch left it
+       2.46% against its 2% share.
+     - medium
+     - The top's M8 and M9 straps are at a 10.8 um pitch, which doubles the M9 supply pins and the
+       M8 straps over the partitions.
+     - ``runs/hsscch_detector_route.rst``, ``make targets``
+   * - V5
+     - Insertion 558.8 ps against 400 and whole-design skew 151.1 ps against 60. The top's tree
+       reached the partitions' clock pins at 167.6 to 185.3 ps, two of them near the row's ends.
+     - medium
+     - The partition's clock pin is in the middle of its north edge, so that every copy's pin
+       lies at its centre whatever its orientation, and its tree uses SLVT buffers (246.6 ps of
+       insertion at SS in its view, from 285.2 ps). The top's tree then reached the three pins at
+       120.9 to 131.1 ps. Each bank RAM has its own clock buffer beside its request register's
+       leaf buffer, instead of loading that leaf net.
+     - ``runs/hsscch_detector_route.rst``, ``make clock-tree``
 
 The bench cases for these runs are generated by the reference model. The figures in the S1 row
 come from ``model/hsscch_model.py --selftest``. Every testbench run named above passes on the
