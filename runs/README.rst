@@ -130,6 +130,78 @@ the top's standard-cell area without macros.
      - 0
      - 0 router
      - 2,583.8
+   * - viterbi_decoder_split.rst, A, 68%
+     - global routing
+     - -31.4
+     - -908.6
+     - +12.2 (FF)
+     - 0
+     - not routed
+     - 8,093
+   * - viterbi_decoder_split.rst, B, 64%
+     - detailed routing, stopped
+     - +1.1
+     - 0
+     - +10.5 (FF)
+     - 0
+     - 10,522 at stop
+     - 8,051
+   * - hsscch_detector_band_b.rst, no fences
+     - global routing, probe
+     - +139.7 (tree)
+     - 0
+     - not timed
+     - 21,498
+     - not routed
+     - not recorded
+   * - hsscch_detector_band_b.rst, fences v1
+     - global routing, stopped
+     - -32.8 (tree)
+     - -105.2
+     - not timed
+     - not finished
+     - not routed
+     - not recorded
+   * - hsscch_detector_band_b.rst, fences v2
+     - global routing, probe
+     - +3.4 (tree)
+     - 0
+     - not timed
+     - 45,919
+     - not routed
+     - not recorded
+   * - hsscch_detector_band_b.rst, banks in pairs
+     - global routing, probe
+     - +117.7 (tree)
+     - 0
+     - not timed
+     - 174
+     - not routed
+     - not recorded
+   * - hsscch_detector_band_b.rst, banks in pairs, M4 to M7 at 0.10
+     - global routing, probe
+     - +66.7
+     - 0
+     - not timed
+     - 0
+     - not routed
+     - not recorded
+   * - hsscch_detector_route.rst, second build
+     - final database, signoff --only
+     - +58.4
+     - 0
+     - -14.2 (FF)
+     - 0
+     - 0 router
+     - 35,801 with macros
+   * - viterbi_decoder_route.rst, fourth run, 68%
+     - detailed routing, stalled
+     - -31.4 (global routes)
+     - -908.6
+     - +12.2 (FF)
+     - 0
+     - 7 at pass 12
+     - 8,093
    * - mutants.rst
      - bench and mutants
      - n/a
@@ -146,3 +218,7 @@ iteration; its WNS, TNS and hold are those of its global routes, and its DRC fig
 router's violation count at the stop, not a sign-off count. The top's figures on the global routes
 come from detoured routes and are not a timing result.
 
+The rows from the partition split on come from the flow's own timer as well. The band probes of
+the 64% split ran on the partition's placed views, so their timing is an estimate, and their WNS
+is that after the tree where the global route stopped on overflow. The top's second build was
+judged by ``signoff run --only`` on the partition's views from its clock-tree database.

@@ -175,3 +175,33 @@ What failed or went unchecked
   database without detailed routes.
 * The global-route picture was not made, since the layout pictures show routed wires only from
   a routed DEF.
+
+Fourth run: 68% with the loop fixes, uncapped
+---------------------------------------------
+
+The 68% partition of ``viterbi_decoder_split.rst`` (split A, flow of commit b816dc7 with
+``VITERBI_START_UTILIZATION_MAX=0.68 PLACE_DENSITY=0.70``, 7 threads) went on from its global
+routes, where setup stood at -31.4 ps at SS (TNS -0.91 ns) after the SLVT swap that follows
+legalization, to detailed routing without a cap. The route stage now ends with a check of the
+router's report, which fails on any violation or short; run on the report of the third run's
+capped route it failed as it should::
+
+    router report 5_2_route_drc.rpt: 419 violations, 83 of them shorts
+    Error: check_old.tcl, 2 the route has 419 violations (83 shorts)
+
+The router converged slowly, as in every run at this size, and then stalled::
+
+    Number of violations = 35303, 13596, 12719, 1638, 301, 157, 69, 32, 13, 9, 7, 7
+
+The first three passes took about 25 minutes each. The seven that are left are two shorts of
+signal nets to VDD on M3, at (23.13, 47.23) and (28.53, 90.43) um, and a cluster of end-of-line,
+cut-spacing and short violations of five nets of the path metric store around (66, 107) um. At
+about two minutes a pass, the router's remaining passes would take longer than the time left for
+this run, and the stall suggests that they would not clear them.
+
+The route stage now rips up the signal nets that the router leaves in violation, routes them
+again on fresh guides, up to three rounds, and only then saves and checks the route
+(``reroute_violations`` in ``flow/common/route_check.tcl``). That step came after this run had
+started, so this run has no clean route and no final database yet. The 64% split, which the flow
+now builds by default, was routed for two passes only (29,756 and 10,522 violations) before the
+top ruled out its band with the banks in the middle.

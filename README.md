@@ -11,62 +11,67 @@ survivor RAMs (14 SRAM macros in all).
 
 ![Routed top level: three decoder partitions along the south edge, the banks and the top logic in the north band](runs/hsscch_detector_routed.png)
 
-The design is **not signed off**. Both levels are routed and streamed to GDS, and `signoff` has
-run whole on both. The top level routes clean, passes LVS and meets setup; the partition misses setup at
-SS by 72 ps and keeps 386 router violations, because its detailed route was cut short. Every
-miss stands in `signoff/pending` with its figure. The RTL is frozen at commit baae1ca (two
-simulation-only assertion guards were added later, with the synthesized netlist unchanged).
+The design is **not signed off**, and release 1.0 has not been made. In its latest layouts the
+top level routes with no violation after its routed-database repair, meets setup at SS by
+58.4 ps and misses hold at FF by 14.2 ps at one bank RAM input; the partition's detailed route
+had not ended clean when this commit was made, so neither level has a final GDS of these
+layouts and no whole `signoff` run was made on them. `make signoff` has not been run from a
+clean checkout. Every miss stands in `signoff/pending` with its figure. The RTL was frozen at
+commit baae1ca; later RTL changes are two simulation-only assertion guards and four copies of
+the path metric store's read-select register (commit ac79a91), each run through both benches
+and the mutants.
+
+The flow's default partition starts at 64% (86.40 x 134.19 um) with the banks in pairs along the
+north edge; the top's band then routes globally without overflow, but neither level has been
+routed in detail at that setting. The latest routed layouts use the 68% partition as an override
+(`VITERBI_START_UTILIZATION_MAX=0.68 PLACE_DENSITY=0.70`) with the banks over the middle
+(`runs/viterbi_decoder_split.rst`, `runs/hsscch_detector_band_b.rst`).
 
 ## Targets and measured results
 
-Figures come from the runs recorded under `runs/` (table in `runs/README.rst`) and from the
-whole `signoff` runs of this commit's layouts. Figures that rest on the typical-only SRAM
-timing views, or at the top on the partition's timing views, are estimates.
+Figures come from the runs recorded under `runs/` (table in `runs/README.rst`), at the commit
+named. Figures that rest on the typical-only SRAM timing views, or at the top on the partition's
+timing views, are estimates.
 
-| target | specification | measured | run |
+| target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 800 MHz (1.25 ns), slack >= 0 | top: setup met in every mode and corner (sign-off); partition -72.3 ps (sign-off, 1,585 of 13,526 endpoints); flat across both levels -72.3 ps, all inside the partitions | `runs/viterbi_decoder_route.rst`, `runs/hsscch_detector_route.rst`, `make flat-timing` |
-| hold at SS and FF | slack >= 0 | partition +19.9 / +11.2 ps (sign-off); between registers across both levels +25.2 / +0.3 ps; the top's scan input misses hold in shift by 17.7 ps (sign-off), and input ports in flat timing by up to 57 ps | sign-off, `make flat-timing` |
-| part-1 decision | at most 1,024 cycles | 808 cycles | top testbench, `+test=workload` |
-| bank access, every decoder-bank pair | at most 4 cycles | 4 cycles for all 24 pairs | crossbar unit bench, `doc/bank_access.rst` |
-| request and return slack at SS, every pair | reported | request +353.4 to +552.7 ps, return +299.0 to +500.3 ps (flat, routed, extracted) | `doc/bank_access.rst` |
-| placed cells | about 52,000 | 121,241: 34,072 per partition and 19,025 at the top, fill and taps aside | `make targets`, `runs/decoder_count.rst` |
+| core clock, setup at SS with 5% OCV | 800 MHz (1.25 ns), slack >= 0 | top +58.4 ps in every mode (sign-off `slack`, estimate on the partition's clock-tree views); partition -31.4 ps on its global routes (68%), +1.1 ps (64%), routed not timed | `runs/hsscch_detector_route.rst`, `runs/viterbi_decoder_split.rst`, 5a5e5a2 |
+| hold at SS and FF | slack >= 0 | top +15.7 ps at SS, -14.2 ps at FF at one bank RAM input (sign-off); the scan-input misses in shift are gone | `runs/hsscch_detector_route.rst`, 5a5e5a2 |
+| part-1 decision | at most 1,024 cycles | 808 cycles | top testbench, `+test=workload`, `runs/mutants.rst` |
+| bank access, every decoder-bank pair | at most 4 cycles | 4 cycles for all 24 pairs on the RTL and on the netlists of the first full pass; 5 on bank 7 with one extra return stage | `make bank-access`, `make bank-access-gates`, `make bank-access-late`, `doc/bank_access.rst`, 00e87a3 |
+| request and return slack at SS, every pair | reported | first full pass: request +353.4 to +552.7 ps, return +299.0 to +500.3 ps (flat, routed, extracted); not run on the latest layouts | `doc/bank_access.rst` |
+| placed cells | about 52,000 | about 121,000: the corrected size is in `doc/plan.rst` | `doc/plan.rst`, section Corrected size |
 | SRAM macros | 14 | 14 (6 fakeram7_64x256, 8 fakeram7_64x21) | |
-| outline | 1.6:1, long side east-west, 56% at RTL freeze | 266.868 x 166.860 um, 44,529.6 um2, 55.98% (frozen) | `doc/plan.rst`, section RTL freeze |
-| partition start utilization | at most 68% (plan, changed from 60%) | 67.9% of 86.40 x 126.36 um | `runs/hsscch_detector_band.rst` |
-| SLVT share | at most 32% of all cells | 0.10% (120 of 121,241) | `make targets` |
-| pins | soft bits west, result east, register port and strobe north | as specified; partition ports on its north edge | `scripts/check_floorplan.py` |
-| routing | signals M2 to M7, M8 and M9 for power | no signal above M7 at either level; top 0 router violations; partition 386 left | sign-off `routing` |
-| static IR drop | 3% per rail (2% top, 1% partition) | partition 0.73% (VSS), top 2.46% (VDD): missed, 3.16% together | sign-off `ir`, `make targets` |
-| scan | 16 chains, each flushes in shift | 16 chains flush (12 through the partitions) | `make scan-flush-hsscch_detector` |
-| reset | no control output unknown after reset | none unknown at either level | `make four-state-hsscch_detector` |
-| clock trees | insertion 400 ps, skew 60 ps (whole), partition skew 20 ps (plan) | insertion 558.8 ps, skew 151.1 ps, partition skew 32.0 ps: missed | `make clock-tree` |
-| sign-off | SIGNOFF PASS at both levels | FAIL at both; the misses are in `signoff/pending` | `signoff run` |
+| outline | 1.6:1, long side east-west, 56% at RTL freeze | 266.868 x 166.860 um, 44,529.6 um2, 55.98% (frozen); sign-off `goals` die area passes | `doc/plan.rst`, section RTL freeze |
+| partition placed utilization | at most 70% (floorplan check) | 64% split 68.9%; 68% layouts 73.2%, missed | `scripts/check_floorplan.py`, `runs/viterbi_decoder_split.rst` |
+| SLVT share | at most 32% of all cells | partition 6.0% on the global routes of the 68% layout (swap budget 12%); top 0% | `runs/viterbi_decoder_split.rst` |
+| pins | soft bits west, result east, register port and strobe north | as specified; partition ports on its north edge, clock pin in its middle | `scripts/check_floorplan.py`, `doc/pin_order.rst` |
+| routing | signals M2 to M7, M8 and M9 for power | top 0 router violations after its ECO; partition 7 left after twelve passes | `runs/hsscch_detector_route.rst`, `runs/viterbi_decoder_route.rst` |
+| static IR drop | 3% per rail (2% top, 1% partition) | first full pass: partition 0.73%, top 2.46%, sum 3.16%; the top's M8 and M9 are now at half the pitch, not measured yet | `signoff/pending` |
+| scan | 16 chains, each flushes in shift | first full pass: 16 chains flush (12 through the partitions) | `make scan-flush-hsscch_detector` |
+| reset | no control output unknown after reset | first full pass: none unknown at either level | `make four-state-hsscch_detector` |
+| clock trees | insertion 400 ps, skew 60 ps (whole), partition skew 20 ps (plan) | top's latest tree: mean register arrival 397 ps at SS and clock skew 51.7 ps at the top's sinks (sign-off, partition by its view); whole-design figures not run on the latest layouts (first full pass: 558.8, 151.1 and 32.0 ps) | `runs/hsscch_detector_route.rst`, `make clock-tree` |
+| sign-off | SIGNOFF PASS at both levels | not reached; no whole run on the latest layouts | `signoff/pending` |
 
 ## What is closed and what is open
 
-Closed: the specification, the reference model and its cases, the RTL of both levels (frozen),
-the testbenches (all runs pass on RTL and on both netlists, mutants above the bars, coverage
-100% and 99.7% of lines), the constraints of both modes, both levels routed and streamed, the
-top's routing clean, the scan chains and the four-state check, and the bank access latency.
+Closed: the specification, the reference model and its cases, the RTL of both levels, the
+testbenches (all runs pass on RTL, mutants above the bars), the four-cycle bank access on the
+whole design, the constraints of both modes, the top's routing and its routed-database repair,
+the scan-input hold in shift, the clock slew at the bank registers, the hand-off target, the pin
+order script and the integration notes.
 
 Open:
-- The partition at 68% is hard to route: four passes of the detailed router left 386 violations
-  and 76 shorts, and setup misses by 72.3 ps in the ACS loop. The routed-database repair stage
-  exists but was turned off for this pass (`VITERBI_ECO=0`), because its detailed route would
-  take as long again. Running it with more router passes is the next work.
-- The top was built on the partition's global-route views; sign-off compares it with the final
-  abstract, whose obstructions reach 0.37 um further, so `macros` fails until the top is rebuilt
-  on the final views (`make` does that from a clean checkout).
-- The top's repair on its routed database crashed in the router (connectivity break on
-  `soft1_data[5]`), so the top's scan inputs miss hold in shift by 17.7 ps.
-- The top's static IR drop is 2.46% against its 2% share: its M8 and M9 grid needs more straps
-  or vias down to the partitions' M7 pins.
-- The clock trees miss the project's insertion and skew targets, because the top's registers
-  wait for the partitions' own trees (`make clock-tree`).
-- `make signoff` has not been run from a clean checkout; the figures come from the stage-by-stage
-  runs in `runs/`.
-- The design is about twice the planned cell count (`runs/decoder_count.rst`).
+- The partition's detailed route at 68% stalls on seven violations after twelve passes. The
+  route stage now rips up and reroutes the nets in violation before its check, but that has not
+  been run on a full route.
+- The flow's default 64% partition with the banks in pairs has not been routed in detail at
+  either level; its top routes globally without overflow.
+- No final GDS of the latest layouts exists, so DRC, LVS, power, IR drop, the partition's timing
+  after routing, the project's flat timing, clock-tree and target scripts, and the hand-off views
+  were not run on them.
+- The top misses hold at FF by 14.2 ps at one bank RAM input after its repair.
+- `make signoff` from a clean checkout and release 1.0 are outstanding.
 
 ## Using the repository
 
@@ -77,13 +82,16 @@ Icarus Verilog, KLayout and Python 3. The project's sign-off is the installed co
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test and case replay, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the crossbar unit bench, the decoder flow through detailed placement with its placed-database gate (constraints that match nothing, unconstrained endpoints, illegal macros, unconnected supply pins), its floorplan check and early sign-off, and the top's synthesis with its early sign-off. It took 25 minutes on 15 cores from a clean checkout with an empty HOME |
+| `make ci` | the test command: model self-test and case replay, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the crossbar unit bench, the decoder flow through detailed placement with its placed-database gate (constraints that match nothing, unconstrained endpoints, illegal macros, unconnected supply pins), its floorplan check and early sign-off, and the top's synthesis with its early sign-off. Each step leaves its result, and the closing line counts them. At commit 0040aef it ended `ci: 6 passed, 0 failed` after about 25 minutes on this machine, from a clean checkout with an empty HOME |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make bench` | both levels' testbenches through `signoff`, and the crossbar unit bench |
 | `make place-viterbi_decoder` | the partition from RTL through detailed placement |
 | `make place-hsscch_detector` | the top through detailed placement, on the partition's views |
 | `make gds-viterbi_decoder views-viterbi_decoder` | the partition to GDS and its abstract and timing views |
-| `make views-hsscch_detector` | the top to GDS and its hand-off views in `build/handoff/hsscch_detector` (GDS, LEF, Liberty at each corner, netlist, SPEF, SDC) |
+| `make views-hsscch_detector` | the top to GDS and its abstract and timing views in `build/handoff/hsscch_detector` |
+| `make handoff` | both levels to GDS and their hand-off views in `build/handoff/LEVEL` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode), checked for missing or foreign files |
+| `make pin-order` | `doc/pin_order.rst` from the top's final layout |
+| `make bank-access`, `make bank-access-gates`, `make bank-access-late` | the four-cycle bank access measured on the whole design, on RTL and netlists, and shown failing on a copy with one extra return stage |
 | `make signoff` | every level to GDS, `signoff` at each level, then the project's checks: floorplan, targets, scan flush, four-state, clock trees, flat timing |
 | `make targets`, `make scan-flush-LEVEL`, `make four-state-LEVEL`, `make clock-tree`, `make flat-timing` | the project's own checks on the final databases; `make targets-bad-inputs`, `make scan-flush-fault-LEVEL`, `make four-state-fault-LEVEL` and `make timing-bad-input` show each failing on a bad input |
 
@@ -97,6 +105,8 @@ content of its inputs changes. `build/` may be a link to a cache folder.
 - `doc/floorplan.rst`: outlines, macro and pin placement, power grid and port budgets of both levels.
 - `doc/design_review.rst`: the review findings, their fixes and the tests that cover them.
 - `doc/bank_access.rst`: access latency and request and return slack of every decoder-bank pair.
+- `doc/integration.rst`: notes for the chip team that places the block.
+- `doc/pin_order.rst`: every top-level pin in edge order (generated).
 - `runs/`: the table of runs and a record of each run that decided something; `runs/signoff_first_pass.rst` gives the verdicts of the first whole sign-off runs.
 
 ## Layout of the repository
