@@ -189,19 +189,31 @@ capped route it failed as it should::
     router report 5_2_route_drc.rpt: 419 violations, 83 of them shorts
     Error: check_old.tcl, 2 the route has 419 violations (83 shorts)
 
-The router converged slowly, as in every run at this size, and then stalled::
+The router converged slowly, as in every run at this size, stalled on seven violations for two
+passes and then cleared them, ending clean after fourteen passes and 2 hours 12 minutes::
 
-    Number of violations = 35303, 13596, 12719, 1638, 301, 157, 69, 32, 13, 9, 7, 7
+    Number of violations = 35303, 13596, 12719, 1638, 301, 157, 69, 32, 13, 13, 9, 7, 7, 0
 
-The first three passes took about 25 minutes each. The seven that are left are two shorts of
-signal nets to VDD on M3, at (23.13, 47.23) and (28.53, 90.43) um, and a cluster of end-of-line,
-cut-spacing and short violations of five nets of the path metric store around (66, 107) um. At
-about two minutes a pass, the router's remaining passes would take longer than the time left for
-this run, and the stall suggests that they would not clear them.
+The first three passes took about 25 minutes each. The last seven were two shorts of signal nets
+to VDD on M3, at (23.13, 47.23) and (28.53, 90.43) um, and a cluster of end-of-line, cut-spacing
+and short violations of five nets of the path metric store around (66, 107) um. Because the
+router can stall like this for dozens of passes, the route stage now also rips up the signal nets
+that it leaves in violation and routes them again on fresh guides, up to three rounds, before it
+saves and checks the route (``reroute_violations`` in ``flow/common/route_check.tcl``, added after
+this run had started). That step was tried on the third run's capped database (226 nets in
+violation): the incremental global route and the router ran, and it was stopped in its first
+router pass, so its outcome is not known.
 
-The route stage now rips up the signal nets that the router leaves in violation, routes them
-again on fresh guides, up to three rounds, and only then saves and checks the route
-(``reroute_violations`` in ``flow/common/route_check.tcl``). That step came after this run had
-started, so this run has no clean route and no final database yet. The 64% split, which the flow
-now builds by default, was routed for two passes only (29,756 and 10,522 violations) before the
-top ruled out its band with the banks in the middle.
+On the extracted wires the routed partition missed setup at SS by 64.6 ps (TNS -12.84 ns), with
+hold at +30.9 ps at SS and +11.6 ps at FF, and 317 slew and capacitance misses. The ECO stage
+first swapped 875 cells to SLVT, which gained only 6.4 ps (8.7% SLVT after it): the worst paths
+were then held by cells without an SLVT twin, the scan flops among them::
+
+    before: WNS -64.6 ps, SLVT 2155 of 35986 cells (5.99%), budget 4318 (12.0%)
+    round 1: 1229 paths below 10.0 ps, 875 cells swapped, WNS now -58.1 ps
+    after: WNS -58.2 ps, SLVT 3118 of 35986 cells (8.66%)
+
+It then repaired slew, capacitance, setup and hold and released 371 nets for routing again.
+
+The 64% split, which the flow now builds by default, was routed for two passes only (29,756
+and 10,522 violations) before the top ruled out its band with the banks in the middle.
