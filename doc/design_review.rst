@@ -213,7 +213,10 @@ a case to be wrong, the row says so with its figure.
        routes aim at 40 ps of margin, cells on paths short of it are swapped to SLVT within 12% of
        all cells, again after legalization and on the routed database, scan flops may be resized,
        and the partition's tree uses SLVT buffers. At the global routes the 64% partition had
-       +1.1 ps and the 68% one -31.4 ps (from -100.2 ps before the swap after legalization).
+       +1.1 ps and the 68% one -31.4 ps (from -100.2 ps before the swap after legalization). The
+       68% partition's clean route missed by 64.6 ps on its extracted wires, and its ECO reached
+       +10.1 ps on those wires before rerouting what it changed; the reroute had not ended, so the
+       loop is not yet shown closed.
      - ``runs/viterbi_decoder_split.rst``, ``runs/viterbi_decoder_route.rst``
    * - V3
      - The partition's detailed route was capped at four passes and its stage checked only for
@@ -223,7 +226,9 @@ a case to be wrong, the row says so with its figure.
      - The cap is gone (the router's own 64 passes), and the routed stages of both levels fail on
        any violation or short in the router's report, on antenna violations and on open nets. On
        the capped database's report the check failed with 419 violations, 83 of them shorts. The
-       ECO stage is on at both levels, and it now also repairs slew and capacitance.
+       68% partition then routed clean in fourteen passes, and the top in six. The ECO stage is on
+       at both levels and also repairs slew and capacitance, and the router's leftovers are ripped
+       up and routed again before the check.
      - ``runs/viterbi_decoder_route.rst``, ``runs/hsscch_detector_route.rst``
    * - V4
      - Static IR drop sums to 3.16% on VDD and 3.15% on VSS against 3% per rail. The shorter

@@ -195,12 +195,12 @@ the top's standard-cell area without macros.
      - 0 router
      - 35,801 with macros
    * - viterbi_decoder_route.rst, fourth run, 68%
-     - detailed routing, stalled
-     - -31.4 (global routes)
-     - -908.6
-     - +12.2 (FF)
+     - detailed routing, clean; ECO reroute not ended
+     - -64.6 (extracted)
+     - -12,836.6
+     - +11.6 (FF)
      - 0
-     - 7 at pass 12
+     - 0 router (route), 8,924 at the ECO's first pass
      - 8,093
    * - mutants.rst
      - bench and mutants

@@ -13,9 +13,10 @@ survivor RAMs (14 SRAM macros in all).
 
 The design is **not signed off**, and release 1.0 has not been made. In its latest layouts the
 top level routes with no violation after its routed-database repair, meets setup at SS by
-58.4 ps and misses hold at FF by 14.2 ps at one bank RAM input; the partition's detailed route
-had not ended clean when this commit was made, so neither level has a final GDS of these
-layouts and no whole `signoff` run was made on them. `make signoff` has not been run from a
+58.4 ps and misses hold at FF by 14.2 ps at one bank RAM input. The partition's uncapped detailed
+route ended clean, but the reroute of its routed-database repair had not ended when this commit
+was made, so neither level has a final GDS of these layouts and no whole `signoff` run was made
+on them. `make signoff` has not been run from a
 clean checkout. Every miss stands in `signoff/pending` with its figure. The RTL was frozen at
 commit baae1ca; later RTL changes are two simulation-only assertion guards and four copies of
 the path metric store's read-select register (commit ac79a91), each run through both benches
@@ -35,7 +36,7 @@ timing views, are estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 800 MHz (1.25 ns), slack >= 0 | top +58.4 ps in every mode (sign-off `slack`, estimate on the partition's clock-tree views); partition -31.4 ps on its global routes (68%), +1.1 ps (64%), routed not timed | `runs/hsscch_detector_route.rst`, `runs/viterbi_decoder_split.rst`, 5a5e5a2 |
+| core clock, setup at SS with 5% OCV | 800 MHz (1.25 ns), slack >= 0 | top +58.4 ps in every mode (sign-off `slack`, estimate on the partition's clock-tree views); partition -64.6 ps on the extracted wires of its clean route (68%), +10.1 ps after its ECO's repair before the ECO's reroute, which had not ended | `runs/hsscch_detector_route.rst`, `runs/viterbi_decoder_split.rst`, 5a5e5a2 |
 | hold at SS and FF | slack >= 0 | top +15.7 ps at SS, -14.2 ps at FF at one bank RAM input (sign-off); the scan-input misses in shift are gone | `runs/hsscch_detector_route.rst`, 5a5e5a2 |
 | part-1 decision | at most 1,024 cycles | 808 cycles | top testbench, `+test=workload`, `runs/mutants.rst` |
 | bank access, every decoder-bank pair | at most 4 cycles | 4 cycles for all 24 pairs on the RTL and on the netlists of the first full pass; 5 on bank 7 with one extra return stage | `make bank-access`, `make bank-access-gates`, `make bank-access-late`, `doc/bank_access.rst`, 00e87a3 |
@@ -44,9 +45,9 @@ timing views, are estimates.
 | SRAM macros | 14 | 14 (6 fakeram7_64x256, 8 fakeram7_64x21) | |
 | outline | 1.6:1, long side east-west, 56% at RTL freeze | 266.868 x 166.860 um, 44,529.6 um2, 55.98% (frozen); sign-off `goals` die area passes | `doc/plan.rst`, section RTL freeze |
 | partition placed utilization | at most 70% (floorplan check) | 64% split 68.9%; 68% layouts 73.2%, missed | `scripts/check_floorplan.py`, `runs/viterbi_decoder_split.rst` |
-| SLVT share | at most 32% of all cells | partition 6.0% on the global routes of the 68% layout (swap budget 12%); top 0% | `runs/viterbi_decoder_split.rst` |
+| SLVT share | at most 32% of all cells | partition 8.7% after the ECO's swap on the 68% layout (swap budget 12%); top 0% | `runs/viterbi_decoder_split.rst` |
 | pins | soft bits west, result east, register port and strobe north | as specified; partition ports on its north edge, clock pin in its middle | `scripts/check_floorplan.py`, `doc/pin_order.rst` |
-| routing | signals M2 to M7, M8 and M9 for power | top 0 router violations after its ECO; partition 7 left after twelve passes | `runs/hsscch_detector_route.rst`, `runs/viterbi_decoder_route.rst` |
+| routing | signals M2 to M7, M8 and M9 for power | top 0 router violations after its ECO; partition 0 after fourteen passes, its ECO's reroute not ended | `runs/hsscch_detector_route.rst`, `runs/viterbi_decoder_route.rst` |
 | static IR drop | 3% per rail (2% top, 1% partition) | first full pass: partition 0.73%, top 2.46%, sum 3.16%; the top's M8 and M9 are now at half the pitch, not measured yet | `signoff/pending` |
 | scan | 16 chains, each flushes in shift | first full pass: 16 chains flush (12 through the partitions) | `make scan-flush-hsscch_detector` |
 | reset | no control output unknown after reset | first full pass: none unknown at either level | `make four-state-hsscch_detector` |
@@ -62,9 +63,8 @@ the scan-input hold in shift, the clock slew at the bank registers, the hand-off
 order script and the integration notes.
 
 Open:
-- The partition's detailed route at 68% stalls on seven violations after twelve passes. The
-  route stage now rips up and reroutes the nets in violation before its check, but that has not
-  been run on a full route.
+- The partition's ECO at 68% released 371 nets, and their reroute started again from 8,924
+  violations; it had not ended. The partition's setup after routing is not yet shown met.
 - The flow's default 64% partition with the banks in pairs has not been routed in detail at
   either level; its top routes globally without overflow.
 - No final GDS of the latest layouts exists, so DRC, LVS, power, IR drop, the partition's timing
