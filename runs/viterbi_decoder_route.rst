@@ -213,7 +213,16 @@ were then held by cells without an SLVT twin, the scan flops among them::
     round 1: 1229 paths below 10.0 ps, 875 cells swapped, WNS now -58.1 ps
     after: WNS -58.2 ps, SLVT 3118 of 35986 cells (8.66%)
 
-It then repaired slew, capacitance, setup and hold and released 371 nets for routing again.
+It then repaired slew, capacitance, setup and hold, reaching +10.1 ps on the extracted wires of
+the unchanged nets (62 cells resized, 23 of them up and 39 to another threshold voltage, and 39
+buffers against 55 slew misses), and released 371 nets for routing again. Their reroute started
+from the whole partition's state and stalled like the main route::
+
+    Number of violations = 8924, 1816, 1063, 219, 128, 45, 17, 7, 7
+
+It had not ended when this record was written, so the partition has no repaired database, final
+database or GDS from this run. The ECO stages of both levels now end, like the route stage, with
+the rip-up of the nets left in violation before their check.
 
 The 64% split, which the flow now builds by default, was routed for two passes only (29,756
 and 10,522 violations) before the top ruled out its band with the banks in the middle.

@@ -58,6 +58,7 @@ if {!$::env(HSSCCH_ECO) || !$repair} {
   connect_supplies
   detailed_route -output_drc $build/reports/5_3_eco_drc.rpt \
     -droute_end_iter $::env(HSSCCH_ROUTE_ITERATIONS) -drc_report_iter_step 5 -verbose 1
+  reroute_violations $build/reports/5_3_eco_drc.rpt 8
   check_route_complete $build/reports/5_3_eco_antennas.txt
   check_route_report $build/reports/5_3_eco_drc.rpt
 

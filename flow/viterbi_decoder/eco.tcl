@@ -54,6 +54,7 @@ if {!$::env(VITERBI_ECO) || ($setup_ok && $hold_ok && $electrical == 0)} {
     global_connect
     detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
         -droute_end_iter $::env(VITERBI_ROUTE_ITERATIONS) -drc_report_iter_step 5 -verbose 1
+    reroute_violations $::env(REPORTS_DIR)/5_3_eco_drc.rpt 8
     check_route_complete $::env(REPORTS_DIR)/5_3_eco_antennas.txt
     check_route_report $::env(REPORTS_DIR)/5_3_eco_drc.rpt
 
