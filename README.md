@@ -63,8 +63,10 @@ the scan-input hold in shift, the clock slew at the bank registers, the hand-off
 order script and the integration notes.
 
 Open:
-- The partition's ECO at 68% released 371 nets, and their reroute started again from 8,924
-  violations; it had not ended. The partition's setup after routing is not yet shown met.
+- The partition's ECO at 68% released 371 nets, and their reroute went from 8,924 to 7
+  violations and stalled there without ending. The ECO stages now rip up such leftovers before
+  their check, which has not been run on a full ECO. The partition's setup after routing is not
+  yet shown met.
 - The flow's default 64% partition with the banks in pairs has not been routed in detail at
   either level; its top routes globally without overflow.
 - No final GDS of the latest layouts exists, so DRC, LVS, power, IR drop, the partition's timing
