@@ -759,7 +759,9 @@ opcode name           fields                             action
 0xB    MARK           [31:0] number                      print ``MARK number``
 ====== ============== ================================== ==========================================
 
-The workload case puts MARK 1 before the subframe whose part-1 decision latency is measured.
+The workload case puts MARK 1 before its second subframe, which the testbench labels in its
+output. The testbench times the part-1 decision of every subframe of the case and reports the
+worst.
 
 Entry 0 of the expected-results file holds the number of expected words, entries 1 to 4 the
 number for carriers 0 to 3, and the words follow grouped by carrier, in order. Bit 32 of a word
