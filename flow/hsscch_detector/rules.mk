@@ -16,6 +16,13 @@ HSSCCH_DECODER ?= build/viterbi_decoder/views
 HSSCCH_VIEWS = $(addprefix $(HSSCCH_DECODER)/viterbi_decoder,.lef _slow.lib _fast.lib _typical.lib)
 HSSCCH_DECODER_AREA ?= build/viterbi_decoder/reports/2_1_floorplan_cells.txt
 
+# The partition's views that the routed-database repair, the final stages and the hand-off
+# read. They are the ones above unless set apart: the top may be placed and routed on views of
+# the partition's global routes while the partition routes, and take the final timing views
+# from its repair on. The repair then stops unless both abstracts are the same file content.
+HSSCCH_FINAL_DECODER ?= $(HSSCCH_DECODER)
+HSSCCH_FINAL_VIEWS = $(addprefix $(HSSCCH_FINAL_DECODER)/viterbi_decoder,.lef _slow.lib _fast.lib _typical.lib)
+
 # Cells kept from the flow: the platform's list, plus DFFHQx4, which has no scan twin
 HSSCCH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
@@ -42,6 +49,7 @@ hsscch_run = sh -c 'mkdir -p $(HSSCCH_BUILD)/logs && \
 	DECODER_AREA=$(abspath $(HSSCCH_DECODER_AREA)) \
 	openroad -no_init -no_splash -exit -threads $(HSSCCH_CORES) \
 	-log $(HSSCCH_BUILD)/logs/$(1).log $(HSSCCH_FLOW)/$(1).tcl'
+hsscch_run_final = $(subst DECODER_VIEWS=$(abspath $(HSSCCH_DECODER)),DECODER_VIEWS=$(abspath $(HSSCCH_FINAL_DECODER)),$(call hsscch_run,$(1)))
 
 .PHONY: synth-hsscch_detector floorplan-hsscch_detector macros-hsscch_detector pins-hsscch_detector \
 	pdn-hsscch_detector scan-hsscch_detector global_place-hsscch_detector place-hsscch_detector \
@@ -51,6 +59,11 @@ hsscch_run = sh -c 'mkdir -p $(HSSCCH_BUILD)/logs && \
 # Build the partition and its views first when none exist, as on a clean checkout
 ifeq ($(wildcard $(HSSCCH_VIEWS)),)
 $(HSSCCH_VIEWS): views-viterbi_decoder ;
+endif
+ifneq ($(HSSCCH_FINAL_DECODER),$(HSSCCH_DECODER))
+ifeq ($(wildcard $(HSSCCH_FINAL_VIEWS)),)
+$(HSSCCH_FINAL_VIEWS): views-viterbi_decoder ;
+endif
 endif
 
 # Synthesis at the slow corner, the decoders as macros by their slow view
@@ -121,30 +134,34 @@ route-hsscch_detector: global_route-hsscch_detector
 		env HSSCCH_ROUTE_ITERATIONS=$(HSSCCH_ROUTE_ITERATIONS) $(call hsscch_run,detail_route)
 
 # Timing repair on the routed database, with the wires of the touched nets routed again
+# Margins in ps. The hold margin covers the repair's own reroute: on the second build a bank RAM
+# input met 10 ps on the repair's estimated wires and missed by 14.2 ps once they were routed.
 HSSCCH_ECO_SETUP_MARGIN = 10
-HSSCCH_ECO_HOLD_MARGIN = 10
+HSSCCH_ECO_HOLD_MARGIN = 25
 
 # Run the routed-database repair (1), or pass the routed database on unchanged (0)
 HSSCCH_ECO ?= 1
-eco-hsscch_detector: route-hsscch_detector
+eco-hsscch_detector: route-hsscch_detector $(HSSCCH_FINAL_VIEWS)
 	$(HSSCCH_STAMP) $(HSSCCH_STAMPS)/eco $(HSSCCH_STAMPS)/route $(HSSCCH_COMMON) flow/common/eco_nets.tcl \
-		flow/common/route_check.tcl flow/common/extract_spef.tcl $(HSSCCH_FLOW)/eco.tcl -- \
+		flow/common/route_check.tcl flow/common/extract_spef.tcl $(HSSCCH_FLOW)/eco.tcl $(HSSCCH_FINAL_VIEWS) -- \
+		sh -c 'cmp $(HSSCCH_DECODER)/viterbi_decoder.lef $(HSSCCH_FINAL_DECODER)/viterbi_decoder.lef && \
 		env HSSCCH_ROUTE_ITERATIONS=$(HSSCCH_ROUTE_ITERATIONS) HSSCCH_ECO=$(HSSCCH_ECO) HSSCCH_ECO_SETUP_MARGIN=$(HSSCCH_ECO_SETUP_MARGIN) \
-		HSSCCH_ECO_HOLD_MARGIN=$(HSSCCH_ECO_HOLD_MARGIN) $(call hsscch_run,eco)
+		HSSCCH_ECO_HOLD_MARGIN=$(HSSCCH_ECO_HOLD_MARGIN) $(call hsscch_run_final,eco)'
 
 fill-hsscch_detector: eco-hsscch_detector
 	$(HSSCCH_STAMP) $(HSSCCH_STAMPS)/fill $(HSSCCH_STAMPS)/eco $(HSSCCH_COMMON) $(HSSCCH_FLOW)/fill.tcl -- \
-		$(call hsscch_run,fill)
+		$(call hsscch_run_final,fill)
 
 final-hsscch_detector: fill-hsscch_detector
 	$(HSSCCH_STAMP) $(HSSCCH_STAMPS)/final $(HSSCCH_STAMPS)/fill $(HSSCCH_COMMON) $(HSSCCH_FLOW)/final.tcl -- \
-		$(call hsscch_run,final)
+		$(call hsscch_run_final,final)
 
 # Stream with the partition's layout merged in
 HSSCCH_DECODER_GDS ?= build/viterbi_decoder/results/6_final.gds
 gds-hsscch_detector: final-hsscch_detector gds-viterbi_decoder
 	$(HSSCCH_STAMP) $(HSSCCH_STAMPS)/gds $(HSSCCH_STAMPS)/final $(HSSCCH_DECODER_GDS) $(HSSCCH_FLOW)/config.mk -- \
-		$(HSSCCH_ORFS) DECODER_GDS=$(abspath $(HSSCCH_DECODER_GDS)) do-gds
+		$(subst DECODER_VIEWS=$(abspath $(HSSCCH_DECODER)),DECODER_VIEWS=$(abspath $(HSSCCH_FINAL_DECODER)),$(HSSCCH_ORFS)) \
+		DECODER_GDS=$(abspath $(HSSCCH_DECODER_GDS)) do-gds
 
 # Hand-off views: abstract, one Liberty view a corner in a session of its own, and the
 # netlist, parasitics and constraints of the final database
@@ -157,7 +174,7 @@ views-hsscch_detector: gds-hsscch_detector
 hsscch_detector-views-write:
 	mkdir -p $(HSSCCH_HANDOFF) $(HSSCCH_BUILD)/logs
 	$(foreach corner,slow fast typical,HSSCCH_VIEW_CORNER=$(corner) HSSCCH_HANDOFF=$(abspath $(HSSCCH_HANDOFF)) \
-		HSSCCH_BUILD=$(abspath $(HSSCCH_BUILD)) DECODER_VIEWS=$(abspath $(HSSCCH_DECODER)) \
+		HSSCCH_BUILD=$(abspath $(HSSCCH_BUILD)) DECODER_VIEWS=$(abspath $(HSSCCH_FINAL_DECODER)) \
 		openroad -no_init -no_splash -exit -threads $(HSSCCH_CORES) \
 		-log $(HSSCCH_BUILD)/logs/views_$(corner).log $(HSSCCH_FLOW)/views.tcl &&) true
 	cp $(addprefix $(HSSCCH_BUILD)/results/6_final.,gds v spef sdc) $(HSSCCH_HANDOFF)/
