@@ -18,13 +18,16 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-# Route on the adjusted M2 to M7, and keep a database even when some tiles overflow
+# Route on the adjusted M2 to M7, and keep a database even when some tiles overflow. With the
+# banks in pairs, 30 extra iterations left 4 tiles one track over in one column at x = 93 um,
+# east of the first two partitions' gap, and 3 with a twentieth of M4 to M7 held back instead of
+# a tenth; 60 iterations cleared them.
 # The router writes its congestion report only when tiles overflow, so clear old ones
 set congestion $build/reports/5_1_global_route.congestion.rpt
 set repair_congestion $build/reports/5_1_global_route_repair.congestion.rpt
 file delete $congestion $repair_congestion
 pin_access
-global_route -congestion_iterations 30 -allow_congestion -verbose -congestion_report_file $congestion
+global_route -congestion_iterations 60 -allow_congestion -verbose -congestion_report_file $congestion
 
 # Stop on overflow, after the database is saved for inspection
 proc overflow_count {report} {
