@@ -124,9 +124,9 @@ image-hsscch_detector: place-hsscch_detector
 
 # Routing, fill and the final database
 # The router's passes end at 16, and the nets it leaves in violation are ripped up and routed
-# again; any violation left then stops the stage. The top's routes of the banks-in-pairs layout
-# reached one violation, an M4 spacing to a supply shape at x = 93.3 um, in pass 12, and each
-# later pass of the router's own 64 took up to 6 minutes without removing it.
+# again; any violation left then stops the stage. The top's route of the banks-in-pairs layout
+# reached one violation, an M4 spacing to a supply shape at x = 93.3 um, in pass 12 and cleared
+# it only in pass 21, after nine passes of up to 6 minutes each.
 HSSCCH_ROUTE_ITERATIONS = 16
 
 .PHONY: route-hsscch_detector eco-hsscch_detector fill-hsscch_detector final-hsscch_detector gds-hsscch_detector \
