@@ -22,8 +22,16 @@ foreach corner {slow fast} {
 report_placed_timing 5_3_eco_before
 report_hold_timing 5_3_eco_before
 
+# Where the partition's final abstract obstructs more than the one the top was routed on, bar
+# those regions and route the nets that cross them again (file made by abstract_check.py)
+set abstract_nets {}
+if {[info exists ::env(HSSCCH_ABSTRACT_TCL)] && [file exists $::env(HSSCCH_ABSTRACT_TCL)]} {
+  source $::env(HSSCCH_ABSTRACT_TCL)
+  puts "eco: [llength $abstract_nets] nets cross obstructions new in the partition's final abstract"
+}
+
 # Repair only when a corner misses its margin
-set repair 0
+set repair [expr {[llength $abstract_nets] > 0}]
 if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {
   set repair 1
 }
@@ -53,6 +61,16 @@ if {!$::env(HSSCCH_ECO) || !$repair} {
   detailed_placement
   check_placement -verbose
   set changed [destroy_changed_wires $block $before]
+  foreach name $abstract_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "net $name of the abstract check is not in the database"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr changed
+    }
+  }
   puts "eco: $changed nets to route again"
   global_route -end_incremental -allow_congestion
   connect_supplies

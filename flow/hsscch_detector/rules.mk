@@ -19,7 +19,9 @@ HSSCCH_DECODER_AREA ?= build/viterbi_decoder/reports/2_1_floorplan_cells.txt
 # The partition's views that the routed-database repair, the final stages and the hand-off
 # read. They are the ones above unless set apart: the top may be placed and routed on views of
 # the partition's global routes while the partition routes, and take the final timing views
-# from its repair on. The repair then stops unless both abstracts are the same file content.
+# from its repair on. The repair then bars what the final abstract obstructs beyond the routing
+# one and routes the nets that cross it again, and stops unless both have the same size and pins
+# and the repaired top's wires keep out of every obstruction of the final abstract.
 HSSCCH_FINAL_DECODER ?= $(HSSCCH_DECODER)
 HSSCCH_FINAL_VIEWS = $(addprefix $(HSSCCH_FINAL_DECODER)/viterbi_decoder,.lef _slow.lib _fast.lib _typical.lib)
 
@@ -145,12 +147,19 @@ HSSCCH_ECO_HOLD_MARGIN = 25
 
 # Run the routed-database repair (1), or pass the routed database on unchanged (0)
 HSSCCH_ECO ?= 1
+# The routed top against the final abstract: $(1) database, $(2) empty to check, or the Tcl file
+# that bars the new obstructions for the repair
+hsscch_abstract_check = openroad -no_splash -threads 1 -python -exit $(HSSCCH_FLOW)/abstract_check.py \
+	$(HSSCCH_BUILD)/results/$(1).odb $(HSSCCH_DECODER)/viterbi_decoder.lef $(HSSCCH_FINAL_DECODER)/viterbi_decoder.lef $(2)
+
 eco-hsscch_detector: route-hsscch_detector $(HSSCCH_FINAL_VIEWS)
 	$(HSSCCH_STAMP) $(HSSCCH_STAMPS)/eco $(HSSCCH_STAMPS)/route $(HSSCCH_COMMON) flow/common/eco_nets.tcl \
-		flow/common/route_check.tcl flow/common/extract_spef.tcl $(HSSCCH_FLOW)/eco.tcl $(HSSCCH_FINAL_VIEWS) -- \
-		sh -c 'cmp $(HSSCCH_DECODER)/viterbi_decoder.lef $(HSSCCH_FINAL_DECODER)/viterbi_decoder.lef && \
+		flow/common/route_check.tcl flow/common/extract_spef.tcl $(HSSCCH_FLOW)/eco.tcl $(HSSCCH_FLOW)/abstract_check.py \
+		$(HSSCCH_FINAL_VIEWS) -- \
+		sh -c "$(call hsscch_abstract_check,5_2_detail_route,$(HSSCCH_BUILD)/results/abstract.tcl) && \
 		env HSSCCH_ROUTE_ITERATIONS=$(HSSCCH_ROUTE_ITERATIONS) HSSCCH_ECO=$(HSSCCH_ECO) HSSCCH_ECO_SETUP_MARGIN=$(HSSCCH_ECO_SETUP_MARGIN) \
-		HSSCCH_ECO_HOLD_MARGIN=$(HSSCCH_ECO_HOLD_MARGIN) $(call hsscch_run_final,eco)'
+		HSSCCH_ECO_HOLD_MARGIN=$(HSSCCH_ECO_HOLD_MARGIN) HSSCCH_ABSTRACT_TCL=$(abspath $(HSSCCH_BUILD))/results/abstract.tcl \
+		$(call hsscch_run_final,eco) && $(call hsscch_abstract_check,5_3_eco,)"
 
 fill-hsscch_detector: eco-hsscch_detector
 	$(HSSCCH_STAMP) $(HSSCCH_STAMPS)/fill $(HSSCCH_STAMPS)/eco $(HSSCCH_COMMON) $(HSSCCH_FLOW)/fill.tcl -- \
