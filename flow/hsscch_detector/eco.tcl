@@ -4,7 +4,14 @@ source [file dirname [info script]]/setup.tcl
 source flow/common/eco_nets.tcl
 source flow/common/route_check.tcl
 set ::clock_tree_built 1
-load_stage 5_2_detail_route
+
+# Round 1 repairs the routed database, round 2 the result of round 1 on its own extracted wires,
+# since the wires of the nets that round 1 routed again were only estimated when it repaired them
+set round $::env(HSSCCH_ECO_ROUND)
+set input [expr {$round == 1 ? "5_2_detail_route" : "5_3_eco"}]
+set tag [expr {$round == 1 ? "5_3_eco" : "5_3_eco_2"}]
+puts "eco: round $round on $input"
+load_stage $input
 set block [ord::get_db_block]
 set_global_routing_layer_adjustment M2-M7 0.20
 set setup_margin $::env(HSSCCH_ECO_SETUP_MARGIN)
@@ -13,19 +20,19 @@ set hold_margin $::env(HSSCCH_ECO_HOLD_MARGIN)
 # Extract the routed wires in a session of its own, then time both corners on them. Extraction
 # drops the router's patches from the database it works on, and the repair's router then found
 # 1,258 nets broken and crashed.
-exec env EXTRACT_DB=$build/results/5_2_detail_route.odb EXTRACT_RULES=$platform/rcx_patterns.rules \
-  EXTRACT_SPEF=$build/results/5_2_detail_route.spef \
+exec env EXTRACT_DB=$build/results/$input.odb EXTRACT_RULES=$platform/rcx_patterns.rules \
+  EXTRACT_SPEF=$build/results/$input.spef \
   openroad -no_init -no_splash -exit -threads 1 flow/common/extract_spef.tcl >@ stdout 2>@ stderr
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/results/5_2_detail_route.spef
+  read_spef -corner $corner $build/results/$input.spef
 }
-report_placed_timing 5_3_eco_before
-report_hold_timing 5_3_eco_before
+report_placed_timing ${tag}_before
+report_hold_timing ${tag}_before
 
 # Where the partition's final abstract obstructs more than the one the top was routed on, bar
 # those regions and route the nets that cross them again (file made by abstract_check.py)
 set abstract_nets {}
-if {[info exists ::env(HSSCCH_ABSTRACT_TCL)] && [file exists $::env(HSSCCH_ABSTRACT_TCL)]} {
+if {$round == 1 && [info exists ::env(HSSCCH_ABSTRACT_TCL)] && [file exists $::env(HSSCCH_ABSTRACT_TCL)]} {
   source $::env(HSSCCH_ABSTRACT_TCL)
   puts "eco: [llength $abstract_nets] nets cross obstructions new in the partition's final abstract"
 }
@@ -50,7 +57,9 @@ if {$electrical > 0} {
 if {!$::env(HSSCCH_ECO) || !$repair} {
   # Copy the routed database, since extraction has dropped the router's patches from this one
   puts "eco: no change (repair [expr {$::env(HSSCCH_ECO) ? {not needed} : {turned off}}])"
-  file copy -force $build/results/5_2_detail_route.odb $build/results/5_3_eco.odb
+  if {$input ne "5_3_eco"} {
+    file copy -force $build/results/$input.odb $build/results/5_3_eco.odb
+  }
 } else {
   # Repair on the extracted parasitics, then route what moved
   set before [net_signatures $block]
@@ -74,11 +83,11 @@ if {!$::env(HSSCCH_ECO) || !$repair} {
   puts "eco: $changed nets to route again"
   global_route -end_incremental -allow_congestion
   connect_supplies
-  detailed_route -output_drc $build/reports/5_3_eco_drc.rpt \
+  detailed_route -output_drc $build/reports/${tag}_drc.rpt \
     -droute_end_iter $::env(HSSCCH_ROUTE_ITERATIONS) -drc_report_iter_step 5 -verbose 1
-  reroute_violations $build/reports/5_3_eco_drc.rpt 8
-  check_route_complete $build/reports/5_3_eco_antennas.txt
-  check_route_report $build/reports/5_3_eco_drc.rpt
+  reroute_violations $build/reports/${tag}_drc.rpt 8
+  check_route_complete $build/reports/${tag}_antennas.txt
+  check_route_report $build/reports/${tag}_drc.rpt
 
   # Save before extraction, which drops the router's patches, then time the patched database
   save_stage 5_3_eco
@@ -88,7 +97,7 @@ if {!$::env(HSSCCH_ECO) || !$repair} {
   foreach corner {slow fast} {
     read_spef -corner $corner $build/results/5_3_eco.spef
   }
-  report_placed_timing 5_3_eco
-  report_hold_timing 5_3_eco
-  report_pair_timing 5_3_eco
+  report_placed_timing $tag
+  report_hold_timing $tag
+  report_pair_timing $tag
 }

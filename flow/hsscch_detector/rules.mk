@@ -140,10 +140,12 @@ route-hsscch_detector: global_route-hsscch_detector
 		env HSSCCH_ROUTE_ITERATIONS=$(HSSCCH_ROUTE_ITERATIONS) $(call hsscch_run,detail_route)
 
 # Timing repair on the routed database, with the wires of the touched nets routed again
-# Margins in ps. The hold margin covers the repair's own reroute: on the second build a bank RAM
-# input met 10 ps on the repair's estimated wires and missed by 14.2 ps once they were routed.
+# Margins in ps. The repair runs in two rounds, the second on the extracted wires of the first:
+# on the second build a bank RAM input met 10 ps of hold on the repair's estimated wires and
+# missed by 14.2 ps once they were routed. A margin of 25 ps in one round instead put 2,808 hold
+# buffers on 2,102 endpoints, mostly scan inputs, and 6,135 nets to route again.
 HSSCCH_ECO_SETUP_MARGIN = 10
-HSSCCH_ECO_HOLD_MARGIN = 25
+HSSCCH_ECO_HOLD_MARGIN = 10
 
 # Run the routed-database repair (1), or pass the routed database on unchanged (0)
 HSSCCH_ECO ?= 1
@@ -159,7 +161,10 @@ eco-hsscch_detector: route-hsscch_detector $(HSSCCH_FINAL_VIEWS)
 		sh -c "$(call hsscch_abstract_check,5_2_detail_route,$(HSSCCH_BUILD)/results/abstract.tcl) && \
 		env HSSCCH_ROUTE_ITERATIONS=$(HSSCCH_ROUTE_ITERATIONS) HSSCCH_ECO=$(HSSCCH_ECO) HSSCCH_ECO_SETUP_MARGIN=$(HSSCCH_ECO_SETUP_MARGIN) \
 		HSSCCH_ECO_HOLD_MARGIN=$(HSSCCH_ECO_HOLD_MARGIN) HSSCCH_ABSTRACT_TCL=$(abspath $(HSSCCH_BUILD))/results/abstract.tcl \
-		$(call hsscch_run_final,eco) && $(call hsscch_abstract_check,5_3_eco,)"
+		HSSCCH_ECO_ROUND=1 $(call hsscch_run_final,eco) && \
+		env HSSCCH_ROUTE_ITERATIONS=$(HSSCCH_ROUTE_ITERATIONS) HSSCCH_ECO=$(HSSCCH_ECO) HSSCCH_ECO_SETUP_MARGIN=$(HSSCCH_ECO_SETUP_MARGIN) \
+		HSSCCH_ECO_HOLD_MARGIN=$(HSSCCH_ECO_HOLD_MARGIN) HSSCCH_ECO_ROUND=2 \
+		$(subst logs/eco.log,logs/eco_2.log,$(call hsscch_run_final,eco)) && $(call hsscch_abstract_check,5_3_eco,)"
 
 fill-hsscch_detector: eco-hsscch_detector
 	$(HSSCCH_STAMP) $(HSSCCH_STAMPS)/fill $(HSSCCH_STAMPS)/eco $(HSSCCH_COMMON) $(HSSCCH_FLOW)/fill.tcl -- \
