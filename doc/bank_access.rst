@@ -86,7 +86,11 @@ The access spans two register-to-register paths, each of one 1.25 ns cycle: the 
 from the decoder's fetch register to the bank's request register at the top, and the return
 path from the bank's read register to the decoder's branch-metric input register. The table
 gives the worst setup slack of each at SS with 5% OCV, from flat timing of both levels'
-routed netlists with their extracted parasitics (``make flat-timing`` on the layouts of commit
-ea8af3f, table generated in commit c6bae10).
+routed netlists with their extracted parasitics (``make flat-timing`` on the partition's final
+layout of commit c487e48 and on the top's routed database without its routed-database repair,
+whose fill, final database and extraction were made in a separate folder; see
+``runs/hsscch_detector_final.rst``). The table was generated in the commit that brought this
+paragraph. The top's figures rest on a database that the flow has not finished, so they are
+estimates of the final ones.
 
 .. include:: generated/pair_slack.rst
