@@ -200,9 +200,12 @@ a case to be wrong, the row says so with its figure.
        is wrong: fencing the band's units along the data flow raised the overflow at 31.59 um from
        21,498 to 45,919 tracks and cost 150 ps of placed slack. The overflow lay under the row of
        bank RAMs, and with the banks in pairs along the north edge and a tenth of M4 to M7 kept
-       for the detailed router the top routes globally without overflow. The layouts of this
-       session were built at 68% before that result and miss the 70% rule (73.2%).
-     - ``runs/viterbi_decoder_split.rst``, ``runs/hsscch_detector_band_b.rst``, the floorplan
+       for the detailed router the top routes globally without overflow. The 68% layouts were
+       built before that result and miss the 70% rule (73.2%). The default 64% layouts were then
+       built in full: the partition routed clean in nine passes, and the top routed globally
+       without overflow after 60 extra iterations and in detail clean in 22 passes.
+     - ``runs/viterbi_decoder_split.rst``, ``runs/hsscch_detector_band_b.rst``,
+       ``runs/viterbi_decoder_final.rst``, ``runs/hsscch_detector_final.rst``, the floorplan
        check in CI
    * - V2
      - The add-compare-select loop misses setup at SS: -72.3 ps routed at 68%, with no SLVT cell,
@@ -215,9 +218,14 @@ a case to be wrong, the row says so with its figure.
        and the partition's tree uses SLVT buffers. At the global routes the 64% partition had
        +1.1 ps and the 68% one -31.4 ps (from -100.2 ps before the swap after legalization). The
        68% partition's clean route missed by 64.6 ps on its extracted wires, and its ECO reached
-       +10.1 ps on those wires before rerouting what it changed; the reroute had not ended, so the
-       loop is not yet shown closed.
-     - ``runs/viterbi_decoder_split.rst``, ``runs/viterbi_decoder_route.rst``
+       +10.1 ps on those wires before rerouting what it changed. The 64% partition reached
+       +26.7 ps at the global routes, -39.2 ps extracted after its clean route, -42.6 ps after
+       the ECO's first round (whose repair had used estimated wires for the nets it changed)
+       and -12.7 ps at 5 endpoints after a second round on the first round's extracted wires,
+       with 8.1% SLVT. The loop is not closed: a read-select copy and a butterfly select still
+       drive 33 to 36 fF to 15 to 22 loads across the metric array.
+     - ``runs/viterbi_decoder_split.rst``, ``runs/viterbi_decoder_route.rst``,
+       ``runs/viterbi_decoder_final.rst``
    * - V3
      - The partition's detailed route was capped at four passes and its stage checked only for
        unrouted nets, so fill, GDS and views went ahead with 386 violations and 76 shorts, and the
@@ -228,16 +236,22 @@ a case to be wrong, the row says so with its figure.
        the capped database's report the check failed with 419 violations, 83 of them shorts. The
        68% partition then routed clean in fourteen passes, and the top in six. The ECO stage is on
        at both levels and also repairs slew and capacitance, and the router's leftovers are ripped
-       up and routed again before the check.
-     - ``runs/viterbi_decoder_route.rst``, ``runs/hsscch_detector_route.rst``
+       up and routed again before the check. The 64% partition's final GDS passes routing, DRC
+       and LVS in a whole sign-off run. The top's router now ends at 16 passes before that
+       rip-up, after one violation held it for nine passes of up to 6 minutes.
+     - ``runs/viterbi_decoder_route.rst``, ``runs/hsscch_detector_route.rst``,
+       ``runs/viterbi_decoder_final.rst``, ``runs/hsscch_detector_final.rst``
    * - V4
      - Static IR drop sums to 3.16% on VDD and 3.15% on VSS against 3% per rail. The shorter
        partition is crossed by fewer M8 straps, and the top's M8 and M9 at a 21.6 um pitch left it
        2.46% against its 2% share.
      - medium
      - The top's M8 and M9 straps are at a 10.8 um pitch, which doubles the M9 supply pins and the
-       M8 straps over the partitions.
-     - ``runs/hsscch_detector_route.rst``, ``make targets``
+       M8 straps over the partitions. Sign-off measured 0.64% on VDD and 0.69% on VSS in the 64%
+       partition's final GDS, and 1.29% and 1.51% in the top's routed database without its
+       repair: 1.93% and 2.20% summed, against 3% per rail.
+     - ``runs/hsscch_detector_route.rst``, ``runs/viterbi_decoder_final.rst``,
+       ``runs/hsscch_detector_final.rst``, ``make targets``
    * - V5
      - Insertion 558.8 ps against 400 and whole-design skew 151.1 ps against 60. The top's tree
        reached the partitions' clock pins at 167.6 to 185.3 ps, two of them near the row's ends.
@@ -246,8 +260,13 @@ a case to be wrong, the row says so with its figure.
        lies at its centre whatever its orientation, and its tree uses SLVT buffers (246.6 ps of
        insertion at SS in its view, from 285.2 ps). The top's tree then reached the three pins at
        120.9 to 131.1 ps. Each bank RAM has its own clock buffer beside its request register's
-       leaf buffer, instead of loading that leaf net.
-     - ``runs/hsscch_detector_route.rst``, ``make clock-tree``
+       leaf buffer, instead of loading that leaf net. Not closed: on the 64% partition's final
+       layout and the routed top without its repair, the whole design has 511.7 ps of insertion
+       and 172.3 ps of skew at SS. The bank RAMs' buffers sit behind long wires (clocks at
+       416.8 to 511.7 ps), and ``u_decoder0``'s root buffer sees 171 ps of input slew, which
+       puts its registers 33 ps after the other copies'.
+     - ``runs/hsscch_detector_route.rst``, ``runs/hsscch_detector_final.rst``,
+       ``make clock-tree``
 
 The bench cases for these runs are generated by the reference model. The figures in the S1 row
 come from ``model/hsscch_model.py --selftest``. Every testbench run named above passes on the

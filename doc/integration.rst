@@ -56,15 +56,19 @@ The figures below come from the ``ir`` check of the whole sign-off run of each l
 run signoff/viterbi_decoder.toml`` and ``signoff/hsscch_detector.toml``), and their sum per rail
 from ``make targets``.
 
-=========================== ======= =============================== ==============
-level                       share   previous layout                 final layout
-=========================== ======= =============================== ==============
-``viterbi_decoder``         1%      0.73% (5.09 mV, VSS)
-``hsscch_detector`` top     2%      2.46% (17.24 mV, VDD)
-block, per rail             3%      3.16% (VDD), 3.15% (VSS)
-=========================== ======= =============================== ==============
+=========================== ======= =============================== ================================
+level                       share   previous layout                 latest layout
+=========================== ======= =============================== ================================
+``viterbi_decoder``         1%      0.73% (5.09 mV, VSS)            0.69% (4.81 mV, VSS)
+``hsscch_detector`` top     2%      2.46% (17.24 mV, VDD)           1.51% (10.6 mV, VSS)
+block, per rail             3%      3.16% (VDD), 3.15% (VSS)        1.93% (VDD), 2.20% (VSS)
+=========================== ======= =============================== ================================
 
-The previous layout misses both the top's share and the block's 3%. Its sign-off run gives
+The previous layout misses both the top's share and the block's 3%. In the latest layout the
+partition's figure comes from its final GDS and the top's from a whole sign-off run on its
+routed database without its routed-database repair (``runs/hsscch_detector_final.rst``), so the
+top's figure and the sum are estimates until the top's final layout is measured; the sum here
+is the two figures added by hand, not by ``make targets``. Its sign-off run gives
 95.2 mW for the block on the testbench's workload at TT, with the partitions counted by their
 own run's power and the RAMs at the fixed figures above, so the power is an estimate.
 

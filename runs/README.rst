@@ -202,6 +202,22 @@ the top's standard-cell area without macros.
      - 0
      - 0 router (route), 8,924 at the ECO's first pass
      - 8,093
+   * - viterbi_decoder_final.rst, 64%
+     - final GDS, whole sign-off (recorded)
+     - -12.7 (sign-off)
+     - -28.1
+     - +11.9 (FF)
+     - 0
+     - 0 (sign-off deck)
+     - 8,055
+   * - hsscch_detector_final.rst, banks in pairs
+     - detailed routing, clean; ECO stopped
+     - +89.5 (global routes)
+     - 0
+     - +1.2 (FF, global routes)
+     - 0
+     - 0 router (route)
+     - not recorded
    * - mutants.rst
      - bench and mutants
      - n/a
@@ -222,3 +238,7 @@ The rows from the partition split on come from the flow's own timer as well. The
 the 64% split ran on the partition's placed views, so their timing is an estimate, and their WNS
 is that after the tree where the global route stopped on overflow. The top's second build was
 judged by ``signoff run --only`` on the partition's views from its clock-tree database.
+
+The 64% partition's row gives sign-off's figures on its final database, and the top's row the
+flow's own on its global routes; the top's sign-off measurement on its routed database without
+its repair is in its record.

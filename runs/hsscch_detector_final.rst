@@ -1,0 +1,146 @@
+Top level with the banks in pairs, on the 64% partition
+=======================================================
+
+The top was built with the flow's defaults (banks in pairs along the north edge, global-route
+adjustment of a fifth on M2 and M3 and a tenth on M4 to M7) on the 64% partition, from commit
+9eb91b1 on, with ``make route-hsscch_detector HSSCCH_DECODER=build/viterbi_decoder/views_grt``
+on 6 threads. The partition's views came from its global-route database while the partition
+itself was routed (``runs/viterbi_decoder_final.rst``).
+
+Placement, tree and global route
+--------------------------------
+
+Synthesis to the clock tree took 40 minutes::
+
+    3_3_detail_place   slow setup WNS +181.4 ps
+    4_1_cts            slow setup WNS +151.5 ps, hold +24.2 ps at SS, +5.7 ps at FF
+    clock arrivals at SS: top registers 354.1 to 391.8 ps (mean 371.2), bank RAMs 386.1 to
+    429.5 ps, partition clock pins 116.8 to 128.5 ps
+
+Global routing with 30 extra iterations left 4 tiles one track over, all in one column at
+x = 92.9 to 93.5 um between the partitions' top edge and bank 2 (horizontal, M4 and M6). A
+second run with a twentieth of M4 to M7 held back instead of a tenth left 3 such tiles, and one
+with 60 extra iterations left none; the flow now uses 60 (commit 624f935). The 60-iteration run
+was made in a folder of its own with the committed script on 3 threads, and its database,
+reports and log were copied into the flow's folder::
+
+    5_1_global_route   slow setup WNS +89.5 ps, hold +32.5 ps at SS, +1.2 ps at FF
+
+Detailed route
+--------------
+
+The router's own schedule ran 22 passes in 1 h 52 min::
+
+    violations by pass: 10,474  2,482  1,882  195  60  46  45  24  24  13  13  3  1  1  1  1
+                        1  1  1  1  1  0
+
+From pass 12 to pass 20 one violation stayed, an M4 spacing between net ``_12307_`` and a VDD
+shape at (93.32, 141.72) um, in the column that had overflowed, and the stubborn-tile passes
+took 4 to 6 minutes each. The flow's route now ends the router at 16 passes and rips up and
+routes again the nets that it leaves in violation (commit 0542376). This run's script was
+edited while it ran; Tcl read the new lines after the router, so the rip-up step (with nothing
+to do), the save and both checks ran, and then stopped on a fragment of an old line. The
+database, saved with 0 violations, 0 antenna violations and no open net, was kept and the
+stage's stamp written for the new script.
+
+ECO on the partition's final views
+----------------------------------
+
+The partition's final abstract obstructs more than its global-route abstract: every layer from
+(0.205, 0.409) um instead of (1.08, 1.057) um. ``flow/hsscch_detector/abstract_check.py`` found
+225 wire shapes of 32 top nets in the new regions on the routed database, and failed::
+
+    PASS  size and 119 pins equal
+    FAIL  225 top wire shapes lie in obstructions that only the final abstract has
+
+The ECO stage now bars those regions, routes the 32 nets again with its repair, and checks the
+result the same way (commit a8c6ac1).
+
+A first ECO with a hold margin of 25 ps put 2,808 hold buffers on 2,102 endpoints, mostly scan
+inputs, and 6,135 nets to route again; it was stopped. The margin is back at 10 ps and the ECO
+runs in two rounds (commit c487e48). Round 1, on the partition's views of its first ECO round,
+started from::
+
+    5_3_eco_before     slow setup WNS +43.3 ps, hold +25.0 ps at SS, -1.9 ps at FF
+    eco: 32 nets cross obstructions new in the partition's final abstract
+    eco: 21 slew and capacitance violations
+
+It inserted 6 repair buffers and 161 hold buffers and routed 637 nets again. The router went
+from 1,764 violations to 28 in six passes, with the rest around (93.2 to 93.5, 141.2 to 142.5) um,
+M2 shorts between signal nets and an M3 short to VDD, and at the top-west corner of
+``u_decoder1`` next to the new obstructions. Its passes took 4 to 10 minutes each under the load
+of two sign-off runs, and it was stopped in pass 7 so that the session could land. The top has
+no ECO result.
+
+Measurement of the routed top without its ECO
+---------------------------------------------
+
+To measure the whole top, the routed database (``5_2_detail_route``, clean route on the
+partition's global-route abstract) was copied as the ECO result into a separate build folder,
+and the flow's fill and final scripts and the GDS stream were run on it with the partition's
+final views and GDS. A whole sign-off run was made on it with
+``signoff run signoff/hsscch_detector.toml -j 5`` (not recorded, since this is not the flow's
+result):
+
+==================== ===========================================================================
+check                result
+==================== ===========================================================================
+routing              pass
+lvs                  open: 1 short, VDD to the inside of ``u_decoder0``; not yet traced
+macros               open: ``lef/viterbi_decoder``, 11 differences between the LEF that the
+                     layout was made with (global-route abstract) and the final one, all in
+                     the obstructions
+slack                open: hold at FF -1.9 ps at 2 of 5,808 endpoints (``g_bank[2]`` RAM
+                     address inputs) in both modes; setup at SS met, +777.4 ps at the top's
+                     endpoints with the partition as its timing view
+electrical           open: slew over 320 ps at 20 pins at SS (worst 367.7 ps at an input
+                     unit's scan input); capacitance 47.8 fF against 46.08 fF at one pin
+ir                   pass: 1.29% on VDD, 1.51% on VSS against the top's 2%
+power                pass
+clocks, constrained, pass
+exceptions, sdc,
+crossings, corners
+bench, coverage,     pass
+equiv, gatesim, rtl
+drc, levels          not finished when this record was written
+==================== ===========================================================================
+
+The ir and power checks also reported their pending rows as stale, since those rows said that
+no GDS existed. The scan flush (16 chains, 1,235 ``core_clk`` and 408 ``reg_clk`` cycles) and
+the four-state check passed on this measurement's netlist with the partition's final netlist.
+
+Whole-design clock trees and flat timing on these databases (``make clock-tree``,
+``make flat-timing``):
+
+==================== ===========================================================================
+session              result
+==================== ===========================================================================
+clock tree, SS       insertion 511.7 ps (target 400), skew 172.3 ps (target 60), worst clock slew
+                     224.7 ps at a bank clock buffer's input
+clock tree, FF       insertion 332.5 ps, skew 111.1 ps
+partition alone      skew 44.5 ps at SS and 28.3 ps at FF (target 20)
+flat timing, SS      setup -12.7 ps inside each partition copy (TNS -84.3 ps, the partition's
+                     own miss three times), hold +16.8 ps
+flat timing, FF      hold -1.9 ps at the bank RAM address inputs; hold inside the copies
+                     +8.2, +10.8 and +10.3 ps against +11.9 ps for the partition alone
+pairs                request +230.5 to +504.3 ps, return +185.6 to +676.3 ps
+                     (``doc/generated/pair_slack.rst``)
+==================== ===========================================================================
+
+The whole-design clock report at SS groups the sinks as follows::
+
+    group                             sinks  first ps   last ps   mean ps   skew ps
+    banks                                 8     416.8     511.7     473.0      94.8
+    top registers                      2455     370.9     448.6     399.8      77.6
+    u_decoder0 gated registers         4402     379.8     420.8     408.1      41.0
+    u_decoder1 gated registers         4402     347.0     388.0     375.3      41.0
+    u_decoder2 gated registers         4402     339.4     380.4     367.7      41.0
+
+The bank RAMs' own clock buffers are reached over long wires (224.7 ps of slew at
+``bank_clock_buffer7/A``), and ``u_decoder0``'s root buffer sees 171 ps of input slew from the
+top's leaf driver, which puts its registers 33 ps after the other copies'. Both are for the
+top's tree to fix; the input-port hold misses of the first full pass (-27.1 to -56.9 ps) are
+gone.
+
+The pin order (``doc/pin_order.rst``) was generated from this measurement's final database;
+the pins are placed at the floorplan and no later stage moves them.

@@ -9,24 +9,34 @@ in ASAP7 for an 800 MHz core clock: a top level `hsscch_detector` with eight 64x
 banks, and three copies of the hardened partition `viterbi_decoder`, each with two 64x256
 survivor RAMs (14 SRAM macros in all).
 
-![Routed top level: three decoder partitions along the south edge, the banks and the top logic in the north band](runs/hsscch_detector_routed.png)
+![Routed top level: three decoder partitions along the south edge, the banks in pairs along the north edge, the top logic in the band between](runs/hsscch_detector_routed.png)
 
-The design is **not signed off**, and release 1.0 has not been made. In its latest layouts the
-top level routes with no violation after its routed-database repair, meets setup at SS by
-58.4 ps and misses hold at FF by 14.2 ps at one bank RAM input. The partition's uncapped detailed
-route ended clean, but the reroute of its routed-database repair had not ended when this commit
-was made, so neither level has a final GDS of these layouts and no whole `signoff` run was made
-on them. `make signoff` has not been run from a
-clean checkout. Every miss stands in `signoff/pending` with its figure. The RTL was frozen at
-commit baae1ca; later RTL changes are two simulation-only assertion guards and four copies of
-the path metric store's read-select register (commit ac79a91), each run through both benches
-and the mutants.
+The design is **not signed off**, and release 1.0 has not been made. The flow's default layouts
+(the 64% partition, the banks in pairs) were built in full for the first time at commits
+9eb91b1 to c487e48:
 
-The flow's default partition starts at 64% (86.40 x 134.19 um) with the banks in pairs along the
-north edge; the top's band then routes globally without overflow, but neither level has been
-routed in detail at that setting. The latest routed layouts use the 68% partition as an override
-(`VITERBI_START_UTILIZATION_MAX=0.68 PLACE_DENSITY=0.70`) with the banks over the middle
-(`runs/viterbi_decoder_split.rst`, `runs/hsscch_detector_band_b.rst`).
+- The partition `viterbi_decoder` routes clean and its final GDS passes routing, DRC, LVS, IR
+  drop, power and every function check in a whole `signoff` run (recorded in
+  `runs/signoff.csv`). It misses setup at SS by 12.7 ps at 5 endpoints of the add-compare-select
+  loop after its two-round routed-database repair, and slew at 45 pins at SS
+  (`runs/viterbi_decoder_final.rst`).
+- The top level `hsscch_detector` routes clean, but its routed-database repair on the
+  partition's final views had not finished its reroute when it was stopped, so the top has no
+  flow result after routing. A whole `signoff` run on its routed database without the repair
+  (fill, final and GDS made by the flow's scripts in a separate folder) measured the rest: setup
+  met at SS, hold -1.9 ps at FF at two bank RAM address inputs, 20 pins over the slew limit and
+  one over its capacitance limit, one LVS short of VDD into `u_decoder0`, and the partition's
+  abstract differing from the one the top was routed on; routing, power and IR drop (1.29% on
+  VDD, 1.51% on VSS) pass, and the deck's DRC had not finished when this was written
+  (`runs/hsscch_detector_final.rst`).
+- Whole-design clock trees miss the plan's targets (insertion 511.7 ps against 400, skew
+  172.3 ps against 60 at SS, from the bank RAMs' late clocks and an offset between the three
+  partition copies).
+
+`make signoff` has not been run from a clean checkout. Every miss stands in `signoff/pending`
+with its figure. The RTL was frozen at commit baae1ca; later RTL changes are two simulation-only
+assertion guards and four copies of the path metric store's read-select register (commit
+ac79a91), each run through both benches and the mutants.
 
 ## Targets and measured results
 
@@ -36,43 +46,41 @@ timing views, are estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 800 MHz (1.25 ns), slack >= 0 | top +58.4 ps in every mode (sign-off `slack`, estimate on the partition's clock-tree views); partition -64.6 ps on the extracted wires of its clean route (68%), +10.1 ps after its ECO's repair before the ECO's reroute, which had not ended | `runs/hsscch_detector_route.rst`, `runs/viterbi_decoder_split.rst`, 5a5e5a2 |
-| hold at SS and FF | slack >= 0 | top +15.7 ps at SS, -14.2 ps at FF at one bank RAM input (sign-off); the scan-input misses in shift are gone | `runs/hsscch_detector_route.rst`, 5a5e5a2 |
+| core clock, setup at SS with 5% OCV | 800 MHz (1.25 ns), slack >= 0 | partition -12.7 ps at 5 endpoints (sign-off, final GDS); top +777.4 ps at its own endpoints (sign-off on the routed top without its repair, with the partition as its timing view, estimate); every decoder-bank path at least +185.6 ps in flat timing | `runs/viterbi_decoder_final.rst`, `runs/hsscch_detector_final.rst`, c487e48 |
+| hold at SS and FF | slack >= 0 | partition +11.9 ps at FF, +26.6 ps at SS; top -1.9 ps at FF at 2 bank RAM address inputs (routed top without its repair) | same |
 | part-1 decision | at most 1,024 cycles | 808 cycles | top testbench, `+test=workload`, `runs/mutants.rst` |
 | bank access, every decoder-bank pair | at most 4 cycles | 4 cycles for all 24 pairs on the RTL and on the netlists of the first full pass; 5 on bank 7 with one extra return stage | `make bank-access`, `make bank-access-gates`, `make bank-access-late`, `doc/bank_access.rst`, 00e87a3 |
-| request and return slack at SS, every pair | reported | first full pass: request +353.4 to +552.7 ps, return +299.0 to +500.3 ps (flat, routed, extracted); not run on the latest layouts | `doc/bank_access.rst` |
+| request and return slack at SS, every pair | reported | request +230.5 to +504.3 ps, return +185.6 to +676.3 ps (flat timing of the partition's final layout and the routed top without its repair, estimate) | `doc/bank_access.rst` |
 | placed cells | about 52,000 | about 121,000: the corrected size is in `doc/plan.rst` | `doc/plan.rst`, section Corrected size |
 | SRAM macros | 14 | 14 (6 fakeram7_64x256, 8 fakeram7_64x21) | |
-| outline | 1.6:1, long side east-west, 56% at RTL freeze | 266.868 x 166.860 um, 44,529.6 um2, 55.98% (frozen); sign-off `goals` die area passes | `doc/plan.rst`, section RTL freeze |
-| partition placed utilization | at most 70% (floorplan check) | 64% split 68.9%; 68% layouts 73.2%, missed | `scripts/check_floorplan.py`, `runs/viterbi_decoder_split.rst` |
-| SLVT share | at most 32% of all cells | partition 8.7% after the ECO's swap on the 68% layout (swap budget 12%); top 0% | `runs/viterbi_decoder_split.rst` |
+| outline | 1.6:1, long side east-west, 56% at RTL freeze | 266.868 x 166.860 um, 44,529.6 um2, 55.98% (frozen) | `doc/plan.rst`, section RTL freeze |
+| partition placed utilization | at most 70% (floorplan check) | 68.9% (86.40 x 134.19 um, 63.9% at the floorplan) | `scripts/check_floorplan.py`, `runs/viterbi_decoder_final.rst` |
+| SLVT share | at most 32% of all cells | partition 8.1% (2,868 cells, swap budget 12%); top 0% | `runs/viterbi_decoder_final.rst` |
 | pins | soft bits west, result east, register port and strobe north | as specified; partition ports on its north edge, clock pin in its middle | `scripts/check_floorplan.py`, `doc/pin_order.rst` |
-| routing | signals M2 to M7, M8 and M9 for power | top 0 router violations after its ECO; partition 0 after fourteen passes, its ECO's reroute not ended | `runs/hsscch_detector_route.rst`, `runs/viterbi_decoder_route.rst` |
-| static IR drop | 3% per rail (2% top, 1% partition) | first full pass: partition 0.73%, top 2.46%, sum 3.16%; the top's M8 and M9 are now at half the pitch, not measured yet | `signoff/pending` |
-| scan | 16 chains, each flushes in shift | first full pass: 16 chains flush (12 through the partitions) | `make scan-flush-hsscch_detector` |
-| reset | no control output unknown after reset | first full pass: none unknown at either level | `make four-state-hsscch_detector` |
-| clock trees | insertion 400 ps, skew 60 ps (whole), partition skew 20 ps (plan) | top's latest tree: mean register arrival 397 ps at SS and clock skew 51.7 ps at the top's sinks (sign-off, partition by its view); whole-design figures not run on the latest layouts (first full pass: 558.8, 151.1 and 32.0 ps) | `runs/hsscch_detector_route.rst`, `make clock-tree` |
-| sign-off | SIGNOFF PASS at both levels | not reached; no whole run on the latest layouts | `signoff/pending` |
+| routing | signals M2 to M7, M8 and M9 for power | partition 0 violations (sign-off); top 0 after its route, its repair's reroute not finished | `runs/viterbi_decoder_final.rst`, `runs/hsscch_detector_final.rst` |
+| static IR drop | 3% per rail (2% top, 1% partition) | partition 0.64% VDD, 0.69% VSS (sign-off); top 1.29% VDD, 1.51% VSS on the routed top without its repair; sum 1.93% VDD, 2.20% VSS | same |
+| scan | 16 chains, each flushes in shift | partition: 4 chains flush on the final netlist; top: 16 chains flush on the routed top's netlist without its repair | `make scan-flush-viterbi_decoder`, `make scan-flush-hsscch_detector` |
+| reset | no control output unknown after reset | none unknown on the partition's final netlist or the routed top's netlist without its repair | `make four-state-viterbi_decoder`, `make four-state-hsscch_detector` |
+| clock trees | insertion 400 ps, skew 60 ps (whole), partition skew 20 ps (plan) | whole design at SS: insertion 511.7 ps, skew 172.3 ps; partition alone 237.0 ps insertion, 38.5 ps skew | `make clock-tree`, `runs/hsscch_detector_final.rst` |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF OPEN (slack, electrical); top not reached | `runs/signoff.csv`, `signoff/pending` |
 
 ## What is closed and what is open
 
 Closed: the specification, the reference model and its cases, the RTL of both levels, the
 testbenches (all runs pass on RTL, mutants above the bars), the four-cycle bank access on the
-whole design, the constraints of both modes, the top's routing and its routed-database repair,
-the scan-input hold in shift, the clock slew at the bank registers, the hand-off target, the pin
-order script and the integration notes.
+whole design, the constraints of both modes, the partition's route, DRC, LVS and IR drop on its
+final GDS, the top's route, the hand-off target, the pin order script and the integration
+notes.
 
 Open:
-- The partition's ECO at 68% released 371 nets, and their reroute went from 8,924 to 7
-  violations and stalled there without ending. The ECO stages now rip up such leftovers before
-  their check, which has not been run on a full ECO. The partition's setup after routing is not
-  yet shown met.
-- The flow's default 64% partition with the banks in pairs has not been routed in detail at
-  either level; its top routes globally without overflow.
-- No final GDS of the latest layouts exists, so DRC, LVS, power, IR drop, the partition's timing
-  after routing, the project's flat timing, clock-tree and target scripts, and the hand-off views
-  were not run on them.
-- The top misses hold at FF by 14.2 ps at one bank RAM input after its repair.
+- The partition's add-compare-select loop misses setup at SS by 12.7 ps, and 45 pins miss the
+  320 ps slew limit.
+- The top's routed-database repair: its reroute converged slowly around a crowded spot at
+  (93.3, 141.5) um beside a supply via column, and was stopped. Without it the top misses hold at
+  two bank RAM inputs by 1.9 ps, slew at 20 pins and capacitance at one, and LVS finds one short
+  of VDD into `u_decoder0`.
+- The whole-design clock trees, the project's flat timing and target scripts, the hand-off views
+  and the pin order have not been made from a final top.
 - `make signoff` from a clean checkout and release 1.0 are outstanding.
 
 ## Using the repository
