@@ -91,8 +91,8 @@ macros               open: ``lef/viterbi_decoder``, 11 differences between the L
                      layout was made with (global-route abstract) and the final one, all in
                      the obstructions
 slack                open: hold at FF -1.9 ps at 2 of 5,808 endpoints (``g_bank[2]`` RAM
-                     address inputs) in both modes; setup at SS met, +777.4 ps at the top's
-                     endpoints with the partition as its timing view
+                     address inputs) in both modes; setup at SS +43.3 ps, with the partition
+                     as its timing view
 electrical           open: slew over 320 ps at 20 pins at SS (worst 367.7 ps at an input
                      unit's scan input); capacitance 47.8 fF against 46.08 fF at one pin
 ir                   pass: 1.29% on VDD, 1.51% on VSS against the top's 2%
@@ -102,8 +102,21 @@ exceptions, sdc,
 crossings, corners
 bench, coverage,     pass
 equiv, gatesim, rtl
-drc, levels          not finished when this record was written
+drc                  pass: 0 violations in the 92 of the die's 459 windows that the deck ran
+mutants              pass (survivors as in ``runs/mutants.rst``)
+levels               open: the partition's own run is OPEN, which leaves the top open
+power (figure)       27.0 mW; clock insertion 375.7 ps and skew 72.7 ps at the top's own
+                     registers, clock slew 25.1 ps
 ==================== ===========================================================================
+
+The verdict was ``SIGNOFF FAIL hsscch_detector (not signed off): 20 passed; failed: power, ir,
+drc; open: macros, lvs, slack, electrical, levels, record``; power, ir and drc failed only on
+their pending rows, which said that no GDS existed.
+
+``make targets`` on these databases passed utilization (partition 72.4% of its core, top 33.6%
+of its core outside the partitions), the SLVT share (6.87% of all cells) and the pin sides, and
+the IR sum stopped, as it should, because the top's ir check had failed on its pending row; the
+sum above was added by hand.
 
 The ir and power checks also reported their pending rows as stale, since those rows said that
 no GDS existed. The scan flush (16 chains, 1,235 ``core_clk`` and 408 ``reg_clk`` cycles) and

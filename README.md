@@ -27,7 +27,7 @@ The design is **not signed off**, and release 1.0 has not been made. The flow's 
   met at SS, hold -1.9 ps at FF at two bank RAM address inputs, 20 pins over the slew limit and
   one over its capacitance limit, one LVS short of VDD into `u_decoder0`, and the partition's
   abstract differing from the one the top was routed on; routing, power and IR drop (1.29% on
-  VDD, 1.51% on VSS) pass, and the deck's DRC had not finished when this was written
+  VDD, 1.51% on VSS) pass, and DRC found no violation in the 92 of 459 windows that its deck ran
   (`runs/hsscch_detector_final.rst`).
 - Whole-design clock trees miss the plan's targets (insertion 511.7 ps against 400, skew
   172.3 ps against 60 at SS, from the bank RAMs' late clocks and an offset between the three
@@ -46,7 +46,7 @@ timing views, are estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 800 MHz (1.25 ns), slack >= 0 | partition -12.7 ps at 5 endpoints (sign-off, final GDS); top +777.4 ps at its own endpoints (sign-off on the routed top without its repair, with the partition as its timing view, estimate); every decoder-bank path at least +185.6 ps in flat timing | `runs/viterbi_decoder_final.rst`, `runs/hsscch_detector_final.rst`, c487e48 |
+| core clock, setup at SS with 5% OCV | 800 MHz (1.25 ns), slack >= 0 | partition -12.7 ps at 5 endpoints (sign-off, final GDS); top +43.3 ps (sign-off on the routed top without its repair, with the partition as its timing view, estimate); every decoder-bank path at least +185.6 ps in flat timing | `runs/viterbi_decoder_final.rst`, `runs/hsscch_detector_final.rst`, c487e48 |
 | hold at SS and FF | slack >= 0 | partition +11.9 ps at FF, +26.6 ps at SS; top -1.9 ps at FF at 2 bank RAM address inputs (routed top without its repair) | same |
 | part-1 decision | at most 1,024 cycles | 808 cycles | top testbench, `+test=workload`, `runs/mutants.rst` |
 | bank access, every decoder-bank pair | at most 4 cycles | 4 cycles for all 24 pairs on the RTL and on the netlists of the first full pass; 5 on bank 7 with one extra return stage | `make bank-access`, `make bank-access-gates`, `make bank-access-late`, `doc/bank_access.rst`, 00e87a3 |
