@@ -56,21 +56,21 @@ The partition's final abstract obstructs more than its global-route abstract: ev
 The ECO stage now bars those regions, routes the 32 nets again with its repair, and checks the
 result the same way (commit a8c6ac1).
 
-A first ECO with a hold margin of 25 ps put 2,808 hold buffers on 2,102 endpoints, mostly scan
-inputs, and 6,135 nets to route again; it was stopped. The margin is back at 10 ps and the ECO
-runs in two rounds (commit c487e48). Round 1, on the partition's views of its first ECO round,
-started from::
+A first ECO with a hold margin of 25 ps put 2,808 hold buffers on 2,102 endpoints (the last one
+it repaired was a scan input) and 6,135 nets to route again; it was stopped. The margin is back
+at 10 ps and the ECO runs in two rounds (commit c487e48). Round 1, on the partition's views of
+its first ECO round, started from::
 
     5_3_eco_before     slow setup WNS +43.3 ps, hold +25.0 ps at SS, -1.9 ps at FF
     eco: 32 nets cross obstructions new in the partition's final abstract
     eco: 21 slew and capacitance violations
 
 It inserted 6 repair buffers and 161 hold buffers and routed 637 nets again. The router went
-from 1,764 violations to 28 in six passes, with the rest around (93.2 to 93.5, 141.2 to 142.5) um,
-M2 shorts between signal nets and an M3 short to VDD, and at the top-west corner of
-``u_decoder1`` next to the new obstructions. Its passes took 4 to 10 minutes each under the load
-of two sign-off runs, and it was stopped in pass 7 so that the session could land. The top has
-no ECO result.
+from 1,764 violations to 28 in six passes, with the rest around (93.2 to 93.5, 141.2 to 142.5)
+um, M2 shorts between signal nets and an M3 short to VDD, and at the top corners of
+``u_decoder0`` and ``u_decoder1`` beside their gap, next to the new obstructions. Its passes
+took 4 to 10 minutes each under the load of two sign-off runs, and it was stopped in pass 7 for
+lack of time. The top has no ECO result.
 
 Measurement of the routed top without its ECO
 ---------------------------------------------

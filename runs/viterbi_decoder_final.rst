@@ -38,8 +38,8 @@ The router's own schedule (at most 64 passes) ended clean after nine passes, in 
 
     violations by pass: 29,756  10,522  9,608  1,088  167  35  8  8  0
 
-The first pass found 29,756 violations against 35,303 at 68%, most of them end-of-line
-keep-out and shorts on M2, as before.
+The first pass found 29,756 violations against 35,303 at 68%. As before, M2 held the largest
+share: 9,087 end-of-line keep-out violations and 2,907 shorts.
 
 ECO, two rounds
 ---------------
@@ -66,7 +66,7 @@ flow's folder as the stage's result; the stage's stamp was written for the two-r
 A rebuild runs round 2 on 8 threads and may differ in detail::
 
     before                 slow setup WNS -42.6 ps, 72 slew and capacitance violations
-    SLVT swap              176 cells, SLVT 2,867 of 35,493 cells (8.08%)
+    SLVT swap              167 cells, SLVT 2,867 of 35,493 cells (8.08%)
     repair                 2 buffers on 7 nets; setup +10.4 ps on estimated wires
     reroute                20 nets; violations by pass 700  73  55  5  5  0 (37 min)
     slow setup WNS -12.7 ps TNS -28.1 ps hold WNS 29.2 ps TNS 0.0 ps

@@ -143,7 +143,7 @@ route-hsscch_detector: global_route-hsscch_detector
 # Margins in ps. The repair runs in two rounds, the second on the extracted wires of the first:
 # on the second build a bank RAM input met 10 ps of hold on the repair's estimated wires and
 # missed by 14.2 ps once they were routed. A margin of 25 ps in one round instead put 2,808 hold
-# buffers on 2,102 endpoints, mostly scan inputs, and 6,135 nets to route again.
+# buffers on 2,102 endpoints (the last one repaired a scan input) and 6,135 nets to route again.
 HSSCCH_ECO_SETUP_MARGIN = 10
 HSSCCH_ECO_HOLD_MARGIN = 10
 
