@@ -25,8 +25,14 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Decoder partitions: their M7 supply pins join the M8 straps that cross them
-define_pdn_grid -name decoders -macro -cells viterbi_decoder -voltage_domains CORE -halo {0 0 0 0}
+# Decoder partitions: their M7 supply pins join the M8 straps that cross them. The halo keeps the
+# core grid's straps out of the partitions' outlines. The channels beside the partitions are
+# 1.37 to 1.44 um wide and hold no rows, while an M7 pair takes 1.31 um: without a halo an M7
+# strap ran along u_decoder0's east edge 0.34 um inside it and M6 stubs entered it by up to
+# 0.96 um, and the sign-off trace found VDD shorted to the partition's inside; with a halo of
+# 0.3 um pdngen still fitted an M7 strap 0.12 um into it. A halo of 1.5 um east and west covers
+# the channels whole, so no core strap is drawn in them.
+define_pdn_grid -name decoders -macro -cells viterbi_decoder -voltage_domains CORE -halo {1.5 0.3 1.5 0.3}
 add_pdn_connect -grid decoders -layers {M7 M8} -cut_pitch 0.078
 
 # Banks: their M4 supply pins get M5 straps, which join the core's M6 straps
@@ -38,5 +44,7 @@ add_pdn_connect -grid banks -layers {M5 M6}
 pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
+check_partition_keepout
+
 
 save_stage 2_4_pdn

@@ -208,3 +208,70 @@ proc report_placed_timing {stage} {
   set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
   puts "hsscch_detector: $stage at the slow corner: WNS [format %.1f $wns] ps, TNS [format %.1f $tns] ps"
 }
+
+# Fail when a supply shape of the top enters a partition's outline. Only the vias from the top's
+# M8 straps down to the partitions' own M7 supply pins may lie inside, and only on those pins.
+proc check_partition_keepout {} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set top_level [[$tech findLayer M7] getRoutingLevel]
+  set faults 0
+  foreach decoder [instances_of viterbi_decoder] {
+    set outline [$decoder getBBox]
+    # The partition's M7 supply pins, in the top's coordinates
+    set pins {}
+    foreach iterm [$decoder getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND}} continue
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry layer rect
+        if {[$layer getName] eq "M7"} {
+          lappend pins $rect
+        }
+      }
+    }
+    if {[llength $pins] == 0} {
+      error "[$decoder getName] has no M7 supply pin"
+    }
+    foreach net_name {VDD VSS} {
+      foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box xMax] <= [$outline xMin] || [$box xMin] >= [$outline xMax]
+              || [$box yMax] <= [$outline yMin] || [$box yMin] >= [$outline yMax]} continue
+          if {[$box isVia]} {
+            set via [$box getTechVia]
+            set bottom [expr {$via eq "NULL" ? [[[$box getBlockVia] getBottomLayer] getRoutingLevel] \
+                                             : [[$via getBottomLayer] getRoutingLevel]}]
+            if {$bottom == $top_level} {
+              set on_pin 0
+              foreach rect $pins {
+                if {[$box xMin] >= [$rect xMin] && [$box xMax] <= [$rect xMax]
+                    && [$box yMin] >= [$rect yMin] && [$box yMax] <= [$rect yMax]} {
+                  set on_pin 1
+                  break
+                }
+              }
+              if {$on_pin} continue
+            } elseif {$bottom > $top_level} {
+              continue
+            }
+            set layer "via from level $bottom"
+          } else {
+            set level [[$box getTechLayer] getRoutingLevel]
+            if {$level > $top_level} continue
+            set layer [[$box getTechLayer] getName]
+          }
+          if {$faults < 20} {
+            puts [format "keep-out: %s %s at (%.3f %.3f %.3f %.3f) inside %s" $net_name $layer \
+              [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]] \
+              [$decoder getName]]
+          }
+          incr faults
+        }
+      }
+    }
+  }
+  if {$faults > 0} {
+    error "$faults supply shapes of the top lie inside partition outlines"
+  }
+  puts "keep-out: no supply shape of the top inside a partition outline"
+}
