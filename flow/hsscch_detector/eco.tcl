@@ -3,6 +3,7 @@
 source [file dirname [info script]]/setup.tcl
 source flow/common/eco_nets.tcl
 source flow/common/route_check.tcl
+source flow/common/split_loads.tcl
 set ::clock_tree_built 1
 
 # Round 1 repairs the routed database, round 2 the result of round 1 on its own extracted wires,
@@ -63,6 +64,18 @@ if {!$::env(HSSCCH_ECO) || !$repair} {
 } else {
   # Repair on the extracted parasitics, then route what moved
   set before [net_signatures $block]
+  # Repair slew to the limit less a margin. repair_design found 7 of the partition's 72 pins over
+  # the limit on its routed database, all far loads of long nets, so those loads get buffers of
+  # their own first.
+  set_max_transition [expr {320 - $::env(HSSCCH_ECO_SLEW_MARGIN)}] [current_design]
+  set slew [slew_nets]
+  set report [open $build/reports/${tag}_split.txt w]
+  puts $report "[llength $slew] nets over [expr {320 - $::env(HSSCCH_ECO_SLEW_MARGIN)}] ps of slew"
+  set buffers [split_far_loads $slew BUFx4f_ASAP7_75t_L [expr {10 * [$block getDbUnitsPerMicron]}] \
+    [expr {24 * [$block getDbUnitsPerMicron]}] 16 $report]
+  puts $report "$buffers buffers inserted"
+  close $report
+  puts "eco: $buffers buffers on the far loads of [llength $slew] nets"
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $setup_margin

@@ -146,6 +146,8 @@ route-hsscch_detector: global_route-hsscch_detector
 # buffers on 2,102 endpoints (the last one repaired a scan input) and 6,135 nets to route again.
 HSSCCH_ECO_SETUP_MARGIN = 10
 HSSCCH_ECO_HOLD_MARGIN = 10
+# Slew margin in ps below the 320 ps limit, for the far-load buffers and the repair
+HSSCCH_ECO_SLEW_MARGIN = 20
 
 # Run the routed-database repair (1), or pass the routed database on unchanged (0)
 HSSCCH_ECO ?= 1
@@ -156,14 +158,14 @@ hsscch_abstract_check = openroad -no_splash -threads 1 -python -exit $(HSSCCH_FL
 
 eco-hsscch_detector: route-hsscch_detector $(HSSCCH_FINAL_VIEWS)
 	$(HSSCCH_STAMP) $(HSSCCH_STAMPS)/eco $(HSSCCH_STAMPS)/route $(HSSCCH_COMMON) flow/common/eco_nets.tcl \
-		flow/common/route_check.tcl flow/common/extract_spef.tcl $(HSSCCH_FLOW)/eco.tcl $(HSSCCH_FLOW)/abstract_check.py \
+		flow/common/route_check.tcl flow/common/extract_spef.tcl flow/common/split_loads.tcl $(HSSCCH_FLOW)/eco.tcl $(HSSCCH_FLOW)/abstract_check.py \
 		$(HSSCCH_FINAL_VIEWS) -- \
 		sh -c "$(call hsscch_abstract_check,5_2_detail_route,$(HSSCCH_BUILD)/results/abstract.tcl) && \
 		env HSSCCH_ROUTE_ITERATIONS=$(HSSCCH_ROUTE_ITERATIONS) HSSCCH_ECO=$(HSSCCH_ECO) HSSCCH_ECO_SETUP_MARGIN=$(HSSCCH_ECO_SETUP_MARGIN) \
-		HSSCCH_ECO_HOLD_MARGIN=$(HSSCCH_ECO_HOLD_MARGIN) HSSCCH_ABSTRACT_TCL=$(abspath $(HSSCCH_BUILD))/results/abstract.tcl \
+		HSSCCH_ECO_HOLD_MARGIN=$(HSSCCH_ECO_HOLD_MARGIN) HSSCCH_ECO_SLEW_MARGIN=$(HSSCCH_ECO_SLEW_MARGIN) HSSCCH_ABSTRACT_TCL=$(abspath $(HSSCCH_BUILD))/results/abstract.tcl \
 		HSSCCH_ECO_ROUND=1 $(call hsscch_run_final,eco) && \
 		env HSSCCH_ROUTE_ITERATIONS=$(HSSCCH_ROUTE_ITERATIONS) HSSCCH_ECO=$(HSSCCH_ECO) HSSCCH_ECO_SETUP_MARGIN=$(HSSCCH_ECO_SETUP_MARGIN) \
-		HSSCCH_ECO_HOLD_MARGIN=$(HSSCCH_ECO_HOLD_MARGIN) HSSCCH_ECO_ROUND=2 \
+		HSSCCH_ECO_HOLD_MARGIN=$(HSSCCH_ECO_HOLD_MARGIN) HSSCCH_ECO_SLEW_MARGIN=$(HSSCCH_ECO_SLEW_MARGIN) HSSCCH_ECO_ROUND=2 \
 		$(subst logs/eco.log,logs/eco_2.log,$(call hsscch_run_final,eco)) && $(call hsscch_abstract_check,5_3_eco,)"
 
 fill-hsscch_detector: eco-hsscch_detector
