@@ -64,6 +64,9 @@ if {!$::env(HSSCCH_ECO) || !$repair} {
 } else {
   # Repair on the extracted parasitics, then route what moved
   set before [net_signatures $block]
+  # Start the incremental global route ahead of every change, so that it routes the new nets too:
+  # on the partition, far-load buffers put in before it were left without guides
+  global_route -start_incremental
   # Repair slew to the limit less a margin. repair_design found 7 of the partition's 72 pins over
   # the limit on its routed database, all far loads of long nets, so those loads get buffers of
   # their own first.
@@ -76,7 +79,6 @@ if {!$::env(HSSCCH_ECO) || !$repair} {
   puts $report "$buffers buffers inserted"
   close $report
   puts "eco: $buffers buffers on the far loads of [llength $slew] nets"
-  global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin

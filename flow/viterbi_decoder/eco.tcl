@@ -54,6 +54,12 @@ if {!$::env(VITERBI_ECO) || ($setup_ok && $hold_ok && $electrical == 0)} {
 } else {
     # Repair on the extracted parasitics, then route what moved
     set before [net_signatures $block]
+    # Swap short paths to SLVT first: the twins keep every pin in place, so their wires stay
+    swap_to_slvt $::env(VITERBI_ECO_SETUP_MARGIN) $::env(VITERBI_SLVT_BUDGET) $::env(REPORTS_DIR)/${tag}_slvt.txt
+    # Start the incremental global route ahead of every change, so that it routes the new nets too:
+    # the far-load buffers put in before it were left without guides, and the round stopped on
+    # unrouted nets after its detailed route
+    global_route -start_incremental
     if {$round == 3} {
         # Select on a slew limit lowered by the margin, and repair to it
         set_max_transition [expr {320 - $::env(VITERBI_ECO_SLEW_MARGIN)}] [current_design]
@@ -67,9 +73,6 @@ if {!$::env(VITERBI_ECO) || ($setup_ok && $hold_ok && $electrical == 0)} {
         close $report
         puts "eco: $buffers buffers on the far loads of [llength [lsort -unique [concat $slew $long]]] nets"
     }
-    # Swap short paths to SLVT first: the twins keep every pin in place, so their wires stay
-    swap_to_slvt $::env(VITERBI_ECO_SETUP_MARGIN) $::env(VITERBI_SLVT_BUDGET) $::env(REPORTS_DIR)/${tag}_slvt.txt
-    global_route -start_incremental
     repair_design -verbose
     repair_timing -setup -setup_margin $::env(VITERBI_ECO_SETUP_MARGIN) -verbose
     repair_timing -hold -hold_margin $::env(VITERBI_ECO_HOLD_MARGIN) -verbose
@@ -80,7 +83,7 @@ if {!$::env(VITERBI_ECO) || ($setup_ok && $hold_ok && $electrical == 0)} {
     global_route -end_incremental
     global_connect
     detailed_route -output_drc $::env(REPORTS_DIR)/${tag}_drc.rpt \
-        -droute_end_iter $::env(VITERBI_ROUTE_ITERATIONS) -drc_report_iter_step 5 -verbose 1
+        -droute_end_iter $::env(VITERBI_ECO_ROUTE_ITERATIONS) -drc_report_iter_step 5 -verbose 1
     reroute_violations $::env(REPORTS_DIR)/${tag}_drc.rpt 8
     check_route_complete $::env(REPORTS_DIR)/${tag}_antennas.txt
     check_route_report $::env(REPORTS_DIR)/${tag}_drc.rpt
