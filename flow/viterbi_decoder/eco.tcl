@@ -4,19 +4,15 @@ source $::env(PROJECT_ROOT)/flow/viterbi_decoder/corners.tcl
 source $::env(PROJECT_ROOT)/flow/common/eco_nets.tcl
 source $::env(PROJECT_ROOT)/flow/common/route_check.tcl
 source $::env(PROJECT_ROOT)/flow/common/slvt_swap.tcl
-source $::env(PROJECT_ROOT)/flow/common/split_loads.tcl
 set corners {slow fast}
 set ::clock_tree_built 1
 
 # Round 1 repairs the routed database, round 2 the result of round 1 on its own extracted wires,
 # since the wires of the nets that round 1 routed again were only estimated when it repaired them.
-# In the 64% partition round 1 reached +10.1 ps on its estimates and -42.6 ps once extracted,
-# and round 2 -12.7 ps, with the rest on nets whose far loads lie 30 to 57 um from their driver:
-# 74.9 ps of wire delay on one of them, and the slew misses at their far loads. Round 3 first
-# gives the far loads of such nets buffers of their own.
+# In the 64% partition round 1 reached +10.1 ps on its estimates and -42.6 ps once extracted.
 set round [expr {[info exists ::env(VITERBI_ECO_ROUND)] ? $::env(VITERBI_ECO_ROUND) : 1}]
 set input [expr {$round == 1 ? "5_2_route" : "5_3_eco"}]
-set tag [expr {$round == 1 ? "5_3_eco" : "5_3_eco_$round"}]
+set tag [expr {$round == 1 ? "5_3_eco" : "5_3_eco_2"}]
 puts "eco: round $round on $input"
 open_corners $corners $::env(RESULTS_DIR)/$input.odb $::env(SDC_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
@@ -56,23 +52,7 @@ if {!$::env(VITERBI_ECO) || ($setup_ok && $hold_ok && $electrical == 0)} {
     set before [net_signatures $block]
     # Swap short paths to SLVT first: the twins keep every pin in place, so their wires stay
     swap_to_slvt $::env(VITERBI_ECO_SETUP_MARGIN) $::env(VITERBI_SLVT_BUDGET) $::env(REPORTS_DIR)/${tag}_slvt.txt
-    # Start the incremental global route ahead of every change, so that it routes the new nets too:
-    # the far-load buffers put in before it were left without guides, and the round stopped on
-    # unrouted nets after its detailed route
     global_route -start_incremental
-    if {$round == 3} {
-        # Select on a slew limit lowered by the margin, and repair to it
-        set_max_transition [expr {320 - $::env(VITERBI_ECO_SLEW_MARGIN)}] [current_design]
-        set slew [slew_nets]
-        set long [long_path_nets $::env(VITERBI_ECO_SETUP_MARGIN) [expr {15 * [$block getDbUnitsPerMicron]}] 500]
-        set report [open $::env(REPORTS_DIR)/${tag}_split.txt w]
-        puts $report "[llength $slew] nets over [expr {320 - $::env(VITERBI_ECO_SLEW_MARGIN)}] ps of slew, [llength $long] long nets on setup paths below $::env(VITERBI_ECO_SETUP_MARGIN) ps"
-        set buffers [split_far_loads [lsort -unique [concat $slew $long]] BUFx4f_ASAP7_75t_SL \
-            [expr {10 * [$block getDbUnitsPerMicron]}] [expr {24 * [$block getDbUnitsPerMicron]}] 16 $report]
-        puts $report "$buffers buffers inserted"
-        close $report
-        puts "eco: $buffers buffers on the far loads of [llength [lsort -unique [concat $slew $long]]] nets"
-    }
     repair_design -verbose
     repair_timing -setup -setup_margin $::env(VITERBI_ECO_SETUP_MARGIN) -verbose
     repair_timing -hold -hold_margin $::env(VITERBI_ECO_HOLD_MARGIN) -verbose
@@ -83,7 +63,7 @@ if {!$::env(VITERBI_ECO) || ($setup_ok && $hold_ok && $electrical == 0)} {
     global_route -end_incremental
     global_connect
     detailed_route -output_drc $::env(REPORTS_DIR)/${tag}_drc.rpt \
-        -droute_end_iter $::env(VITERBI_ECO_ROUTE_ITERATIONS) -drc_report_iter_step 5 -verbose 1
+        -droute_end_iter $::env(VITERBI_ROUTE_ITERATIONS) -drc_report_iter_step 5 -verbose 1
     reroute_violations $::env(REPORTS_DIR)/${tag}_drc.rpt 8
     check_route_complete $::env(REPORTS_DIR)/${tag}_antennas.txt
     check_route_report $::env(REPORTS_DIR)/${tag}_drc.rpt
@@ -99,8 +79,8 @@ if {!$::env(VITERBI_ECO) || ($setup_ok && $hold_ok && $electrical == 0)} {
     report_corners $::env(REPORTS_DIR)/${tag}_after.txt $corners
 }
 
-# The next round in a session of its own, on the saved database of this one
-if {$round < 3} {
-    exec env VITERBI_ECO_ROUND=[expr {$round + 1}] openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+# Round 2 in a session of its own, on the saved database of round 1
+if {$round == 1} {
+    exec env VITERBI_ECO_ROUND=2 openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) \
         [info script] >@ stdout 2>@ stderr
 }

@@ -15,12 +15,6 @@ VITERBI_ROUTE_ITERATIONS = 64
 # Routed-database repair margins in ps; sign-off's extraction and flat timing read a few ps worse
 VITERBI_ECO_SETUP_MARGIN = 10
 VITERBI_ECO_HOLD_MARGIN = 10
-# The repair's reroute ends its passes at 16, then rips up and routes again the nets left in
-# violation; any violation left stops the stage. The third round's first reroute held one M4
-# spacing violation from pass 8 to pass 14, at 3.5 minutes a pass.
-VITERBI_ECO_ROUTE_ITERATIONS = 16
-# Slew margin in ps below the 320 ps limit, for the third round's far-load buffers and repair
-VITERBI_ECO_SLEW_MARGIN = 20
 
 # Run the routed-database repair (1), or pass the routed database on unchanged (0)
 VITERBI_ECO ?= 1
@@ -40,8 +34,7 @@ viterbi_route_run = $(call viterbi_run,$(1),$(2)) \
 	VITERBI_HOLD_MARGIN=$(VITERBI_HOLD_MARGIN) \
 	VITERBI_ROUTE_ITERATIONS=$(VITERBI_ROUTE_ITERATIONS) \
 	VITERBI_ECO=$(VITERBI_ECO) VITERBI_ECO_SETUP_MARGIN=$(VITERBI_ECO_SETUP_MARGIN) \
-	VITERBI_ECO_HOLD_MARGIN=$(VITERBI_ECO_HOLD_MARGIN) VITERBI_ECO_SLEW_MARGIN=$(VITERBI_ECO_SLEW_MARGIN) \
-	VITERBI_ECO_ROUTE_ITERATIONS=$(VITERBI_ECO_ROUTE_ITERATIONS) \
+	VITERBI_ECO_HOLD_MARGIN=$(VITERBI_ECO_HOLD_MARGIN) \
 	'DONT_USE_CELLS=$(VITERBI_ROUTE_DONT_USE)'
 
 .PHONY: cts-viterbi_decoder global_route-viterbi_decoder route-viterbi_decoder eco-viterbi_decoder fill-viterbi_decoder \
@@ -64,7 +57,7 @@ route-viterbi_decoder: global_route-viterbi_decoder
 # Timing repair on the routed database, with the wires of the touched nets routed again
 eco-viterbi_decoder: route-viterbi_decoder
 	$(VITERBI_STAMP) $(VITERBI_STAMPS)/eco $(VITERBI_STAMPS)/route $(VITERBI_ROUTE_COMMON) flow/common/eco_nets.tcl \
-		flow/common/extract_spef.tcl flow/common/split_loads.tcl \
+		flow/common/extract_spef.tcl \
 		$(VITERBI_FLOW)/eco.tcl -- \
 		$(call viterbi_route_run,eco.tcl,5_3_eco)
 
