@@ -87,10 +87,10 @@ from the decoder's fetch register to the bank's request register at the top, and
 path from the bank's read register to the decoder's branch-metric input register. The table
 gives the worst setup slack of each at SS with 5% OCV, from flat timing of both levels'
 routed netlists with their extracted parasitics (``make flat-timing`` on the partition's final
-layout of commit c487e48 and on the top's routed database without its routed-database repair,
-whose fill, final database and extraction were made in a separate folder; see
-``runs/hsscch_detector_final.rst``). The table was generated in the commit that brought this
-paragraph. The top's figures rest on a database that the flow has not finished, so they are
-estimates of the final ones.
+layout of its second ECO round, commit c487e48, and on the top's final layout built on the
+partition's final views, commit 87668f3; see ``runs/hsscch_detector_final.rst``). The table was
+generated in the commit that brought this paragraph. Request paths have +289.7 to +506.4 ps and
+return paths +297.0 to +656.1 ps. Neither level is signed off: the partition misses setup by
+12.7 ps inside its add-compare-select loop, which is on neither access path.
 
 .. include:: generated/pair_slack.rst

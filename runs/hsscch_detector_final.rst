@@ -157,3 +157,47 @@ gone.
 
 The pin order (``doc/pin_order.rst``) was generated from this measurement's final database;
 the pins are placed at the floorplan and no later stage moves them.
+
+Rebuild on the partition's final views
+--------------------------------------
+
+The top was built again from synthesis on the partition's final views of its second ECO round
+(a copy of ``build/viterbi_decoder/views`` taken before the partition's third round, passed as
+``HSSCCH_DECODER`` and ``HSSCCH_FINAL_DECODER``), with ``make final-hsscch_detector`` on 8
+threads, from commit b870381 on. Two changes came first:
+
+* The power grid keeps the core grid's straps out of the partition outlines (commit b870381).
+  The measurement's grid had an M5 VDD strap 0.84 to 0.96 um inside ``u_decoder0``'s east edge,
+  M6 stubs up to 0.96 um into it and an M7 strap along its west edge, in the strip where the
+  global-route abstract had no obstruction; the LVS short of VDD into ``u_decoder0`` is taken to
+  come from there (the short was not traced shape by shape). The pdn stage's new keep-out check
+  failed on that run's grid (402 shapes), failed again with a macro-grid halo of 0.3 um (an M7
+  strap 0.12 um inside ``u_decoder0``), and passes with a halo of 1.5 um east and west, which
+  covers the 1.37 to 1.44 um channels beside the partitions, so that no core strap is drawn in
+  them. The partitions' M7 pins take 392, 392 and 380 vias from the M8 straps.
+* The ECO first gives the far loads of nets over 300 ps of slew buffers of their own
+  (``flow/common/split_loads.tcl``, commit 0b6bb5d), and starts the incremental global route
+  ahead of them (commit 87668f3).
+
+Flow figures (the flow's own timer, slow and fast corners, the partition by its views)::
+
+    3_3_detail_place   slow setup WNS +185.8 ps
+    4_1_cts            slow setup WNS +143.3 ps, hold +29.3 ps at SS, +6.9 ps at FF
+    5_1_global_route   slow setup WNS +100.1 ps, hold +28.1 ps at SS, +4.4 ps at FF; no overflow
+    5_2_detail_route   violations by pass 9,059  1,973  1,618  133  37  11  11  0 (38 min)
+    5_3_eco_before     slow setup WNS +80.3 ps, hold +11.7 ps at SS, +0.2 ps at FF;
+                       80 slew and capacitance violations at both corners
+    eco round 1        82 far-load buffers on 56 nets over 300 ps, repair_design 38 buffers on
+                       30 nets, 65 hold buffers; 672 nets routed again, violations by pass
+                       5,027  359  157  11  7  7  1  1  0 (26 min)
+                       slow setup WNS +79.4 ps, hold +28.4 ps at SS, -13.3 ps at FF (a bank RAM
+                       write-data input)
+    eco round 2        38 slew and capacitance violations before it; 30 far-load buffers on
+                       22 nets, repair_design 9 buffers, 5 hold buffers; 180 nets routed again,
+                       violations by pass 1,332  67  31  0 (13 min)
+                       slow setup WNS +79.5 ps, hold +28.4 ps at SS, +10.0 ps at FF
+    6_final            design area 37,828 um2
+
+The detailed route took 8 passes where the measured top's took 22: the crowded column at
+x = 93 um no longer held a violation. The abstract check found no obstruction new in the
+final abstract (the top was routed on the final one), and passed on the repaired database.
