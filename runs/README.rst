@@ -218,6 +218,22 @@ the top's standard-cell area without macros.
      - 0
      - 0 router (route)
      - not recorded
+   * - viterbi_decoder_final.rst, third ECO round
+     - ECO reroute, clean; not taken
+     - -99.0 (extracted)
+     - -10,367.6
+     - +12.3 (FF)
+     - 0
+     - 0 router
+     - not recorded
+   * - hsscch_detector_final.rst, rebuild on final views
+     - final GDS, whole sign-off (recorded)
+     - +86.7 (sign-off)
+     - 0
+     - +3.8 (FF, sign-off)
+     - 0
+     - 0 (sign-off deck)
+     - 2,511.1
    * - mutants.rst
      - bench and mutants
      - n/a
@@ -242,3 +258,7 @@ judged by ``signoff run --only`` on the partition's views from its clock-tree da
 The 64% partition's row gives sign-off's figures on its final database, and the top's row the
 flow's own on its global routes; the top's sign-off measurement on its routed database without
 its repair is in its record.
+
+The top's rebuild on the partition's final views gives sign-off's figures, from its recorded
+whole run; its area is sign-off's standard-cell area. The partition's third ECO round gives the
+round's own extracted timing; the partition's final database stays that of its second round.

@@ -201,3 +201,72 @@ Flow figures (the flow's own timer, slow and fast corners, the partition by its 
 The detailed route took 8 passes where the measured top's took 22: the crowded column at
 x = 93 um no longer held a violation. The abstract check found no obstruction new in the
 final abstract (the top was routed on the final one), and passed on the repaired database.
+
+The GDS was streamed with ``make gds-hsscch_detector`` on the same views, with the partition's
+final GDS of its second ECO round, and ``signoff run signoff/hsscch_detector.toml -j 6
+--record`` ran on it in 40 minutes (the record in ``runs/signoff.csv``)::
+
+    SIGNOFF FAIL hsscch_detector (not signed off): 21 passed; failed: macros, power, ir, drc,
+    lvs, slack, record; open: electrical, levels
+
+Every failed check failed only on its pending row, which the run found stale ("nothing fails
+under the pending row"); those rows are removed. By check:
+
+==================== ===========================================================================
+check                result
+==================== ===========================================================================
+routing              pass: 0 violations, 0 shorts, 0 of 18,857 signal nets open
+drc                  pass: 0 violations of the 258 rules, run on the whole die (37 minutes)
+lvs                  pass: 0 shorts, 0 of 18,859 nets open, every port labelled; the VDD short
+                     into ``u_decoder0`` of the measurement is gone
+macros               pass: ``lef/viterbi_decoder`` has no difference from the LEF that the
+                     layout was made with
+ir                   pass: 1.29% on VDD and 1.51% on VSS against the top's 2%; with the
+                     partition's 0.64% and 0.69%, 1.93% and 2.20% of the 3% per rail
+power                pass: 99.15 mW at TT on the workload, with each partition at its own
+                     run's 24.06 mW
+slack                pass: setup +86.7 ps at SS, +204.5 ps at TT; hold +3.8 ps at FF and +25.0 ps
+                     at SS, in both modes
+clocks               pass: clock slew 39.6 ps at TT, port skew 44.7 ps at SS against 62.5 ps
+electrical           open: slew over 320 ps at 13 pins at SS and 4 at TT and FF; no
+                     capacitance miss
+levels               open: the partition's own run is OPEN
+function checks      bench, coverage, mutants, equivalence, gate-level simulation, RTL checks,
+                     crossings, constraints: pass
+==================== ===========================================================================
+
+The worst slew misses are the inputs of the repair's own far-load buffers. ``reg_rdata[18]``
+is a constant bit: a TIELOx1 drives three buffers at x = 92.2, 101.1 and 183.5 um (1.035 ns at
+the farthest), where a tie cell beside each load group was needed. ``net50`` is an input
+port's BUFx2 at x = 36.6 um on the north edge driving one buffer 135 um away (611 ps). A far-load
+buffer helps only where it sits between the driver and the loads or its driver is sized for the
+wire to it; the measurement's 20 pins fell to 13.
+
+Project checks on the final layouts (the partition's of its second ECO round):
+
+==================== ===========================================================================
+check                result
+==================== ===========================================================================
+scan flush           pass: 16 chains (``make scan-flush-hsscch_detector``, 7 minutes)
+four-state           pass (``make four-state-hsscch_detector``)
+flat timing          setup -12.7 ps at SS inside each partition copy (TNS -84.3 ps, the
+                     partition's own miss), +425.1 ps at FF; hold +21.1 ps at SS and +9.1 ps at
+                     FF, +10.5 to +10.6 ps inside the copies at FF; shift mode passes
+pairs                request +289.7 to +506.4 ps, return +297.0 to +656.1 ps
+                     (``doc/generated/pair_slack.rst``)
+clock tree, SS       insertion 449.9 ps against 400, skew 122.3 ps against 60, worst clock slew
+                     189.9 ps; partition alone 269.9 ps and 44.5 ps against 20
+clock tree, FF       insertion 284.5 ps, skew 90.7 ps
+make targets         utilization 72.4% and 33.5%, SLVT 6.88%, pin sides: pass; the IR sum
+                     stopped on the ir check's stale pending row in the recorded run
+==================== ===========================================================================
+
+After the sign-off run, ``make pin-order`` was started with the default partition views
+(``build/viterbi_decoder/views``, equal in content to the copy the layout was built with). The
+stamps hash file paths as well as content, so the top's stages from synthesis to the global
+route ran again on 4 threads and overwrote those stages' results before the run was stopped in
+the detailed route. The sign-off run had read its synthesized netlist at 13:11, before that,
+and the route, repair, final databases, GDS and extraction above are untouched; the stages
+from synthesis to the global route in the build folder no longer belong to them, and the route
+stage's stamp was removed, so the next ``make`` routes again. ``doc/pin_order.rst`` was then
+written by ``scripts/pin_order.py`` on the final database directly.

@@ -116,3 +116,34 @@ Project checks on this layout
 ``make four-state-viterbi_decoder`` passed on the final netlist. The floorplan check
 (``scripts/check_floorplan.py`` on ``3_place.odb``) passed every item: 63.9% of the outline at
 the floorplan against 64%, 68.9% of the core placed against 70%.
+
+Third ECO round: buffers on the far loads (not taken)
+------------------------------------------------------
+
+The 45 slew misses after round 2 lie on 5 nets whose loads reach 31 to 57 um from their driver
+(fanouts 3 to 52), and the worst setup path crosses three nets with 60.9, 52.8 and 74.9 ps of
+wire delay, the last one giving 255.8 ps of slew at a metric multiplexer's input.
+``repair_design`` had found 7 nets. A third round (commit 0b6bb5d) first gave each group of
+loads beyond 10 um of their driver (groups of at most 24 um and 16 loads) a BUFx4f of its own
+at the group's centre, on the nets over 300 ps of slew and the long nets of setup paths below
+10 ps (``flow/common/split_loads.tcl``), then ran the usual repair. It ran from round 2's
+database in folders of its own on 6 threads:
+
+* The first run put the buffers in ahead of ``global_route -start_incremental``, so their nets
+  got no guides. Its detailed route was clean after 15 passes (one M4 spacing violation from
+  pass 8 to pass 14, at 3.5 minutes a pass), and the stage then stopped on unrouted nets.
+* The second run started the incremental route first (commit 87668f3): 78 buffers on 38 nets
+  (34 over 300 ps, 4 long path nets), 3 repair buffers, 344 nets routed again, violations by
+  pass 6,856  1,375  949  309  158  92  70  8  4  4  4  0 (74 minutes beside the top's repair).
+  Extracted::
+
+      slow setup WNS -99.0 ps TNS -10367.6 ps hold WNS 30.0 ps TNS 0.0 ps
+      fast setup WNS 131.9 ps TNS 0.0 ps hold WNS 12.3 ps TNS 0.0 ps
+
+The split nets' drivers now drive long wires to several buffers: on the worst path a read
+select's INVx4 drives 57.6 fF, with 134.8 ps of wire to one buffer and 410 ps of slew at its
+input. The repair had seen no setup miss, since the new nets had no parasitics when it ran.
+The result was not taken: the partition keeps round 2, and its ECO script is back to two rounds
+(commit 35517f4). A buffer for far loads serves only when it sits between the driver and the
+loads, or with the driver sized for the wire to it; a next attempt should build a tree from the
+driver (or clone the driver beside each group) and time it on extracted wires before routing.

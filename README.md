@@ -11,27 +11,23 @@ survivor RAMs (14 SRAM macros in all).
 
 ![Routed top level: three decoder partitions along the south edge, the banks in pairs along the north edge, the top logic in the band between](runs/hsscch_detector_routed.png)
 
-The design is **not signed off**, and release 1.0 has not been made. The flow's default layouts
-(the 64% partition, the banks in pairs) were built in full for the first time at commits
-9eb91b1 to c487e48:
+The design is **not signed off**, and release 1.0 has not been made. Both levels have a final
+GDS from the flow's default layouts (the 64% partition, the banks in pairs), with whole
+`signoff` runs recorded in `runs/signoff.csv`:
 
-- The partition `viterbi_decoder` routes clean and its final GDS passes routing, DRC, LVS, IR
-  drop, power and every function check in a whole `signoff` run (recorded in
-  `runs/signoff.csv`). It misses setup at SS by 12.7 ps at 5 endpoints of the add-compare-select
-  loop after its two-round routed-database repair, and slew at 45 pins at SS
-  (`runs/viterbi_decoder_final.rst`).
-- The top level `hsscch_detector` routes clean, but its routed-database repair on the
-  partition's final views had not finished its reroute when it was stopped, so the top has no
-  flow result after routing. A whole `signoff` run on its routed database without the repair
-  (fill, final and GDS made by the flow's scripts in a separate folder) measured the rest: setup
-  met at SS, hold -1.9 ps at FF at two bank RAM address inputs, 20 pins over the slew limit and
-  one over its capacitance limit, one LVS short of VDD into `u_decoder0`, and the partition's
-  abstract differing from the one the top was routed on; routing, power and IR drop (1.29% on
-  VDD, 1.51% on VSS) pass, and DRC found no violation in the 92 of 459 windows that its deck ran
-  (`runs/hsscch_detector_final.rst`).
-- Whole-design clock trees miss the plan's targets (insertion 511.7 ps against 400, skew
-  172.3 ps against 60 at SS, from the bank RAMs' late clocks and an offset between the three
-  partition copies).
+- The partition `viterbi_decoder` (commit c487e48): SIGNOFF OPEN. Routing, DRC, LVS, IR drop,
+  power and every function check pass. It misses setup at SS by 12.7 ps at 5 endpoints of the
+  add-compare-select loop, and slew at 45 pins at SS (`runs/viterbi_decoder_final.rst`). A third
+  repair round that buffered the far loads of long nets made setup worse (-99.0 ps) and was
+  not taken.
+- The top level `hsscch_detector`, rebuilt on the partition's final views (commit 87668f3):
+  routing, DRC on the whole die, LVS, the partition's abstract, IR drop (1.29% on VDD, 1.51% on
+  VSS), power, setup (+86.7 ps at SS), hold (+3.8 ps at FF), clocks and every function check
+  pass. Slew misses 320 ps at 13 pins at SS, and the levels check is open because the partition
+  is (`runs/hsscch_detector_final.rst`). The run's verdict reads FAIL because it also failed
+  seven pending rows that it found stale; they have been removed.
+- Whole-design clock trees miss the plan's targets: insertion 449.9 ps against 400, skew
+  122.3 ps against 60 at SS.
 
 `make signoff` has not been run from a clean checkout. Every miss stands in `signoff/pending`
 with its figure. The RTL was frozen at commit baae1ca; later RTL changes are two simulation-only
@@ -46,42 +42,39 @@ timing views, are estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 800 MHz (1.25 ns), slack >= 0 | partition -12.7 ps at 5 endpoints (sign-off, final GDS); top +43.3 ps (sign-off on the routed top without its repair, with the partition as its timing view, estimate); every decoder-bank path at least +185.6 ps in flat timing | `runs/viterbi_decoder_final.rst`, `runs/hsscch_detector_final.rst`, c487e48 |
-| hold at SS and FF | slack >= 0 | partition +11.9 ps at FF, +26.6 ps at SS; top -1.9 ps at FF at 2 bank RAM address inputs (routed top without its repair) | same |
+| core clock, setup at SS with 5% OCV | 800 MHz (1.25 ns), slack >= 0 | partition -12.7 ps at 5 endpoints (sign-off, final GDS); top +86.7 ps (sign-off on the final top, with the partition as its timing view, estimate); flat timing -12.7 ps inside each partition copy, every decoder-bank path at least +289.7 ps | `runs/viterbi_decoder_final.rst` (c487e48), `runs/hsscch_detector_final.rst` (87668f3) |
+| hold at SS and FF | slack >= 0 | partition +11.9 ps at FF, +26.6 ps at SS; top +3.8 ps at FF, +25.0 ps at SS (sign-off); flat timing +9.1 ps at FF | same |
 | part-1 decision | at most 1,024 cycles | 808 cycles | top testbench, `+test=workload`, `runs/mutants.rst` |
 | bank access, every decoder-bank pair | at most 4 cycles | 4 cycles for all 24 pairs on the RTL and on the netlists of the first full pass; 5 on bank 7 with one extra return stage | `make bank-access`, `make bank-access-gates`, `make bank-access-late`, `doc/bank_access.rst`, 00e87a3 |
-| request and return slack at SS, every pair | reported | request +230.5 to +504.3 ps, return +185.6 to +676.3 ps (flat timing of the partition's final layout and the routed top without its repair, estimate) | `doc/bank_access.rst` |
+| request and return slack at SS, every pair | reported | request +289.7 to +506.4 ps, return +297.0 to +656.1 ps (flat timing of both final layouts) | `doc/bank_access.rst`, 87668f3 |
 | placed cells | about 52,000 | about 121,000: the corrected size is in `doc/plan.rst` | `doc/plan.rst`, section Corrected size |
 | SRAM macros | 14 | 14 (6 fakeram7_64x256, 8 fakeram7_64x21) | |
 | outline | 1.6:1, long side east-west, 56% at RTL freeze | 266.868 x 166.860 um, 44,529.6 um2, 55.98% (frozen) | `doc/plan.rst`, section RTL freeze |
 | partition placed utilization | at most 70% (floorplan check) | 68.9% (86.40 x 134.19 um, 63.9% at the floorplan) | `scripts/check_floorplan.py`, `runs/viterbi_decoder_final.rst` |
 | SLVT share | at most 32% of all cells | partition 8.1% (2,868 cells, swap budget 12%); top 0% | `runs/viterbi_decoder_final.rst` |
 | pins | soft bits west, result east, register port and strobe north | as specified; partition ports on its north edge, clock pin in its middle | `scripts/check_floorplan.py`, `doc/pin_order.rst` |
-| routing | signals M2 to M7, M8 and M9 for power | partition 0 violations (sign-off); top 0 after its route, its repair's reroute not finished | `runs/viterbi_decoder_final.rst`, `runs/hsscch_detector_final.rst` |
-| static IR drop | 3% per rail (2% top, 1% partition) | partition 0.64% VDD, 0.69% VSS (sign-off); top 1.29% VDD, 1.51% VSS on the routed top without its repair; sum 1.93% VDD, 2.20% VSS | same |
-| scan | 16 chains, each flushes in shift | partition: 4 chains flush on the final netlist; top: 16 chains flush on the routed top's netlist without its repair | `make scan-flush-viterbi_decoder`, `make scan-flush-hsscch_detector` |
-| reset | no control output unknown after reset | none unknown on the partition's final netlist or the routed top's netlist without its repair | `make four-state-viterbi_decoder`, `make four-state-hsscch_detector` |
-| clock trees | insertion 400 ps, skew 60 ps (whole), partition skew 20 ps (plan) | whole design at SS: insertion 511.7 ps, skew 172.3 ps; partition alone 237.0 ps insertion, 38.5 ps skew | `make clock-tree`, `runs/hsscch_detector_final.rst` |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF OPEN (slack, electrical); top not reached | `runs/signoff.csv`, `signoff/pending` |
+| routing | signals M2 to M7, M8 and M9 for power | 0 violations and 0 shorts at both levels (sign-off); DRC deck 0 violations at both levels; LVS clean at both levels | `runs/viterbi_decoder_final.rst`, `runs/hsscch_detector_final.rst` |
+| static IR drop | 3% per rail (2% top, 1% partition) | partition 0.64% VDD, 0.69% VSS; top 1.29% VDD, 1.51% VSS (sign-off, final top); sum 1.93% VDD, 2.20% VSS, added by hand | same |
+| scan | 16 chains, each flushes in shift | partition: 4 chains flush on the final netlist; top: 16 chains flush on the final netlists | `make scan-flush-viterbi_decoder`, `make scan-flush-hsscch_detector` |
+| reset | no control output unknown after reset | none unknown on the final netlists of both levels | `make four-state-viterbi_decoder`, `make four-state-hsscch_detector` |
+| clock trees | insertion 400 ps, skew 60 ps (whole), partition skew 20 ps (plan) | whole design at SS: insertion 449.9 ps, skew 122.3 ps; partition alone 269.9 ps insertion, 44.5 ps skew | `make clock-tree`, `runs/hsscch_detector_final.rst` |
+| electrical | slew at most 320 ps, capacitance within Liberty | partition 45 slew pins at SS; top 13 slew pins at SS; no capacitance miss at either level | same |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF OPEN (slack, electrical); top SIGNOFF FAIL on seven stale pending rows since removed, with electrical and levels open | `runs/signoff.csv`, `signoff/pending` |
 
 ## What is closed and what is open
 
 Closed: the specification, the reference model and its cases, the RTL of both levels, the
 testbenches (all runs pass on RTL, mutants above the bars), the four-cycle bank access on the
-whole design, the constraints of both modes, the partition's route, DRC, LVS and IR drop on its
-final GDS, the top's route, the hand-off target, the pin order script and the integration
-notes.
+whole design, the constraints of both modes, the route, DRC, LVS and IR drop of both levels'
+final GDS, the top's setup and hold, the pin order and the integration notes.
 
 Open:
 - The partition's add-compare-select loop misses setup at SS by 12.7 ps, and 45 pins miss the
   320 ps slew limit.
-- The top's routed-database repair: its reroute converged slowly around a crowded spot at
-  (93.3, 141.5) um beside a supply via column, and was stopped. Without it the top misses hold at
-  two bank RAM inputs by 1.9 ps, slew at 20 pins and capacitance at one, and LVS finds one short
-  of VDD into `u_decoder0`.
-- The whole-design clock trees, the project's flat timing and target scripts, the hand-off views
-  and the pin order have not been made from a final top.
-- `make signoff` from a clean checkout and release 1.0 are outstanding.
+- The top misses slew at 13 pins, most at the inputs of its repair's far-load buffers.
+- The whole-design clock trees miss the plan's insertion and skew targets.
+- `make signoff` from a clean checkout, the hand-off views from it, and release 1.0 are
+  outstanding.
 
 ## Using the repository
 
