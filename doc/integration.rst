@@ -65,12 +65,12 @@ block, per rail             3%      3.16% (VDD), 3.15% (VSS)        1.93% (VDD),
 =========================== ======= =============================== ================================
 
 The previous layout misses both the top's share and the block's 3%. In the latest layout the
-partition's figure comes from its final GDS and the top's from a whole sign-off run on its
-routed database without its routed-database repair (``runs/hsscch_detector_final.rst``), so the
-top's figure and the sum are estimates until the top's final layout is measured; the sum here
-is the two figures added by hand, not by ``make targets``. Its sign-off run gives
-95.2 mW for the block on the testbench's workload at TT, with the partitions counted by their
-own run's power and the RAMs at the fixed figures above, so the power is an estimate.
+partition's figure comes from its final GDS and the top's from the recorded whole sign-off run on
+the final top (``runs/hsscch_detector_final.rst``). The sum here is the two figures added by
+hand: ``make targets`` refused to sum them, because that run's ``ir`` check also failed on a
+pending row that it found stale. The run gives 99.15 mW for the block on the testbench's
+workload at TT, with the partitions counted by their own run's power (24.06 mW each) and the RAMs
+at the fixed figures above, so the power is an estimate.
 
 Clocks
 ------
@@ -107,28 +107,30 @@ Liberty views of ``make views-hsscch_detector``:
    * - ``core_clk``, the top's registers, which hold every port
      - 460.1 to 503.5 ps, mean 473.3 ps
      - 271.8 to 303.7 ps, mean 280.5 ps
-     -
+     - SS 332.2 to 405.2 ps, mean 357.7 ps; FF 193.8 to 250.5 ps, mean 213.1 ps
    * - ``core_clk``, bank RAMs
      - 495.7 to 558.8 ps
      - 292.5 to 355.7 ps
-     -
+     - SS 383.1 to 449.9 ps; FF 223.5 to 284.5 ps
    * - ``core_clk``, every sink, the partitions' included
      - 407.7 to 558.8 ps
      - 249.3 to 355.7 ps
-     -
+     - SS 327.7 to 449.9 ps; FF 193.8 to 284.5 ps
    * - ``core_clk``, Liberty view, rising edge (estimate)
      - 135.7 to 532.1 ps
      - 87.2 to 338.7 ps
-     -
+     - not made
    * - ``reg_clk``, Liberty view, rising edge (estimate)
      - 124.6 to 141.5 ps
      - 70.6 to 81.9 ps
-     -
+     - not made
 
 The minimum of the ``core_clk`` view lies near the arrival at the partitions' clock pins (144.8
 to 158.8 ps at SS), behind which each partition adds its own tree. The project's targets are
 400 ps of insertion and 60 ps of skew over every sink, which the previous layout misses with
-558.8 ps and 151.1 ps at SS.
+558.8 ps and 151.1 ps at SS, and the final layout with 449.9 ps and 122.3 ps (``make clock-tree``
+on the final top of ``runs/hsscch_detector_final.rst``; the hand-off views of that layout were
+not made).
 
 Port budgets
 ------------
