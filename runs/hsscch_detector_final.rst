@@ -270,3 +270,30 @@ and the route, repair, final databases, GDS and extraction above are untouched; 
 from synthesis to the global route in the build folder no longer belong to them, and the route
 stage's stamp was removed, so the next ``make`` routes again. ``doc/pin_order.rst`` was then
 written by ``scripts/pin_order.py`` on the final database directly.
+
+Third ECO round: the slew misses net by net
+-------------------------------------------
+
+A third round of the top's repair (``flow/common/electrical_fix.tcl``, round 3 in
+``flow/hsscch_detector/eco.tcl``) works only on the nets over the slew limit that round 2
+leaves. On a constant net it replaces each buffer by a tie cell of the driver's kind at the
+buffer's place, and gives any other load a tie cell beside it; on any other net it takes the
+strongest drive of the driver's family and, where the farthest load lies beyond 60 um, puts a
+BUFx12f half way to the loads; then it repairs hold. It ran from the final top's round-2
+database in a folder of its own on 6 threads, with the flow's fill and final scripts after it,
+and its databases were copied into the build folder (the round-2 results kept aside) and
+streamed to GDS by the flow's GDS step::
+
+    5_3_eco_3_before   slow setup WNS +79.5 ps, hold +28.4 ps at SS, +10.0 ps at FF;
+                       13 slew violations
+    eco round 3        13 changes on 8 nets: three input-port buffers to BUFx24 with a repeater
+                       each (loads 162.5 to 250.8 um away), an OR2x2 to OR2x6 with a repeater,
+                       two scan flops SDFHx1 to SDFHx4, and three far-load buffers on the
+                       constant net reg_rdata[18] replaced by tie cells; no hold miss;
+                       61 nets routed again, violations by pass 729  63  17  0 (18 min)
+                       slow setup WNS +78.5 ps, hold +27.6 ps at SS, +10.0 ps at FF
+    6_final            design area 37,830 um2
+
+The flow's ECO stage now runs this round after the other two (commit below). The recorded whole
+sign-off run above is of round 2's final database; this round was measured by the sign-off
+checks named below, in a folder of their own, not by a whole run.

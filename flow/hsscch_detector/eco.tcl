@@ -4,13 +4,14 @@ source [file dirname [info script]]/setup.tcl
 source flow/common/eco_nets.tcl
 source flow/common/route_check.tcl
 source flow/common/split_loads.tcl
+source flow/common/electrical_fix.tcl
 set ::clock_tree_built 1
 
 # Round 1 repairs the routed database, round 2 the result of round 1 on its own extracted wires,
 # since the wires of the nets that round 1 routed again were only estimated when it repaired them
 set round $::env(HSSCCH_ECO_ROUND)
 set input [expr {$round == 1 ? "5_2_detail_route" : "5_3_eco"}]
-set tag [expr {$round == 1 ? "5_3_eco" : "5_3_eco_2"}]
+set tag [expr {$round == 1 ? "5_3_eco" : "5_3_eco_$round"}]
 puts "eco: round $round on $input"
 load_stage $input
 set block [ord::get_db_block]
@@ -67,6 +68,19 @@ if {!$::env(HSSCCH_ECO) || !$repair} {
   # Start the incremental global route ahead of every change, so that it routes the new nets too:
   # on the partition, far-load buffers put in before it were left without guides
   global_route -start_incremental
+  if {$round == 3} {
+    # Round 3 mends the slew misses that rounds 1 and 2 leave, net by net: on the final top of the
+    # rebuild, 11 of the 13 were inputs of far-load buffers still far from their driver (a tie
+    # cell 85 um away on a constant net, an input port's BUFx2 135 um away)
+    set slew [slew_nets]
+    set report [open $build/reports/${tag}_electrical.txt w]
+    puts $report "[llength $slew] nets over the slew limit"
+    set changes [fix_electrical $slew [expr {60 * [$block getDbUnitsPerMicron]}] $report]
+    puts $report "$changes changes"
+    close $report
+    puts "eco: $changes changes on [llength $slew] nets over the slew limit"
+    repair_timing -hold -hold_margin $hold_margin
+  } else {
   # Repair slew to the limit less a margin. repair_design found 7 of the partition's 72 pins over
   # the limit on its routed database, all far loads of long nets, so those loads get buffers of
   # their own first.
@@ -82,6 +96,7 @@ if {!$::env(HSSCCH_ECO) || !$repair} {
   repair_design
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
+  }
   detailed_placement
   check_placement -verbose
   set changed [destroy_changed_wires $block $before]

@@ -140,10 +140,12 @@ route-hsscch_detector: global_route-hsscch_detector
 		env HSSCCH_ROUTE_ITERATIONS=$(HSSCCH_ROUTE_ITERATIONS) $(call hsscch_run,detail_route)
 
 # Timing repair on the routed database, with the wires of the touched nets routed again
-# Margins in ps. The repair runs in two rounds, the second on the extracted wires of the first:
-# on the second build a bank RAM input met 10 ps of hold on the repair's estimated wires and
+# Margins in ps. The repair runs in three rounds. The second works on the extracted wires of the
+# first: on the second build a bank RAM input met 10 ps of hold on the repair's estimated wires and
 # missed by 14.2 ps once they were routed. A margin of 25 ps in one round instead put 2,808 hold
 # buffers on 2,102 endpoints (the last one repaired a scan input) and 6,135 nets to route again.
+# The third mends only the slew misses that the second leaves: a tie cell beside each load of a
+# constant net, and elsewhere the strongest driver and a repeater half way to far loads.
 HSSCCH_ECO_SETUP_MARGIN = 10
 HSSCCH_ECO_HOLD_MARGIN = 10
 # Slew margin in ps below the 320 ps limit, for the far-load buffers and the repair
@@ -158,7 +160,7 @@ hsscch_abstract_check = openroad -no_splash -threads 1 -python -exit $(HSSCCH_FL
 
 eco-hsscch_detector: route-hsscch_detector $(HSSCCH_FINAL_VIEWS)
 	$(HSSCCH_STAMP) $(HSSCCH_STAMPS)/eco $(HSSCCH_STAMPS)/route $(HSSCCH_COMMON) flow/common/eco_nets.tcl \
-		flow/common/route_check.tcl flow/common/extract_spef.tcl flow/common/split_loads.tcl $(HSSCCH_FLOW)/eco.tcl $(HSSCCH_FLOW)/abstract_check.py \
+		flow/common/route_check.tcl flow/common/extract_spef.tcl flow/common/split_loads.tcl flow/common/electrical_fix.tcl $(HSSCCH_FLOW)/eco.tcl $(HSSCCH_FLOW)/abstract_check.py \
 		$(HSSCCH_FINAL_VIEWS) -- \
 		sh -c "$(call hsscch_abstract_check,5_2_detail_route,$(HSSCCH_BUILD)/results/abstract.tcl) && \
 		env HSSCCH_ROUTE_ITERATIONS=$(HSSCCH_ROUTE_ITERATIONS) HSSCCH_ECO=$(HSSCCH_ECO) HSSCCH_ECO_SETUP_MARGIN=$(HSSCCH_ECO_SETUP_MARGIN) \
@@ -166,7 +168,10 @@ eco-hsscch_detector: route-hsscch_detector $(HSSCCH_FINAL_VIEWS)
 		HSSCCH_ECO_ROUND=1 $(call hsscch_run_final,eco) && \
 		env HSSCCH_ROUTE_ITERATIONS=$(HSSCCH_ROUTE_ITERATIONS) HSSCCH_ECO=$(HSSCCH_ECO) HSSCCH_ECO_SETUP_MARGIN=$(HSSCCH_ECO_SETUP_MARGIN) \
 		HSSCCH_ECO_HOLD_MARGIN=$(HSSCCH_ECO_HOLD_MARGIN) HSSCCH_ECO_SLEW_MARGIN=$(HSSCCH_ECO_SLEW_MARGIN) HSSCCH_ECO_ROUND=2 \
-		$(subst logs/eco.log,logs/eco_2.log,$(call hsscch_run_final,eco)) && $(call hsscch_abstract_check,5_3_eco,)"
+		$(subst logs/eco.log,logs/eco_2.log,$(call hsscch_run_final,eco)) && \
+		env HSSCCH_ROUTE_ITERATIONS=$(HSSCCH_ROUTE_ITERATIONS) HSSCCH_ECO=$(HSSCCH_ECO) HSSCCH_ECO_SETUP_MARGIN=$(HSSCCH_ECO_SETUP_MARGIN) \
+		HSSCCH_ECO_HOLD_MARGIN=$(HSSCCH_ECO_HOLD_MARGIN) HSSCCH_ECO_SLEW_MARGIN=$(HSSCCH_ECO_SLEW_MARGIN) HSSCCH_ECO_ROUND=3 \
+		$(subst logs/eco.log,logs/eco_3.log,$(call hsscch_run_final,eco)) && $(call hsscch_abstract_check,5_3_eco,)"
 
 fill-hsscch_detector: eco-hsscch_detector
 	$(HSSCCH_STAMP) $(HSSCCH_STAMPS)/fill $(HSSCCH_STAMPS)/eco $(HSSCCH_COMMON) $(HSSCCH_FLOW)/fill.tcl -- \
