@@ -294,6 +294,16 @@ streamed to GDS by the flow's GDS step::
                        slow setup WNS +78.5 ps, hold +27.6 ps at SS, +10.0 ps at FF
     6_final            design area 37,830 um2
 
-The flow's ECO stage now runs this round after the other two (commit below). The recorded whole
-sign-off run above is of round 2's final database; this round was measured by the sign-off
-checks named below, in a folder of their own, not by a whole run.
+The recorded whole sign-off run above is of round 2's final database. Round 3's was measured
+by ``signoff run signoff/hsscch_detector.toml --only routing,lvs,macros,slack,electrical,clocks,ir
+-j 6 --out build/signoff/hsscch_detector_r3`` (not recorded, 10 minutes)::
+
+    SIGNOFF PARTIAL hsscch_detector (not signed off): 6 passed; open: electrical
+
+Routing, LVS, macros, clocks and IR pass; slack passes with setup +85.6 ps at SS and hold
++3.7 ps at FF. Slew misses at one pin at SS, 342.5 ps at the input of a far-load buffer that a
+new repeater (BUFx12f, half way on an input port's net whose loads lay 225 um away) now drives
+from about 100 um; TT and FF pass. The same repair run once more on round 3's database, as a
+fourth round in a folder of its own, found that one net and made no change on it; the reason
+was not traced, and the run was stopped before its reroute. The build folder holds round 3's
+final databases and GDS (round 2's kept aside); the flow's ECO stage runs three rounds.

@@ -25,7 +25,9 @@ GDS from the flow's default layouts (the 64% partition, the banks in pairs), wit
   VSS), power, setup (+86.7 ps at SS), hold (+3.8 ps at FF), clocks and every function check
   pass. Slew misses 320 ps at 13 pins at SS, and the levels check is open because the partition
   is (`runs/hsscch_detector_final.rst`). The run's verdict reads FAIL because it also failed
-  seven pending rows that it found stale; they have been removed.
+  seven pending rows that it found stale; they have been removed. A third ECO round (commit
+  5dd6632) left one pin at 342.5 ps at SS, with routing, LVS, IR, clocks, macros and slack
+  passing, measured by `signoff run --only` and not by a whole recorded run.
 - Whole-design clock trees miss the plan's targets: insertion 449.9 ps against 400, skew
   122.3 ps against 60 at SS.
 
@@ -58,7 +60,7 @@ timing views, are estimates.
 | scan | 16 chains, each flushes in shift | partition: 4 chains flush on the final netlist; top: 16 chains flush on the final netlists | `make scan-flush-viterbi_decoder`, `make scan-flush-hsscch_detector` |
 | reset | no control output unknown after reset | none unknown on the final netlists of both levels | `make four-state-viterbi_decoder`, `make four-state-hsscch_detector` |
 | clock trees | insertion 400 ps, skew 60 ps (whole), partition skew 20 ps (plan) | whole design at SS: insertion 449.9 ps, skew 122.3 ps; partition alone 269.9 ps insertion, 44.5 ps skew | `make clock-tree`, `runs/hsscch_detector_final.rst` |
-| electrical | slew at most 320 ps, capacitance within Liberty | partition 45 slew pins at SS; top 13 slew pins at SS; no capacitance miss at either level | same |
+| electrical | slew at most 320 ps, capacitance within Liberty | partition 45 slew pins at SS; top 13 slew pins at SS (recorded run), 1 pin at 342.5 ps after its third ECO round (`--only` run); no capacitance miss at either level | same, 5dd6632 |
 | sign-off | SIGNOFF PASS at both levels | partition SIGNOFF OPEN (slack, electrical); top SIGNOFF FAIL on seven stale pending rows since removed, with electrical and levels open | `runs/signoff.csv`, `signoff/pending` |
 
 ## What is closed and what is open
@@ -71,7 +73,8 @@ final GDS, the top's setup and hold, the pin order and the integration notes.
 Open:
 - The partition's add-compare-select loop misses setup at SS by 12.7 ps, and 45 pins miss the
   320 ps slew limit.
-- The top misses slew at 13 pins, most at the inputs of its repair's far-load buffers.
+- The top misses slew at one pin (342.5 ps at SS) after its third ECO round, and has no whole
+  recorded sign-off run of that round.
 - The whole-design clock trees miss the plan's insertion and skew targets.
 - `make signoff` from a clean checkout, the hand-off views from it, and release 1.0 are
   outstanding.
