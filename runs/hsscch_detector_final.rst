@@ -264,8 +264,9 @@ make targets         utilization 72.4% and 33.5%, SLVT 6.88%, pin sides: pass; t
 After the sign-off run, ``make pin-order`` was started with the default partition views
 (``build/viterbi_decoder/views``, equal in content to the copy the layout was built with). The
 stamps hash file paths as well as content, so the top's stages from synthesis to the global
-route ran again on 4 threads and overwrote those stages' results before the run was stopped in
-the detailed route. The sign-off run had read its synthesized netlist at 13:11, before that,
+route ran again on 4 threads and overwrote those stages' results. The make was stopped in the
+detailed route, but its router process ran on beside the later runs until it was found and
+ended about an hour later, before it saved anything; it had overwritten the route's log. The sign-off run had read its synthesized netlist at 13:11, before that,
 and the route, repair, final databases, GDS and extraction above are untouched; the stages
 from synthesis to the global route in the build folder no longer belong to them, and the route
 stage's stamp was removed, so the next ``make`` routes again. ``doc/pin_order.rst`` was then
