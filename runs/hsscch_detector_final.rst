@@ -242,7 +242,8 @@ port's BUFx2 at x = 36.6 um on the north edge driving one buffer 135 um away (61
 buffer helps only where it sits between the driver and the loads or its driver is sized for the
 wire to it; the measurement's 20 pins fell to 13.
 
-Project checks on the final layouts (the partition's of its second ECO round):
+Project checks on the final layouts (both levels after their second ECO round; the top's third
+round came later and was not measured by them):
 
 ==================== ===========================================================================
 check                result
