@@ -55,7 +55,7 @@ timing views, are estimates.
 | partition placed utilization | at most 70% (floorplan check) | 68.9% (86.40 x 134.19 um, 63.9% at the floorplan) | `scripts/check_floorplan.py`, `runs/viterbi_decoder_final.rst` |
 | SLVT share | at most 32% of all cells | partition 8.1% (2,868 cells, swap budget 12%); top 0% | `runs/viterbi_decoder_final.rst` |
 | pins | soft bits west, result east, register port and strobe north | as specified; partition ports on its north edge, clock pin in its middle | `scripts/check_floorplan.py`, `doc/pin_order.rst` |
-| routing | signals M2 to M7, M8 and M9 for power | 0 violations and 0 shorts at both levels (sign-off); DRC deck 0 violations at both levels; LVS clean at both levels | `runs/viterbi_decoder_final.rst`, `runs/hsscch_detector_final.rst` |
+| routing | signals M2 to M7, M8 and M9 for power | 0 violations and 0 shorts at both levels (sign-off); DRC deck 0 violations at both levels (the top's on its second-round GDS); LVS clean at both levels | `runs/viterbi_decoder_final.rst`, `runs/hsscch_detector_final.rst` |
 | static IR drop | 3% per rail (2% top, 1% partition) | partition 0.64% VDD, 0.69% VSS; top 1.29% VDD, 1.51% VSS (sign-off, final top); sum 1.93% VDD, 2.20% VSS, added by hand | same |
 | scan | 16 chains, each flushes in shift | partition: 4 chains flush on the final netlist; top: 16 chains flush on the final netlists | `make scan-flush-viterbi_decoder`, `make scan-flush-hsscch_detector` |
 | reset | no control output unknown after reset | none unknown on the final netlists of both levels | `make four-state-viterbi_decoder`, `make four-state-hsscch_detector` |
@@ -68,7 +68,7 @@ timing views, are estimates.
 Closed: the specification, the reference model and its cases, the RTL of both levels, the
 testbenches (all runs pass on RTL, mutants above the bars), the four-cycle bank access on the
 whole design, the constraints of both modes, the route, DRC, LVS and IR drop of both levels'
-final GDS, the top's setup and hold, the pin order and the integration notes.
+final GDS (the top's DRC on its second-round GDS), the top's setup and hold, the pin order and the integration notes.
 
 Open:
 - The partition's add-compare-select loop misses setup at SS by 12.7 ps, and 45 pins miss the
