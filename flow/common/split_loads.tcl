@@ -65,7 +65,8 @@ proc slew_nets {} {
   return [lsort -unique $names]
 }
 
-# Nets driven on setup paths below a slack, whose farthest load lies beyond a distance
+# Nets driven on setup paths below a slack, whose farthest load lies beyond a distance. No stage
+# calls it since the partition's third ECO round was dropped (runs/viterbi_decoder_final.rst).
 proc long_path_nets {slack_ps distance paths} {
   set block [ord::get_db_block]
   set names {}
