@@ -68,14 +68,16 @@ if {!$::env(HSSCCH_ECO) || !$repair} {
   # Start the incremental global route ahead of every change, so that it routes the new nets too:
   # on the partition, far-load buffers put in before it were left without guides
   global_route -start_incremental
-  if {$round == 3} {
+  if {$round >= 3} {
     # Round 3 mends the slew misses that rounds 1 and 2 leave, net by net: on the final top of the
     # rebuild, 11 of the 13 were inputs of far-load buffers still far from their driver (a tie
-    # cell 85 um away on a constant net, an input port's BUFx2 135 um away)
+    # cell 85 um away on a constant net, an input port's BUFx2 135 um away). Repeaters go on nets
+    # whose farthest load lies beyond 40 um: with 60 um, the one miss left after round 3 (an
+    # OR4x2, already the strongest of its family, 58.7 um from its one load) got no change.
     set slew [slew_nets]
     set report [open $build/reports/${tag}_electrical.txt w]
     puts $report "[llength $slew] nets over the slew limit"
-    set changes [fix_electrical $slew [expr {60 * [$block getDbUnitsPerMicron]}] $report]
+    set changes [fix_electrical $slew [expr {40 * [$block getDbUnitsPerMicron]}] $report]
     puts $report "$changes changes"
     close $report
     puts "eco: $changes changes on [llength $slew] nets over the slew limit"
