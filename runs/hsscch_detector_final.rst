@@ -309,3 +309,31 @@ from about 100 um; TT and FF pass. The same repair run once more on round 3's da
 fourth round in a folder of its own, found that one net and made no change on it; the reason
 was not traced, and the run was stopped before its reroute. The build folder holds round 3's
 final databases and GDS (round 2's kept aside); the flow's ECO stage runs three rounds.
+
+Round 3 run again with a 40 um reach
+------------------------------------
+
+The pin left by round 3 is ``split_load_34327/A`` on ``fetch_rdata[50]``. A session on round 3's
+final database and its extracted wires (flow's STA, SS) reads 342.5 ps there, as sign-off does.
+The net is driven by an OR4x2 58.7 um from its one load, the far-load buffer. The description
+above, a repeater driving that buffer from about 100 um, was wrong. The OR4x2 is already the
+strongest OR4 in the library, and round 3 put repeaters only where the farthest load lies
+beyond 60 um, so the fourth pass found the net and changed nothing on it. The reach is now
+40 um (commit 07d09b8).
+
+Round 3's repair with the new reach ran on round 3's database as a fourth pass, in a folder
+of its own on 6 threads, followed by the flow's fill and final scripts. Its databases were
+copied into the build folder, with round 3's kept aside, and streamed to GDS by the flow's
+GDS step with the partition's GDS of its second ECO round::
+
+    5_3_eco_4_before   slow setup WNS +78.5 ps, hold +27.6 ps at SS, +10.0 ps at FF;
+                       1 slew violation
+    eco round 4        fetch_rdata[50]: BUFx12f repeater half way (104.6 148.2) um; 1 hold
+                       buffer; 9 nets routed again, 0 violations
+                       slow setup WNS +78.5 ps, hold +27.5 ps at SS, +10.0 ps at FF
+
+``signoff run signoff/hsscch_detector.toml --only routing,slack,electrical,clocks -j 4 --out
+build/signoff/hsscch_detector_r4`` (not recorded) found no slew, capacitance or fanout miss at
+any corner in either mode. Setup was +85.8 ps at SS and hold +3.9 ps at FF. The electrical
+check failed only on its pending row, which it found stale, and that row is removed.
+Routing, slack and clocks pass.

@@ -147,3 +147,57 @@ The result was not taken: the partition keeps round 2, and its ECO script is bac
 (commit 35517f4). A buffer for far loads serves only when it sits between the driver and the
 loads, or with the driver sized for the wire to it; a next attempt should build a tree from the
 driver (or clone the driver beside each group) and time it on extracted wires before routing.
+
+Rounds 3 and 4: repeaters half way to the far loads
+---------------------------------------------------
+
+Round 2's database was read again on 6 threads with its extracted wires (flow's STA, SS). Its
+5 failing endpoints all lie on one path. It crosses three long nets, and every load of each net
+lies in one group far from the driver:
+
+* a BUFx6f whose 10 loads stand 94.6 um away in one column;
+* a read-select BUFx6f with 22 loads, 19 of them 37 um away on average;
+* a butterfly select (OA211x2) with 15 loads about 50 um away.
+
+The 45 slew misses lie on 5 nets, and none of them is on a path below +27 ps. The same session
+with ``estimate_parasitics -global_routing`` in place of the extracted wires read +35.9 ps at
+SS against -12.7 ps extracted. The global-route estimate is 48.6 ps optimistic here, which is
+why rounds 1 and 2 met their margin on estimates and missed it once extracted.
+
+Round 3 (``flow/common/repeaters.tcl``, commit of this record) treats each net over the slew
+limit and each net of a path below 10 ps whose farthest load lies beyond 35 um. It gives each
+such net one repeater, half way from the driver to the centre of its loads beyond 20 um, and
+that repeater drives those loads. Nets on paths below +50 ps get a BUFx12f in SLVT, the others
+a BUFx6f. The changed nets are then timed on the placement estimate, with the extracted wires
+read again over every other net. Every run below started from round 2's database in a folder
+of its own, on 6 or 7 threads:
+
+============================ ================================================================
+run                          result
+============================ ================================================================
+A: all cells free in         8 repeaters on 8 nets, +10.4 ps on estimates; legalization moved
+legalization                 the repeaters' neighbours, 61 nets routed again (violations by
+                             pass 1,959  344  172  1  1  0, 41 min); extracted -27.8 ps, TNS
+                             -1,521.0 ps, 13 slew pins. Two rerouted nets of unchanged cells
+                             came back worse: a read-select INVx3 from 26.5 to 48.6 fF, and a
+                             NOR2x1 from 195 to 487 ps of slew. Not taken.
+A2: unchanged cells locked   the same 8 repeaters; only they moved, 16 nets routed again
+in legalization              (846  139  62  10  4  4  0, 35 min); extracted **+10.1 ps, TNS
+                             0**, hold +29.3 ps at SS and +12.0 ps at FF. 13 slew pins (329.1
+                             to 363.9 ps) remain on one net: the BUFx6f repeater that drives
+                             all 35 loads of a read-select net (slack +439 ps). Taken.
+B2: A2 and repair_timing     +30.1 ps on estimates; 87 nets routed again (3,703 ... 0, 44 min);
+with a 30 ps margin          extracted +4.7 ps. The repair's resizes cost more than they gained
+                             once routed. Not taken.
+============================ ================================================================
+
+Round 4 runs the same repair on round 3's result (A2). It found the 13 misses on one net and
+put a second repeater on it, driving 25 of its 35 loads at an average of 17.7 um. It then
+routed 2 nets again. Its results follow below.
+
+The ECO stage now runs four rounds (``VITERBI_ECO_ROUNDS`` in ``route.mk``). Rounds 1 and 2 are
+unchanged. Rounds 3 and 4 lock every unchanged cell around ``detailed_placement``. Each round
+that was adopted was copied into the build folder, with the stamps of the clock tree, global
+route, route and ECO stages keyed again. Their inputs changed only in ``route.mk`` (the round
+count) and in the ECO's own scripts. ``make gds-viterbi_decoder views-viterbi_decoder`` then
+ran fill, final, GDS and the views of each corner in a session of its own.

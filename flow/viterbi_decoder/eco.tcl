@@ -10,9 +10,12 @@ set ::clock_tree_built 1
 # Round 1 repairs the routed database, round 2 the result of round 1 on its own extracted wires,
 # since the wires of the nets that round 1 routed again were only estimated when it repaired them.
 # In the 64% partition round 1 reached +10.1 ps on its estimates and -42.6 ps once extracted.
+# Rounds 3 and after put repeaters on the long nets that the rounds before leave (repeaters.tcl).
+source $::env(PROJECT_ROOT)/flow/common/split_loads.tcl
+source $::env(PROJECT_ROOT)/flow/common/repeaters.tcl
 set round [expr {[info exists ::env(VITERBI_ECO_ROUND)] ? $::env(VITERBI_ECO_ROUND) : 1}]
 set input [expr {$round == 1 ? "5_2_route" : "5_3_eco"}]
-set tag [expr {$round == 1 ? "5_3_eco" : "5_3_eco_2"}]
+set tag [expr {$round == 1 ? "5_3_eco" : "5_3_eco_$round"}]
 puts "eco: round $round on $input"
 open_corners $corners $::env(RESULTS_DIR)/$input.odb $::env(SDC_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
@@ -53,10 +56,45 @@ if {!$::env(VITERBI_ECO) || ($setup_ok && $hold_ok && $electrical == 0)} {
     # Swap short paths to SLVT first: the twins keep every pin in place, so their wires stay
     swap_to_slvt $::env(VITERBI_ECO_SETUP_MARGIN) $::env(VITERBI_SLVT_BUDGET) $::env(REPORTS_DIR)/${tag}_slvt.txt
     global_route -start_incremental
-    repair_design -verbose
-    repair_timing -setup -setup_margin $::env(VITERBI_ECO_SETUP_MARGIN) -verbose
+    set masters [placed_masters $block]
+    if {$round >= 3} {
+        # Long nets on the worst setup paths and nets over the slew limit get a repeater half way
+        # to their far loads
+        set dbu [$block getDbUnitsPerMicron]
+        set nets [lsort -unique [concat [slew_nets] \
+            [long_path_nets $::env(VITERBI_ECO_SETUP_MARGIN) [expr {35 * $dbu}] 200]]]
+        set report [open $::env(REPORTS_DIR)/${tag}_repeaters.txt w]
+        set count [repeat_far_loads $nets [expr {20 * $dbu}] 0.5 50 BUFx12f_ASAP7_75t_SL BUFx6f_ASAP7_75t_L $report]
+        puts $report "$count repeaters on [llength $nets] nets"
+        close $report
+        puts "eco: $count repeaters on [llength $nets] nets"
+        # Time the changed nets on estimated wires and every other net on its extracted wires:
+        # the placement estimate covers every net, and the extracted wires are read again over
+        # it. Without an estimate the changed nets have no wire at all. The estimate comes after
+        # the repeaters: with it in place first, insert_buffer stopped on a floating-point
+        # exception in the detailed placer. The global-route estimate needs a finished global
+        # route (EST-0005); on round 2's result it read +35.9 ps at SS against -12.7 ps extracted.
+        estimate_parasitics -placement
+        foreach corner $corners {
+            read_spef -corner $corner $::env(RESULTS_DIR)/$input.spef
+        }
+        puts "eco: with the changed nets estimated, slow setup WNS [format %.1f [worst_slack -max -corner slow]] ps"
+    } else {
+        repair_design -verbose
+        repair_timing -setup -setup_margin $::env(VITERBI_ECO_SETUP_MARGIN) -verbose
+    }
     repair_timing -hold -hold_margin $::env(VITERBI_ECO_HOLD_MARGIN) -verbose
-    detailed_placement
+    if {$round >= 3} {
+        # Legalize only the new cells. With every cell free, the placer moved neighbours of the
+        # repeaters, their nets were routed again, and two of them came back with twice their
+        # capacitance: setup at SS went from -12.7 to -27.8 ps (TNS -1.52 ns).
+        set locked [lock_unchanged_cells $block $masters]
+        puts "eco: [llength $locked] unchanged cells locked for legalization"
+        detailed_placement
+        unlock_cells $locked
+    } else {
+        detailed_placement
+    }
     check_placement -verbose
     set changed [destroy_changed_wires $block $before]
     puts "eco: $changed nets to route again"
@@ -79,8 +117,8 @@ if {!$::env(VITERBI_ECO) || ($setup_ok && $hold_ok && $electrical == 0)} {
     report_corners $::env(REPORTS_DIR)/${tag}_after.txt $corners
 }
 
-# Round 2 in a session of its own, on the saved database of round 1
-if {$round == 1} {
-    exec env VITERBI_ECO_ROUND=2 openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+# The next round in a session of its own, on the saved database of this one
+if {$round < $::env(VITERBI_ECO_ROUNDS)} {
+    exec env VITERBI_ECO_ROUND=[expr {$round + 1}] openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) \
         [info script] >@ stdout 2>@ stderr
 }

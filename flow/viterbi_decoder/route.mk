@@ -19,6 +19,11 @@ VITERBI_ECO_HOLD_MARGIN = 10
 # Run the routed-database repair (1), or pass the routed database on unchanged (0)
 VITERBI_ECO ?= 1
 
+# Repair rounds, each on the extracted wires of the one before: repair_timing in rounds 1 and 2,
+# repeaters on the long nets and slew misses left in rounds 3 and 4 (flow/viterbi_decoder/eco.tcl).
+# On the 64% partition round 3 left 13 slew misses on the net of one of its own repeaters.
+VITERBI_ECO_ROUNDS = 4
+
 # Views for the top level, from the placed (3_place) or the final (6_final) database
 VITERBI_VIEWS = $(VITERBI_BUILD)/views
 VITERBI_VIEW_SOURCE ?= 6_final
@@ -33,7 +38,7 @@ viterbi_route_run = $(call viterbi_run,$(1),$(2)) \
 	'VITERBI_CLOCK_BUFFERS=$(VITERBI_CLOCK_BUFFERS)' \
 	VITERBI_HOLD_MARGIN=$(VITERBI_HOLD_MARGIN) \
 	VITERBI_ROUTE_ITERATIONS=$(VITERBI_ROUTE_ITERATIONS) \
-	VITERBI_ECO=$(VITERBI_ECO) VITERBI_ECO_SETUP_MARGIN=$(VITERBI_ECO_SETUP_MARGIN) \
+	VITERBI_ECO=$(VITERBI_ECO) VITERBI_ECO_ROUNDS=$(VITERBI_ECO_ROUNDS) VITERBI_ECO_SETUP_MARGIN=$(VITERBI_ECO_SETUP_MARGIN) \
 	VITERBI_ECO_HOLD_MARGIN=$(VITERBI_ECO_HOLD_MARGIN) \
 	'DONT_USE_CELLS=$(VITERBI_ROUTE_DONT_USE)'
 
@@ -57,7 +62,7 @@ route-viterbi_decoder: global_route-viterbi_decoder
 # Timing repair on the routed database, with the wires of the touched nets routed again
 eco-viterbi_decoder: route-viterbi_decoder
 	$(VITERBI_STAMP) $(VITERBI_STAMPS)/eco $(VITERBI_STAMPS)/route $(VITERBI_ROUTE_COMMON) flow/common/eco_nets.tcl \
-		flow/common/extract_spef.tcl \
+		flow/common/extract_spef.tcl flow/common/split_loads.tcl flow/common/repeaters.tcl \
 		$(VITERBI_FLOW)/eco.tcl -- \
 		$(call viterbi_route_run,eco.tcl,5_3_eco)
 
