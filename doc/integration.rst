@@ -306,8 +306,9 @@ is read with ``-path u_decoderN``. In the names below, LEVEL is ``hsscch_detecto
      - abstract: outline, pins, M1 to M9 blocked
      - no
    * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
-     - timing model at SS, TT and FF, from the functional constraints and the extracted
-       parasitics, with the clock tree in the arcs
+     - timing model at SS, TT and FF, each written in a session of its own from the
+       functional constraints without their input driving cells and the extracted parasitics,
+       with the clock tree in the arcs
      - yes
    * - ``6_final.v``
      - netlist without taps, fill and decaps

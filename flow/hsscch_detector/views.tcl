@@ -15,7 +15,27 @@ read_liberty $platform/lib/NLDM/fakeram7_64x21.lib
 read_liberty $views/viterbi_decoder_$corner.lib
 read_db $build/results/6_final.odb
 set ::clock_tree_built 1
-read_sdc $func_sdc
+# The functional constraints without their input driving cells: write_timing_model counts a
+# clock port's driving cell into every arc, which makes hold at the chip read better than it is
+set text [read [set file [open $func_sdc]]]
+close $file
+set kept {}
+set dropped 0
+foreach line [split $text \n] {
+  if {[string match set_driving_cell* $line]} {
+    incr dropped
+  } else {
+    lappend kept $line
+  }
+}
+if {$dropped == 0} {
+  error "no set_driving_cell in $func_sdc to leave out of the views"
+}
+set views_sdc $build/results/hsscch_detector.views.sdc
+set file [open $views_sdc w]
+puts $file [join $kept \n]
+close $file
+read_sdc $views_sdc
 read_spef $build/results/6_final.spef
 
 # Count the tree into the arcs, and nothing ahead of the clock ports
