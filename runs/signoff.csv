@@ -14,15 +14,15 @@ hsscch_detector,synth_cells,16794
 hsscch_detector,timed_endpoints,11788
 hsscch_detector,wire_length_um,223537
 viterbi_decoder,bench_part1_candidate_cycles,128
-viterbi_decoder,cell_area_um2,4905.25
+viterbi_decoder,cell_area_um2,4905.4
 viterbi_decoder,core_area_um2,11122.2
 viterbi_decoder,die_area_um2,11594
 viterbi_decoder,excepted_endpoints,0
 viterbi_decoder,exceptions,1
-viterbi_decoder,hold_slack_ns,0.012019
+viterbi_decoder,hold_slack_ns,0.011974
 viterbi_decoder,period_ns,1.25
-viterbi_decoder,power_mw,24.058
-viterbi_decoder,setup_slack_ns,0.010129
+viterbi_decoder,power_mw,24.0586
+viterbi_decoder,setup_slack_ns,0.010043
 viterbi_decoder,synth_cells,32098
 viterbi_decoder,timed_endpoints,23331
-viterbi_decoder,wire_length_um,407341
+viterbi_decoder,wire_length_um,407418

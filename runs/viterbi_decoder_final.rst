@@ -151,7 +151,7 @@ driver (or clone the driver beside each group) and time it on extracted wires be
 Rounds 3 and 4: repeaters half way to the far loads
 ---------------------------------------------------
 
-Round 2's database was read again on 6 threads with its extracted wires (flow's STA, SS). Its
+Round 2's database was read again with its extracted wires (flow's STA, SS). Its
 5 failing endpoints all lie on one path. It crosses three long nets, and every load of each net
 lies in one group far from the driver:
 
@@ -164,7 +164,7 @@ with ``estimate_parasitics -global_routing`` in place of the extracted wires rea
 SS against -12.7 ps extracted. The global-route estimate is 48.6 ps optimistic here, which is
 why rounds 1 and 2 met their margin on estimates and missed it once extracted.
 
-Round 3 (``flow/common/repeaters.tcl``, commit of this record) treats each net over the slew
+Round 3 (``flow/common/repeaters.tcl``) treats each net over the slew
 limit and each net of a path below 10 ps whose farthest load lies beyond 35 um. It gives each
 such net one repeater, half way from the driver to the centre of its loads beyond 20 um, and
 that repeater drives those loads. Nets on paths below +50 ps get a BUFx12f in SLVT, the others
@@ -191,12 +191,34 @@ with a 30 ps margin          extracted +4.7 ps. The repair's resizes cost more t
                              once routed. Not taken.
 ============================ ================================================================
 
-Round 4 runs the same repair on round 3's result (A2). It found the 13 misses on one net and
-put a second repeater on it, driving 25 of its 35 loads at an average of 17.7 um. It then
-routed 2 nets again. Its results follow below.
+Round 3's database (A2) went through fill, final, GDS and views, and then through a whole
+recorded sign-off run (``signoff run signoff/viterbi_decoder.toml -j 6 --record``)::
 
-The ECO stage now runs four rounds (``VITERBI_ECO_ROUNDS`` in ``route.mk``). Rounds 1 and 2 are
-unchanged. Rounds 3 and 4 lock every unchanged cell around ``detailed_placement``. Each round
+    SIGNOFF FAIL viterbi_decoder (not signed off): 25 passed; failed: slack; open: electrical
+
+Slack passed every item: setup +10.1 ps at SS and hold +12.0 ps at FF. The check failed only on
+its pending row, which the run found stale, and that row was removed. Electrical was open, with
+13 slew pins at SS, 12 at TT and 12 at FF, worst 363.9 ps.
+
+Round 4 ran the same repair on round 3's database. It found the 13 misses on one net and put a
+second repeater on it, driving 25 of the net's 35 loads at an average of 17.7 um. It routed 2
+nets again (violations by pass 375  125  64  13  2  2  0), and extracted it read setup +10.0 ps,
+TNS 0, and hold +29.3 ps at SS and +12.0 ps at FF. Its whole recorded sign-off run, after fill,
+final, GDS and views, read::
+
+    SIGNOFF OPEN viterbi_decoder (not signed off): 26 passed; open: electrical
+
+Setup was +10.0 ps at SS and hold +12.0 ps at FF. One pin was left over the limit at SS, in
+both modes: ``place4141/A`` at 320.4 ps. TT and FF passed.
+
+Round 5 therefore selects against the limit less 20 ps, and counts against it when deciding
+whether to repair. That margin is ``VITERBI_ECO_SLEW_MARGIN`` in ``route.mk``, and it applies to
+rounds 3 and after. On round 4's database the flow's timer found 156 pins over 300 ps at SS and
+FF, and the round put 29 repeaters on 29 nets. Setup read +10.0 ps with the changed nets on
+estimates, and 58 nets were routed again.
+
+The ECO stage now runs five rounds (``VITERBI_ECO_ROUNDS`` in ``route.mk``). Rounds 1 and 2 are
+unchanged. Rounds 3 to 5 lock every unchanged cell around ``detailed_placement``. Each round
 that was adopted was copied into the build folder, with the stamps of the clock tree, global
 route, route and ECO stages keyed again. Their inputs changed only in ``route.mk`` (the round
 count) and in the ECO's own scripts. ``make gds-viterbi_decoder views-viterbi_decoder`` then
