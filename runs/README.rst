@@ -234,6 +234,54 @@ the top's standard-cell area without macros.
      - 0
      - 0 (sign-off deck)
      - 2,511.1
+   * - viterbi_decoder_final.rst, round 3 A (cells free)
+     - ECO reroute, clean; not taken
+     - -27.8 (extracted)
+     - -1,521.0
+     - +12.1 (FF)
+     - 0
+     - 0 router
+     - not recorded
+   * - viterbi_decoder_final.rst, round 3 A2 (cells locked)
+     - final GDS, whole sign-off (recorded)
+     - +10.1 (sign-off)
+     - 0
+     - +12.0 (FF, sign-off)
+     - 0
+     - 0 (sign-off deck)
+     - not recorded
+   * - viterbi_decoder_final.rst, round 3 B2 (with repair_timing)
+     - ECO reroute, clean; not taken
+     - +4.7 (extracted)
+     - 0
+     - +12.1 (FF)
+     - 0
+     - 0 router
+     - not recorded
+   * - viterbi_decoder_final.rst, round 4
+     - final GDS, whole sign-off (recorded)
+     - +10.0 (sign-off)
+     - 0
+     - +12.0 (FF, sign-off)
+     - 0
+     - 0 (sign-off deck)
+     - not recorded
+   * - viterbi_decoder_final.rst, round 5 (slew margin 20 ps)
+     - ECO reroute, clean; not taken
+     - -28.9 (extracted)
+     - -1,016.6
+     - +12.4 (FF)
+     - 0
+     - 0 router
+     - not recorded
+   * - hsscch_detector_final.rst, round 4 (40 um reach)
+     - ECO reroute, GDS, sign-off --only
+     - +85.8 (sign-off)
+     - 0
+     - +3.9 (FF, sign-off)
+     - 0
+     - 0 router
+     - not recorded
    * - mutants.rst
      - bench and mutants
      - n/a
@@ -260,5 +308,6 @@ flow's own on its global routes; the top's sign-off measurement on its routed da
 its repair is in its record.
 
 The top's rebuild on the partition's final views gives sign-off's figures, from its recorded
-whole run; its area is sign-off's standard-cell area. The partition's third ECO round gives the
-round's own extracted timing; the partition's final database stays that of its second round.
+whole run; its area is sign-off's standard-cell area. The rows of ECO rounds that were not taken
+give the round's own extracted timing. The partition's final database is that of its fourth
+round, and the top's that of its fourth round (round 3's repair run again with a 40 um reach).

@@ -211,15 +211,27 @@ final, GDS and views, read::
 Setup was +10.0 ps at SS and hold +12.0 ps at FF. One pin was left over the limit at SS, in
 both modes: ``place4141/A`` at 320.4 ps. TT and FF passed.
 
-Round 5 therefore selects against the limit less 20 ps, and counts against it when deciding
-whether to repair. That margin is ``VITERBI_ECO_SLEW_MARGIN`` in ``route.mk``, and it applies to
-rounds 3 and after. On round 4's database the flow's timer found 156 pins over 300 ps at SS and
-FF, and the round put 29 repeaters on 29 nets. Setup read +10.0 ps with the changed nets on
-estimates, and 58 nets were routed again.
+Round 5 was tried with selection against the limit less 20 ps. It also counted against that
+limit when deciding whether to repair. It ran on round 4's database in a folder of its own on 6
+threads. The flow's timer found 156 pins over 300 ps at SS and FF, and the round put 29
+repeaters on 29 nets. Setup read +10.0 ps with the changed nets on estimates. It routed 58 nets
+again (violations by pass 2,065  298  173  12  2  2  0), and extracted it read::
 
-The ECO stage now runs five rounds (``VITERBI_ECO_ROUNDS`` in ``route.mk``). Rounds 1 and 2 are
-unchanged. Rounds 3 to 5 lock every unchanged cell around ``detailed_placement``. Each round
-that was adopted was copied into the build folder, with the stamps of the clock tree, global
-route, route and ECO stages keyed again. Their inputs changed only in ``route.mk`` (the round
-count) and in the ECO's own scripts. ``make gds-viterbi_decoder views-viterbi_decoder`` then
-ran fill, final, GDS and the views of each corner in a session of its own.
+    slow setup WNS -28.9 ps TNS -1016.6 ps hold WNS 29.2 ps TNS 0.0 ps
+    fast setup WNS 132.0 ps TNS 0.0 ps hold WNS 12.4 ps TNS 0.0 ps
+
+On the worst path, a read-select INVx3 drives a new repeater whose output carries 71.8 fF to 8
+loads. The next buffer on the path then takes 180 ps. The loads of that net spread in several
+directions, so a repeater half way to their centre takes the whole spread onto its own output.
+The repair serves loads that sit in one group far from the driver (rounds 3 and 4), not loads
+spread around it. Round 5 was not taken. Its copy into the build folder, already begun, was
+stopped and undone, and round 4's databases, views and stamps are back. The ECO stage runs four
+rounds, without the slew margin. The one pin at 320.4 ps stays open in ``signoff/pending``.
+
+The ECO stage now runs four rounds (``VITERBI_ECO_ROUNDS`` in ``route.mk``). Rounds 1 and 2 are
+unchanged. Rounds 3 and 4 lock every unchanged cell around ``detailed_placement``. Each round
+that was adopted was copied into the build folder, and the stamps of the clock tree, global
+route, route and ECO stages were keyed again. Those stages' inputs changed only in ``route.mk``
+(the round count) and in the ECO's own scripts. ``make gds-viterbi_decoder
+views-viterbi_decoder`` then ran fill, final and GDS, and wrote the views of each corner in a
+session of its own.

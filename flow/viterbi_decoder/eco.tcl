@@ -42,11 +42,6 @@ foreach corner $corners {
         set hold_ok 0
     }
 }
-# Rounds 3 and after count and select slew misses against the limit less a margin. Without it,
-# round 4 left one pin at 320.4 ps in sign-off's extraction.
-if {$round >= 3} {
-    set_max_transition [expr {320 - $::env(VITERBI_ECO_SLEW_MARGIN)}] [current_design]
-}
 # Count slew and capacitance misses; the fanout count crashes where no limit is set
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "eco: $electrical slew and capacitance violations"
@@ -63,8 +58,8 @@ if {!$::env(VITERBI_ECO) || ($setup_ok && $hold_ok && $electrical == 0)} {
     global_route -start_incremental
     set masters [placed_masters $block]
     if {$round >= 3} {
-        # Long nets on the worst setup paths and nets over the slew limit less the margin get a
-        # repeater half way to their far loads
+        # Long nets on the worst setup paths and nets over the slew limit get a repeater half way
+        # to their far loads
         set dbu [$block getDbUnitsPerMicron]
         set nets [lsort -unique [concat [slew_nets] \
             [long_path_nets $::env(VITERBI_ECO_SETUP_MARGIN) [expr {35 * $dbu}] 200]]]

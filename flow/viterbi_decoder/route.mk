@@ -20,11 +20,9 @@ VITERBI_ECO_HOLD_MARGIN = 10
 VITERBI_ECO ?= 1
 
 # Repair rounds, each on the extracted wires of the one before: repair_timing in rounds 1 and 2,
-# repeaters on the long nets and slew misses left in rounds 3 to 5 (flow/viterbi_decoder/eco.tcl),
-# selected against the slew limit less a margin in ps. On the 64% partition round 3 left 13 slew
-# misses on the net of one of its own repeaters, and round 4 one pin at 320.4 ps.
-VITERBI_ECO_ROUNDS = 5
-VITERBI_ECO_SLEW_MARGIN = 20
+# repeaters on the long nets and slew misses left in rounds 3 and 4 (flow/viterbi_decoder/eco.tcl).
+# On the 64% partition round 3 left 13 slew misses on the net of one of its own repeaters.
+VITERBI_ECO_ROUNDS = 4
 
 # Views for the top level, from the placed (3_place) or the final (6_final) database
 VITERBI_VIEWS = $(VITERBI_BUILD)/views
@@ -40,7 +38,7 @@ viterbi_route_run = $(call viterbi_run,$(1),$(2)) \
 	'VITERBI_CLOCK_BUFFERS=$(VITERBI_CLOCK_BUFFERS)' \
 	VITERBI_HOLD_MARGIN=$(VITERBI_HOLD_MARGIN) \
 	VITERBI_ROUTE_ITERATIONS=$(VITERBI_ROUTE_ITERATIONS) \
-	VITERBI_ECO=$(VITERBI_ECO) VITERBI_ECO_ROUNDS=$(VITERBI_ECO_ROUNDS) VITERBI_ECO_SLEW_MARGIN=$(VITERBI_ECO_SLEW_MARGIN) VITERBI_ECO_SETUP_MARGIN=$(VITERBI_ECO_SETUP_MARGIN) \
+	VITERBI_ECO=$(VITERBI_ECO) VITERBI_ECO_ROUNDS=$(VITERBI_ECO_ROUNDS) VITERBI_ECO_SETUP_MARGIN=$(VITERBI_ECO_SETUP_MARGIN) \
 	VITERBI_ECO_HOLD_MARGIN=$(VITERBI_ECO_HOLD_MARGIN) \
 	'DONT_USE_CELLS=$(VITERBI_ROUTE_DONT_USE)'
 
