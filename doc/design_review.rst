@@ -222,8 +222,12 @@ a case to be wrong, the row says so with its figure.
        +26.7 ps at the global routes, -39.2 ps extracted after its clean route, -42.6 ps after
        the ECO's first round (whose repair had used estimated wires for the nets it changed)
        and -12.7 ps at 5 endpoints after a second round on the first round's extracted wires,
-       with 8.1% SLVT. The loop is not closed: a read-select copy and a butterfly select still
-       drive 33 to 36 fF to 15 to 22 loads across the metric array.
+       with 8.1% SLVT. That path crossed three nets whose loads lay in one group 37 to 95 um from
+       the driver. The ECO's rounds 3 and 4 put one repeater half way to each such group, with
+       every unchanged cell locked in legalization, and the loop meets setup at SS: +10.0 ps in
+       the recorded whole sign-off run of round 4, hold +12.0 ps at FF. The same repeaters with
+       the cells free moved neighbours whose rerouted nets doubled their load (-27.8 ps), and a
+       fifth round on nets whose loads spread round the driver gave -28.9 ps; neither was taken.
      - ``runs/viterbi_decoder_split.rst``, ``runs/viterbi_decoder_route.rst``,
        ``runs/viterbi_decoder_final.rst``
    * - V3

@@ -216,7 +216,8 @@ under the pending row"); those rows are removed. By check:
 check                result
 ==================== ===========================================================================
 routing              pass: 0 violations, 0 shorts, 0 of 18,857 signal nets open
-drc                  pass: 0 violations of the 258 rules, run on the whole die (37 minutes)
+drc                  pass: 0 violations of the 258 rules on 92 of the die's 459 windows, which
+                     the tool drew (37 minutes); this record first said the whole die, wrongly
 lvs                  pass: 0 shorts, 0 of 18,859 nets open, every port labelled; the VDD short
                      into ``u_decoder0`` of the measurement is gone
 macros               pass: ``lef/viterbi_decoder`` has no difference from the LEF that the
@@ -337,3 +338,47 @@ build/signoff/hsscch_detector_r4`` (not recorded) found no slew, capacitance or 
 any corner in either mode. Setup was +85.8 ps at SS and hold +3.9 ps at FF. The electrical
 check failed only on its pending row, which it found stale, and that row is removed.
 Routing, slack and clocks pass.
+
+Whole recorded sign-off of the final top
+----------------------------------------
+
+The partition's final layout after its fourth ECO round and its views (``runs/viterbi_decoder_final.rst``)
+were merged into the top's fourth-round database by the flow's GDS step. Then
+``signoff run signoff/hsscch_detector.toml -j 7 --record`` ran, in 41 minutes (the record in
+``runs/signoff.csv``)::
+
+    SIGNOFF OPEN hsscch_detector (not signed off): 28 passed; open: levels
+
+==================== ===========================================================================
+check                result
+==================== ===========================================================================
+routing              pass: 0 violations, 0 shorts
+drc                  pass: 0 violations, on 92 of the die's 459 windows, which the tool drew
+lvs                  pass
+macros               pass: the partition's abstract and views as the layout was made with them
+ir                   pass: 1.51% at the worst rail (10.55 mV) against the top's 2%
+power                pass: 99.16 mW at TT on the workload, each partition at its own run's
+                     24.06 mW
+slack                pass: setup +85.8 ps at SS, +212.9 ps at TT; hold +3.9 ps at FF, +25.1 ps at
+                     SS (func) and +22.0 ps (shift)
+electrical           pass: no slew, capacitance or fanout miss at any corner
+clocks               pass: clock slew 39.3 ps, port skew 44.5 ps at SS
+levels               open: the partition's own run is OPEN (one slew pin at 320.4 ps)
+function checks      bench, coverage, mutants, equivalence, gate-level simulation, RTL checks,
+                     crossings, constraints, goals: pass
+==================== ===========================================================================
+
+Project checks on these final layouts (commit f480b8f, run beside the sign-off):
+
+==================== ===========================================================================
+check                result
+==================== ===========================================================================
+scan flush           pass at both levels (``make scan-flush-viterbi_decoder``,
+                     ``make scan-flush-hsscch_detector``)
+four-state           pass at both levels
+bank access, gates   pass: 4 cycles for all 24 pairs (``make bank-access-gates``)
+flat timing          pass in all 8 sessions: setup +10.0 ps at SS (inside the partitions), hold
+                     +9.1 ps at FF; request +288.8 to +502.6 ps, return +312.2 to +655.9 ps
+clock tree           fail: whole design at SS insertion 449.7 ps against 400, skew 122.2 ps
+                     against 60; partition alone 44.5 ps of skew against 20
+==================== ===========================================================================

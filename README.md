@@ -12,29 +12,38 @@ survivor RAMs (14 SRAM macros in all).
 ![Routed top level: three decoder partitions along the south edge, the banks in pairs along the north edge, the top logic in the band between](runs/hsscch_detector_routed.png)
 
 The design is **not signed off**, and release 1.0 has not been made. Both levels have a final
-GDS from the flow's default layouts (the 64% partition, the banks in pairs), with whole
-`signoff` runs recorded in `runs/signoff.csv`:
+GDS from the flow's default layouts: the 64% partition, and the top with its banks in pairs.
+Each level has a whole `signoff` run recorded in `runs/signoff.csv`:
 
-- The partition `viterbi_decoder` (commit c487e48): SIGNOFF OPEN. Routing, DRC, LVS, IR drop,
-  power and every function check pass. It misses setup at SS by 12.7 ps at 5 endpoints of the
-  add-compare-select loop, and slew at 45 pins at SS (`runs/viterbi_decoder_final.rst`). A third
-  repair round that buffered the far loads of long nets made setup worse (-99.0 ps) and was
-  not taken.
-- The top level `hsscch_detector`, rebuilt on the partition's final views (commit 87668f3):
-  routing, DRC on the whole die, LVS, the partition's abstract, IR drop (1.29% on VDD, 1.51% on
-  VSS), power, setup (+86.7 ps at SS), hold (+3.8 ps at FF), clocks and every function check
-  pass. Slew misses 320 ps at 13 pins at SS, and the levels check is open because the partition
-  is (`runs/hsscch_detector_final.rst`). The run's verdict reads FAIL because it also failed
-  seven pending rows that it found stale; they have been removed. A third ECO round (commit
-  5dd6632) left one pin at 342.5 ps at SS, with routing, LVS, IR, clocks, macros and slack
-  passing, measured by `signoff run --only` and not by a whole recorded run.
-- Whole-design clock trees miss the plan's targets: insertion 449.9 ps against 400, skew
-  122.3 ps against 60 at SS.
+- **Partition `viterbi_decoder`** (ECO round 4, flow of commit 910a9d3): SIGNOFF OPEN.
+  - Routing, DRC, LVS, IR drop, power and every function check pass.
+  - Setup passes at SS (+10.0 ps) and hold at FF (+12.0 ps).
+  - The add-compare-select loop was closed by repeaters half way to long nets' far loads
+    (`runs/viterbi_decoder_final.rst`).
+  - One pin misses the 320 ps slew limit at SS, by 0.4 ps (320.4 ps). A fifth repair round
+    aimed at it made setup worse (-28.9 ps) and was not taken.
+- **Top level `hsscch_detector`**, on the partition's final views and GDS (ECO round 4): SIGNOFF
+  OPEN only on `levels`, because the partition's own run is OPEN.
+  - The other 28 checks pass: routing, DRC, LVS, the partition's abstract, IR drop (1.51% at
+    the worst rail), power, setup (+85.8 ps at SS), hold (+3.9 ps at FF), electrical, clocks
+    and every function check.
+  - The project's checks pass on both final layouts: flat timing (setup +10.0 ps at SS, hold
+    +9.1 ps at FF), scan flush, four-state, gate-level bank access and `make targets`.
+    `make clock-tree` does not (see the next item).
+- **Whole-design clock trees** miss the plan's targets: insertion 449.7 ps against 400, and
+  skew 122.2 ps against 60 at SS.
 
-`make signoff` has not been run from a clean checkout. Every miss stands in `signoff/pending`
-with its figure. The RTL was frozen at commit baae1ca; later RTL changes are two simulation-only
-assertion guards and four copies of the path metric store's read-select register (commit
-ac79a91), each run through both benches and the mutants.
+`make signoff` has not been run from a clean checkout. The final databases were built by the
+flow's stages over several sessions, with the later ECO rounds run in folders of their own and
+copied into the build folder (the records say which). A clean rebuild runs four repair rounds
+at the partition and three at the top. Adding the stage times in the records gives about 10
+hours on this machine, most of it in detailed routes and ECO reroutes (each reroute takes 35 to
+45 minutes, however few nets it changes). That is more than one working session. Every miss
+stands in `signoff/pending` with its figure.
+
+The RTL was frozen at commit baae1ca. The later RTL changes are two simulation-only assertion
+guards and four copies of the path metric store's read-select register (commit ac79a91). Each
+change was run through both benches and the mutants.
 
 ## Targets and measured results
 
@@ -44,40 +53,43 @@ timing views, are estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 800 MHz (1.25 ns), slack >= 0 | partition -12.7 ps at 5 endpoints (sign-off, final GDS); top +86.7 ps (sign-off on the final top, with the partition as its timing view, estimate); flat timing -12.7 ps inside each partition copy, every decoder-bank path at least +289.7 ps | `runs/viterbi_decoder_final.rst` (c487e48), `runs/hsscch_detector_final.rst` (87668f3) |
-| hold at SS and FF | slack >= 0 | partition +11.9 ps at FF, +26.6 ps at SS; top +3.8 ps at FF, +25.0 ps at SS (sign-off); flat timing +9.1 ps at FF | same |
+| core clock, setup at SS with 5% OCV | 800 MHz (1.25 ns), slack >= 0 | partition +10.0 ps (sign-off, final GDS); top +85.8 ps (sign-off, with the partition as its timing view, estimate); flat timing of both levels +10.0 ps, every decoder-bank path at least +288.8 ps | `runs/viterbi_decoder_final.rst`, `runs/hsscch_detector_final.rst`, f480b8f |
+| hold at SS and FF | slack >= 0 | partition +12.0 ps at FF, +26.7 ps at SS; top +3.9 ps at FF, +25.1 ps at SS (sign-off); flat timing +9.1 ps at FF | same |
 | part-1 decision | at most 1,024 cycles | 808 cycles | top testbench, `+test=workload`, `runs/mutants.rst` |
-| bank access, every decoder-bank pair | at most 4 cycles | 4 cycles for all 24 pairs on the RTL and on the netlists of the first full pass; 5 on bank 7 with one extra return stage | `make bank-access`, `make bank-access-gates`, `make bank-access-late`, `doc/bank_access.rst`, 00e87a3 |
-| request and return slack at SS, every pair | reported | request +289.7 to +506.4 ps, return +297.0 to +656.1 ps (flat timing of both final layouts) | `doc/bank_access.rst`, 87668f3 |
+| bank access, every decoder-bank pair | at most 4 cycles | 4 cycles for all 24 pairs on the RTL and on the final netlists of both levels; 5 on bank 7 with one extra return stage | `make bank-access`, `make bank-access-gates`, `make bank-access-late`, `doc/bank_access.rst`, f480b8f |
+| request and return slack at SS, every pair | reported | request +288.8 to +502.6 ps, return +312.2 to +655.9 ps (flat timing of both final layouts) | `doc/bank_access.rst`, f480b8f |
 | placed cells | about 52,000 | about 121,000: the corrected size is in `doc/plan.rst` | `doc/plan.rst`, section Corrected size |
 | SRAM macros | 14 | 14 (6 fakeram7_64x256, 8 fakeram7_64x21) | |
 | outline | 1.6:1, long side east-west, 56% at RTL freeze | 266.868 x 166.860 um, 44,529.6 um2, 55.98% (frozen) | `doc/plan.rst`, section RTL freeze |
 | partition placed utilization | at most 70% (floorplan check) | 68.9% (86.40 x 134.19 um, 63.9% at the floorplan) | `scripts/check_floorplan.py`, `runs/viterbi_decoder_final.rst` |
-| SLVT share | at most 32% of all cells | partition 8.1% (2,868 cells, swap budget 12%); top 0% | `runs/viterbi_decoder_final.rst` |
+| SLVT share | at most 32% of all cells | 6.89% of all cells (partition 2,872 of 35,505, swap budget 12%; top 0) | `make targets`, f480b8f |
 | pins | soft bits west, result east, register port and strobe north | as specified; partition ports on its north edge, clock pin in its middle | `scripts/check_floorplan.py`, `doc/pin_order.rst` |
-| routing | signals M2 to M7, M8 and M9 for power | 0 violations and 0 shorts at both levels (sign-off); DRC deck 0 violations at both levels (the top's on its second-round GDS); LVS clean at both levels | `runs/viterbi_decoder_final.rst`, `runs/hsscch_detector_final.rst` |
-| static IR drop | 3% per rail (2% top, 1% partition) | partition 0.64% VDD, 0.69% VSS; top 1.29% VDD, 1.51% VSS (sign-off, final top); sum 1.93% VDD, 2.20% VSS, added by hand | same |
+| routing | signals M2 to M7, M8 and M9 for power | 0 violations and 0 shorts at both levels; DRC deck 0 violations at both levels, on the windows that `signoff` draws (92 of 459 at the top, 36 of 117 in the partition); LVS clean at both levels | `runs/viterbi_decoder_final.rst`, `runs/hsscch_detector_final.rst` |
+| static IR drop | 3% per rail (2% top, 1% partition) | partition 0.64% VDD, 0.69% VSS; top 1.29% VDD, 1.51% VSS (sign-off); sum 1.94% VDD, 2.20% VSS (`make targets`) | same, f480b8f |
 | scan | 16 chains, each flushes in shift | partition: 4 chains flush on the final netlist; top: 16 chains flush on the final netlists | `make scan-flush-viterbi_decoder`, `make scan-flush-hsscch_detector` |
 | reset | no control output unknown after reset | none unknown on the final netlists of both levels | `make four-state-viterbi_decoder`, `make four-state-hsscch_detector` |
-| clock trees | insertion 400 ps, skew 60 ps (whole), partition skew 20 ps (plan) | whole design at SS: insertion 449.9 ps, skew 122.3 ps; partition alone 269.9 ps insertion, 44.5 ps skew | `make clock-tree`, `runs/hsscch_detector_final.rst` |
-| electrical | slew at most 320 ps, capacitance within Liberty | partition 45 slew pins at SS; top 13 slew pins at SS (recorded run), 1 pin at 342.5 ps after its third ECO round (`--only` run); no capacitance miss at either level | same, 5dd6632 |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF OPEN (slack, electrical); top SIGNOFF FAIL on seven stale pending rows since removed, with electrical and levels open | `runs/signoff.csv`, `signoff/pending` |
+| clock trees | insertion 400 ps, skew 60 ps (whole), partition skew 20 ps (plan) | whole design at SS: insertion 449.7 ps, skew 122.2 ps; partition alone 269.9 ps insertion, 44.5 ps skew | `make clock-tree`, f480b8f |
+| electrical | slew at most 320 ps, capacitance within Liberty | partition one slew pin at 320.4 ps at SS (TT and FF pass); top none; no capacitance miss at either level | `runs/viterbi_decoder_final.rst`, `runs/hsscch_detector_final.rst` |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF OPEN (electrical); top SIGNOFF OPEN (levels, from the partition); both from whole recorded runs on the final layouts, not from a clean `make signoff` | `runs/signoff.csv`, `signoff/pending` |
 
 ## What is closed and what is open
 
-Closed: the specification, the reference model and its cases, the RTL of both levels, the
-testbenches (all runs pass on RTL, mutants above the bars), the four-cycle bank access on the
-whole design, the constraints of both modes, the route, DRC, LVS and IR drop of both levels'
-final GDS (the top's DRC on its second-round GDS), the top's setup and hold, the pin order and the integration notes.
+Closed:
+- the specification, the reference model and its cases, and the RTL of both levels;
+- the testbenches: every run passes on the RTL, and the mutants are above their bars;
+- the four-cycle bank access on the whole design, on the RTL and on the final netlists;
+- the constraints of both modes;
+- the route, DRC, LVS and IR drop of both levels' final GDS;
+- setup and hold at both levels and in flat timing;
+- the slew of the top;
+- the pin order and the integration notes.
 
 Open:
-- The partition's add-compare-select loop misses setup at SS by 12.7 ps, and 45 pins miss the
-  320 ps slew limit.
-- The top misses slew at one pin (342.5 ps at SS) after its third ECO round, and has no whole
-  recorded sign-off run of that round.
-- The whole-design clock trees miss the plan's insertion and skew targets.
-- `make signoff` from a clean checkout, the hand-off views from it, and release 1.0 are
-  outstanding.
+- One partition pin misses the slew limit by 0.4 ps (320.4 ps at SS). This leaves the
+  partition's run and the top's levels check OPEN.
+- The whole-design clock trees miss the plan's insertion and skew targets. Closing them needs
+  the top's clock tree built again.
+- `make signoff` from a clean checkout and release 1.0 are outstanding.
 
 ## Using the repository
 
@@ -88,7 +100,7 @@ Icarus Verilog, KLayout and Python 3. The project's sign-off is the installed co
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test and case replay, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the crossbar unit bench, the decoder flow through detailed placement with its placed-database gate (constraints that match nothing, unconstrained endpoints, illegal macros, unconnected supply pins), its floorplan check and early sign-off, and the top's synthesis with its early sign-off. Each step leaves its result, and the closing line counts them. At commit fa15cf8 it ended `ci: 6 passed, 0 failed` after about 22 minutes on this machine, from a clean checkout with an empty HOME |
+| `make ci` | the test command: model self-test and case replay, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the crossbar unit bench, the decoder flow through detailed placement with its placed-database gate (constraints that match nothing, unconstrained endpoints, illegal macros, unconnected supply pins), its floorplan check and early sign-off, and the top's synthesis with its early sign-off. Each step leaves its result, and the closing line counts them. At commit 453221a it ended `ci: 6 passed, 0 failed` after 22 minutes on this machine, from a clean checkout with an empty HOME; the later commits change records, documents and pending rows, and the flow scripts are as at that commit |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make bench` | both levels' testbenches through `signoff`, and the crossbar unit bench |
 | `make place-viterbi_decoder` | the partition from RTL through detailed placement |
