@@ -77,14 +77,19 @@ proc placed_masters {block} {
   return $masters
 }
 
-# Lock every instance that still has the master it had before the edits, so that legalization
-# moves only new and resized cells and the nets of their neighbours keep their wires. Returns
-# the locked instances, for unlock_cells.
+# Lock every instance that still has the master it had before the edits, or its twin of another
+# threshold voltage (same footprint), so that legalization moves only new and resized cells and
+# the nets of their neighbours keep their wires. Returns the locked instances, for unlock_cells.
 proc lock_unchanged_cells {block before} {
   set locked {}
   dict for {name master} $before {
     set inst [$block findInst $name]
-    if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master && [$inst getPlacementStatus] eq "PLACED"} {
+    if {$inst eq "NULL"} {
+      continue
+    }
+    regsub {_(L|SL|R)$} $master {} footprint
+    regsub {_(L|SL|R)$} [[$inst getMaster] getName] {} now
+    if {$now eq $footprint && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -96,4 +101,33 @@ proc unlock_cells {locked} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+}
+
+# Swap the driver of each net to its SLVT twin, which drives harder from the same footprint, so
+# that no wire has to be routed again. Takes database nets; returns the number of cells swapped
+# and writes one line a net into the report.
+proc slvt_drivers {nets report} {
+  set count 0
+  foreach net $nets {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      puts $report "[$net getName]: driven by a port, left"
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_[LR]$} $master -> base] || [string match ICG* $base]} {
+      puts $report "[$net getName]: driver [$inst getName] is $master, left"
+      continue
+    }
+    set twin [get_lib_cells -quiet */${base}_ASAP7_75t_SL]
+    if {$twin eq ""} {
+      puts $report "[$net getName]: driver [$inst getName] $master has no SLVT twin, left"
+      continue
+    }
+    replace_cell [$inst getName] [get_full_name [lindex $twin 0]]
+    puts $report "[$net getName]: driver [$inst getName] $master -> ${base}_ASAP7_75t_SL"
+    incr count
+  }
+  return $count
 }

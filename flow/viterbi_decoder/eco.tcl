@@ -55,9 +55,22 @@ if {!$::env(VITERBI_ECO) || ($setup_ok && $hold_ok && $electrical == 0)} {
     set before [net_signatures $block]
     # Swap short paths to SLVT first: the twins keep every pin in place, so their wires stay
     swap_to_slvt $::env(VITERBI_ECO_SETUP_MARGIN) $::env(VITERBI_SLVT_BUDGET) $::env(REPORTS_DIR)/${tag}_slvt.txt
+    if {$round >= 5} {
+        # Round 5 swaps the driver of each net still over the slew limit to its SLVT twin, ahead of
+        # the incremental global route, which would otherwise take the swapped cell's nets as
+        # changed and drop their wires. Round 4 left one pin at 320.4 ps on a NOR2x1 net, and a
+        # repeater round with a 20 ps margin on 29 nets made setup -28.9 ps
+        # (runs/viterbi_decoder_final.rst).
+        set nets [slew_nets]
+        set report [open $::env(REPORTS_DIR)/${tag}_slvt_drivers.txt w]
+        set count [slvt_drivers $nets $report]
+        puts $report "$count drivers swapped on [llength $nets] nets"
+        close $report
+        puts "eco: $count drivers swapped to SLVT on [llength $nets] nets over the slew limit"
+    }
     global_route -start_incremental
     set masters [placed_masters $block]
-    if {$round >= 3} {
+    if {$round >= 3 && $round < 5} {
         # Long nets on the worst setup paths and nets over the slew limit get a repeater half way
         # to their far loads
         set dbu [$block getDbUnitsPerMicron]
@@ -100,11 +113,17 @@ if {!$::env(VITERBI_ECO) || ($setup_ok && $hold_ok && $electrical == 0)} {
     puts "eco: $changed nets to route again"
     global_route -end_incremental
     global_connect
-    detailed_route -output_drc $::env(REPORTS_DIR)/${tag}_drc.rpt \
-        -droute_end_iter $::env(VITERBI_ROUTE_ITERATIONS) -drc_report_iter_step 5 -verbose 1
-    reroute_violations $::env(REPORTS_DIR)/${tag}_drc.rpt 8
+    if {$changed > 0} {
+        detailed_route -output_drc $::env(REPORTS_DIR)/${tag}_drc.rpt \
+            -droute_end_iter $::env(VITERBI_ROUTE_ITERATIONS) -drc_report_iter_step 5 -verbose 1
+        reroute_violations $::env(REPORTS_DIR)/${tag}_drc.rpt 8
+        check_route_report $::env(REPORTS_DIR)/${tag}_drc.rpt
+    } else {
+        # Threshold-voltage twins keep every pin in place: nothing to route, and the detailed
+        # router would spend its whole first pass over the block on it
+        puts "eco: no net to route again, detailed route not run"
+    }
     check_route_complete $::env(REPORTS_DIR)/${tag}_antennas.txt
-    check_route_report $::env(REPORTS_DIR)/${tag}_drc.rpt
 
     # Save before extraction, which drops the router's patches, then time the patched database
     write_db $::env(RESULTS_DIR)/5_3_eco.odb

@@ -20,9 +20,10 @@ VITERBI_ECO_HOLD_MARGIN = 10
 VITERBI_ECO ?= 1
 
 # Repair rounds, each on the extracted wires of the one before: repair_timing in rounds 1 and 2,
-# repeaters on the long nets and slew misses left in rounds 3 and 4 (flow/viterbi_decoder/eco.tcl).
-# On the 64% partition round 3 left 13 slew misses on the net of one of its own repeaters.
-VITERBI_ECO_ROUNDS = 4
+# repeaters on the long nets and slew misses left in rounds 3 and 4, SLVT drivers on the slew
+# misses left in round 5 (flow/viterbi_decoder/eco.tcl). On the 64% partition round 3 left 13
+# slew misses on the net of one of its own repeaters, and round 4 one pin at 320.4 ps.
+VITERBI_ECO_ROUNDS = 5
 
 # Views for the top level, from the placed (3_place) or the final (6_final) database
 VITERBI_VIEWS = $(VITERBI_BUILD)/views
