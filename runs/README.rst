@@ -274,6 +274,14 @@ the top's standard-cell area without macros.
      - 0
      - 0 router
      - not recorded
+   * - viterbi_decoder_final.rst, round 5 (SLVT driver), final
+     - final GDS, whole sign-off (recorded), SIGNOFF PASS
+     - +10.0 (sign-off)
+     - 0
+     - +12.0 (FF, sign-off)
+     - 0
+     - 0 (sign-off deck)
+     - not recorded
    * - hsscch_detector_final.rst, round 4 (40 um reach)
      - ECO reroute, GDS, sign-off --only
      - +85.8 (sign-off)
@@ -309,5 +317,5 @@ its repair is in its record.
 
 The top's rebuild on the partition's final views gives sign-off's figures, from its recorded
 whole run; its area is sign-off's standard-cell area. The rows of ECO rounds that were not taken
-give the round's own extracted timing. The partition's final database is that of its fourth
+give the round's own extracted timing. The partition's final database is that of its fifth
 round, and the top's that of its fourth round (round 3's repair run again with a 40 um reach).

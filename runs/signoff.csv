@@ -21,7 +21,7 @@ viterbi_decoder,excepted_endpoints,0
 viterbi_decoder,exceptions,1
 viterbi_decoder,hold_slack_ns,0.011974
 viterbi_decoder,period_ns,1.25
-viterbi_decoder,power_mw,24.0586
+viterbi_decoder,power_mw,24.0587
 viterbi_decoder,setup_slack_ns,0.010043
 viterbi_decoder,synth_cells,32098
 viterbi_decoder,timed_endpoints,23331

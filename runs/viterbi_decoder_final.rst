@@ -224,14 +224,33 @@ On the worst path, a read-select INVx3 drives a new repeater whose output carrie
 loads. The next buffer on the path then takes 180 ps. The loads of that net spread in several
 directions, so a repeater half way to their centre takes the whole spread onto its own output.
 The repair serves loads that sit in one group far from the driver (rounds 3 and 4), not loads
-spread around it. Round 5 was not taken. Its copy into the build folder, already begun, was
-stopped and undone, and round 4's databases, views and stamps are back. The ECO stage runs four
-rounds, without the slew margin. The one pin at 320.4 ps stays open in ``signoff/pending``.
+spread around it. This try of round 5 was not taken, and its copy into the build folder, already
+begun, was stopped and undone.
 
-The ECO stage now runs four rounds (``VITERBI_ECO_ROUNDS`` in ``route.mk``). Rounds 1 and 2 are
-unchanged. Rounds 3 and 4 lock every unchanged cell around ``detailed_placement``. Each round
-that was adopted was copied into the build folder, and the stamps of the clock tree, global
-route, route and ECO stages were keyed again. Those stages' inputs changed only in ``route.mk``
-(the round count) and in the ECO's own scripts. ``make gds-viterbi_decoder
-views-viterbi_decoder`` then ran fill, final and GDS, and wrote the views of each corner in a
-session of its own.
+Round 5 as taken swaps the driver of each net still over the limit (no margin) to its SLVT
+twin. The twin has the same footprint, so no wire is routed again. Its first run did the swap
+after ``global_route -start_incremental``, and it stopped on unrouted nets: the incremental
+route took the swapped cell's nets as changed and dropped their wires. It now swaps ahead of
+the incremental route, and locks threshold-voltage twins with the unchanged cells in
+legalization. On round 4's database it swapped one cell, the NOR2x1 that drives the 320.4 ps
+pin, to NOR2x1_ASAP7_75t_SL. No net was routed again, and the detailed router was not run.
+It read setup +10.0 ps and hold +29.3 ps at SS and +12.0 ps at FF. After fill, final, GDS and
+views, a first sign-off run found electrical passing every item, and failing only on its pending
+row, which it found stale. The row was removed and that run stopped. The whole recorded run that
+followed (``signoff run signoff/viterbi_decoder.toml -j 8 --record``, 22 minutes, the record in
+``runs/signoff.csv``) reads::
+
+    SIGNOFF PASS viterbi_decoder: 27 passed
+
+Setup is +10.0 ps at SS, +103.0 ps at TT and +135.5 ps at FF. Hold is +12.0 ps at FF and
++26.7 ps at SS. There is no slew, capacitance or fanout miss. Routing, DRC (0 violations on the
+windows the tool drew), LVS, IR drop (0.69% at the worst rail), power (24.06 mW) and every
+function check pass.
+
+The ECO stage runs five rounds (``VITERBI_ECO_ROUNDS`` in ``route.mk``). Rounds 1 and 2 are
+unchanged. Rounds 3 and 4 place repeaters and round 5 swaps drivers to SLVT; all three lock
+every unchanged cell around ``detailed_placement``. Each round that was adopted was copied into
+the build folder, and the stamps of the clock tree, global route, route and ECO stages were
+keyed again. Those stages' inputs changed only in ``route.mk`` (the round count) and in the
+ECO's own scripts. ``make gds-viterbi_decoder views-viterbi_decoder`` then ran fill, final and
+GDS, and wrote the views of each corner in a session of its own.
