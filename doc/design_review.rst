@@ -225,7 +225,7 @@ a case to be wrong, the row says so with its figure.
        with 8.1% SLVT. That path crossed three nets whose loads lay in one group 37 to 95 um from
        the driver. The ECO's rounds 3 and 4 put one repeater half way to each such group, with
        every unchanged cell locked in legalization, and the loop meets setup at SS: +10.0 ps in
-       the recorded whole sign-off run of round 4, hold +12.0 ps at FF. The same repeaters with
+       the recorded whole sign-off run of round 5 (SIGNOFF PASS), hold +12.0 ps at FF. The same repeaters with
        the cells free moved neighbours whose rerouted nets doubled their load (-27.8 ps), and a
        fifth round on nets whose loads spread round the driver gave -28.9 ps; neither was taken.
      - ``runs/viterbi_decoder_split.rst``, ``runs/viterbi_decoder_route.rst``,

@@ -290,6 +290,14 @@ the top's standard-cell area without macros.
      - 0
      - 0 router
      - not recorded
+   * - hsscch_detector_final.rst, on the partition's fifth round, final
+     - final GDS, whole sign-off (recorded), SIGNOFF PASS
+     - +85.8 (sign-off)
+     - 0
+     - +3.9 (FF, sign-off)
+     - 0
+     - 0 (sign-off deck)
+     - 2,513.6
    * - mutants.rst
      - bench and mutants
      - n/a

@@ -368,7 +368,8 @@ function checks      bench, coverage, mutants, equivalence, gate-level simulatio
                      crossings, constraints, goals: pass
 ==================== ===========================================================================
 
-Project checks on these final layouts (commit f480b8f, run beside the sign-off):
+Project checks on these layouts (commit f480b8f, run beside the sign-off; run again with the
+partition's fifth round, commit 5fc607b, with the same results and figures):
 
 ==================== ===========================================================================
 check                result
@@ -382,3 +383,28 @@ flat timing          pass in all 8 sessions: setup +10.0 ps at SS (inside the pa
 clock tree           fail: whole design at SS insertion 449.7 ps against 400, skew 122.2 ps
                      against 60; partition alone 44.5 ps of skew against 20
 ==================== ===========================================================================
+
+Whole recorded sign-off on the partition's fifth round
+------------------------------------------------------
+
+The partition's fifth ECO round (an SLVT driver, ``runs/viterbi_decoder_final.rst``) changed its
+GDS and views. The partition's whole recorded run then read SIGNOFF PASS. The top's GDS was
+merged again with the partition's new GDS, and ``signoff run signoff/hsscch_detector.toml -j 7
+--record`` ran, in 40 minutes (the record in ``runs/signoff.csv``)::
+
+    SIGNOFF PASS hsscch_detector: 29 passed
+
+Setup is +85.8 ps at SS and +212.9 ps at TT, and hold is +3.9 ps at FF and +25.1 ps at SS.
+These are estimates, since the top is timed with the partition's Liberty views. IR drop is 1.51%
+at the worst rail, and power is 99.16 mW. There is no slew, capacitance or fanout miss. DRC found
+0 violations on the windows the tool drew. Levels passes, since the partition's own run passes.
+``make targets`` then passed every item:
+
+* utilization 72.4% and 33.5%;
+* SLVT 6.89% (8,619 of 125,067 cells);
+* pin sides;
+* IR drop summed per rail: 1.94% on VDD, 2.20% on VSS.
+
+The hand-off views of both levels were then written from these layouts
+(``make hsscch_detector-views-write`` with the partition's final views, and ``make
+handoff-gather``).

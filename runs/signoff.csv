@@ -8,7 +8,7 @@ hsscch_detector,exceptions,15
 hsscch_detector,hold_slack_ns,0.003914
 hsscch_detector,max_delays_ns,1.25
 hsscch_detector,period_ns,1.25
-hsscch_detector,power_mw,99.1588
+hsscch_detector,power_mw,99.1589
 hsscch_detector,setup_slack_ns,0.085791
 hsscch_detector,synth_cells,16794
 hsscch_detector,timed_endpoints,11788

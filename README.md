@@ -11,35 +11,33 @@ survivor RAMs (14 SRAM macros in all).
 
 ![Routed top level: three decoder partitions along the south edge, the banks in pairs along the north edge, the top logic in the band between](runs/hsscch_detector_routed.png)
 
-The design is **not signed off**, and release 1.0 has not been made. Both levels have a final
-GDS from the flow's default layouts: the 64% partition, and the top with its banks in pairs.
-Each level has a whole `signoff` run recorded in `runs/signoff.csv`:
+The design is **not signed off**, and release 1.0 has not been made, because `make signoff`
+has not been run from a clean checkout. Both levels have a final GDS from the flow's default
+layouts: the 64% partition, and the top with its banks in pairs. Each level has a whole
+`signoff` run on those layouts, recorded in `runs/signoff.csv`:
 
-- **Partition `viterbi_decoder`** (ECO round 4, flow of commit 910a9d3): SIGNOFF OPEN.
-  - Routing, DRC, LVS, IR drop, power and every function check pass.
-  - Setup passes at SS (+10.0 ps) and hold at FF (+12.0 ps).
-  - The add-compare-select loop was closed by repeaters half way to long nets' far loads
-    (`runs/viterbi_decoder_final.rst`).
-  - One pin misses the 320 ps slew limit at SS, by 0.4 ps (320.4 ps). A fifth repair round
-    aimed at it made setup worse (-28.9 ps) and was not taken.
-- **Top level `hsscch_detector`**, on the partition's final views and GDS (ECO round 4): SIGNOFF
-  OPEN only on `levels`, because the partition's own run is OPEN.
-  - The other 28 checks pass: routing, DRC, LVS, the partition's abstract, IR drop (1.51% at
-    the worst rail), power, setup (+85.8 ps at SS), hold (+3.9 ps at FF), electrical, clocks
-    and every function check.
-  - The project's checks pass on both final layouts: flat timing (setup +10.0 ps at SS, hold
-    +9.1 ps at FF), scan flush, four-state, gate-level bank access and `make targets`.
-    `make clock-tree` does not (see the next item).
-- **Whole-design clock trees** miss the plan's targets: insertion 449.7 ps against 400, and
-  skew 122.2 ps against 60 at SS.
+- **Partition `viterbi_decoder`** (ECO round 5, flow of commit 5fc607b): **SIGNOFF PASS**.
+  - Setup is +10.0 ps at SS and hold +12.0 ps at FF.
+  - The add-compare-select loop was closed by repeaters half way to long nets' far loads.
+  - The last slew miss was closed by an SLVT driver (`runs/viterbi_decoder_final.rst`).
+- **Top level `hsscch_detector`** (ECO round 4, on the partition's final views and GDS):
+  **SIGNOFF PASS**.
+  - Setup is +85.8 ps at SS and hold +3.9 ps at FF. Both are estimates, because the top is
+    timed with the partition as its timing view.
+  - IR drop is 1.51% at the worst rail, and there is no slew miss
+    (`runs/hsscch_detector_final.rst`).
+- **The project's own checks** on both final layouts:
+  - Pass: flat timing (setup +10.0 ps at SS, hold +9.1 ps at FF), scan flush, four-state,
+    gate-level bank access (4 cycles on all 24 pairs) and `make targets` (IR sum 1.94% and 2.20%).
+  - `make clock-tree` fails. The whole-design clock trees miss the plan's targets: insertion
+    449.7 ps against 400, and skew 122.2 ps against 60 at SS.
 
-`make signoff` has not been run from a clean checkout. The final databases were built by the
-flow's stages over several sessions, with the later ECO rounds run in folders of their own and
-copied into the build folder (the records say which). A clean rebuild runs four repair rounds
+The final databases were built by the flow's stages over several sessions, with the later ECO rounds run in folders of their own and
+copied into the build folder (the records say which). A clean rebuild runs five repair rounds
 at the partition and three at the top. Adding the stage times in the records gives about 10
 hours on this machine, most of it in detailed routes and ECO reroutes (each reroute takes 35 to
-45 minutes, however few nets it changes). That is more than one working session. Every miss
-stands in `signoff/pending` with its figure.
+45 minutes, however few nets it changes). That is more than one working session. The one remaining miss, the whole-design clock tree,
+stands in `signoff/pending` with its figures.
 
 The RTL was frozen at commit baae1ca. The later RTL changes are two simulation-only assertion
 guards and four copies of the path metric store's read-select register (commit ac79a91). Each
@@ -53,7 +51,7 @@ timing views, are estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 800 MHz (1.25 ns), slack >= 0 | partition +10.0 ps (sign-off, final GDS); top +85.8 ps (sign-off, with the partition as its timing view, estimate); flat timing of both levels +10.0 ps, every decoder-bank path at least +288.8 ps | `runs/viterbi_decoder_final.rst`, `runs/hsscch_detector_final.rst`, f480b8f |
+| core clock, setup at SS with 5% OCV | 800 MHz (1.25 ns), slack >= 0 | partition +10.0 ps (sign-off, final GDS); top +85.8 ps (sign-off, with the partition as its timing view, estimate); flat timing of both levels +10.0 ps, every decoder-bank path at least +288.8 ps | `runs/viterbi_decoder_final.rst` (5fc607b), `runs/hsscch_detector_final.rst` |
 | hold at SS and FF | slack >= 0 | partition +12.0 ps at FF, +26.7 ps at SS; top +3.9 ps at FF, +25.1 ps at SS (sign-off); flat timing +9.1 ps at FF | same |
 | part-1 decision | at most 1,024 cycles | 808 cycles | top testbench, `+test=workload`, `runs/mutants.rst` |
 | bank access, every decoder-bank pair | at most 4 cycles | 4 cycles for all 24 pairs on the RTL and on the final netlists of both levels; 5 on bank 7 with one extra return stage | `make bank-access`, `make bank-access-gates`, `make bank-access-late`, `doc/bank_access.rst`, f480b8f |
@@ -62,15 +60,15 @@ timing views, are estimates.
 | SRAM macros | 14 | 14 (6 fakeram7_64x256, 8 fakeram7_64x21) | |
 | outline | 1.6:1, long side east-west, 56% at RTL freeze | 266.868 x 166.860 um, 44,529.6 um2, 55.98% (frozen) | `doc/plan.rst`, section RTL freeze |
 | partition placed utilization | at most 70% (floorplan check) | 68.9% (86.40 x 134.19 um, 63.9% at the floorplan) | `scripts/check_floorplan.py`, `runs/viterbi_decoder_final.rst` |
-| SLVT share | at most 32% of all cells | 6.89% of all cells (partition 2,872 of 35,505, swap budget 12%; top 0) | `make targets`, f480b8f |
+| SLVT share | at most 32% of all cells | 6.89% of all cells (partition 2,873 of 35,505, swap budget 12%; top 0) | `make targets` |
 | pins | soft bits west, result east, register port and strobe north | as specified; partition ports on its north edge, clock pin in its middle | `scripts/check_floorplan.py`, `doc/pin_order.rst` |
 | routing | signals M2 to M7, M8 and M9 for power | 0 violations and 0 shorts at both levels; DRC deck 0 violations at both levels, on the windows that `signoff` draws (92 of 459 at the top, 36 of 117 in the partition); LVS clean at both levels | `runs/viterbi_decoder_final.rst`, `runs/hsscch_detector_final.rst` |
 | static IR drop | 3% per rail (2% top, 1% partition) | partition 0.64% VDD, 0.69% VSS; top 1.29% VDD, 1.51% VSS (sign-off); sum 1.94% VDD, 2.20% VSS (`make targets`) | same, f480b8f |
 | scan | 16 chains, each flushes in shift | partition: 4 chains flush on the final netlist; top: 16 chains flush on the final netlists | `make scan-flush-viterbi_decoder`, `make scan-flush-hsscch_detector` |
 | reset | no control output unknown after reset | none unknown on the final netlists of both levels | `make four-state-viterbi_decoder`, `make four-state-hsscch_detector` |
 | clock trees | insertion 400 ps, skew 60 ps (whole), partition skew 20 ps (plan) | whole design at SS: insertion 449.7 ps, skew 122.2 ps; partition alone 269.9 ps insertion, 44.5 ps skew | `make clock-tree`, f480b8f |
-| electrical | slew at most 320 ps, capacitance within Liberty | partition one slew pin at 320.4 ps at SS (TT and FF pass); top none; no capacitance miss at either level | `runs/viterbi_decoder_final.rst`, `runs/hsscch_detector_final.rst` |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF OPEN (electrical); top SIGNOFF OPEN (levels, from the partition); both from whole recorded runs on the final layouts, not from a clean `make signoff` | `runs/signoff.csv`, `signoff/pending` |
+| electrical | slew at most 320 ps, capacitance within Liberty | no slew, capacitance or fanout miss at either level (sign-off) | `runs/viterbi_decoder_final.rst`, `runs/hsscch_detector_final.rst` |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top SIGNOFF PASS; both from whole recorded runs on the final layouts, not from a clean `make signoff` | `runs/signoff.csv` |
 
 ## What is closed and what is open
 
@@ -79,17 +77,14 @@ Closed:
 - the testbenches: every run passes on the RTL, and the mutants are above their bars;
 - the four-cycle bank access on the whole design, on the RTL and on the final netlists;
 - the constraints of both modes;
-- the route, DRC, LVS and IR drop of both levels' final GDS;
-- setup and hold at both levels and in flat timing;
-- the slew of the top;
+- whole recorded `signoff` runs of both levels' final layouts;
+- the project's flat-timing, scan, four-state and target checks;
 - the pin order and the integration notes.
 
 Open:
-- One partition pin misses the slew limit by 0.4 ps (320.4 ps at SS). This leaves the
-  partition's run and the top's levels check OPEN.
-- The whole-design clock trees miss the plan's insertion and skew targets. Closing them needs
-  the top's clock tree built again.
-- `make signoff` from a clean checkout and release 1.0 are outstanding.
+- The whole-design clock trees miss the plan's insertion and skew targets (`make clock-tree`).
+  Closing them needs the top's clock tree built again.
+- `make signoff` from a clean checkout, and so release 1.0.
 
 ## Using the repository
 
