@@ -11,7 +11,10 @@ the ports do is specified in *Interface*, and the pin positions are listed in *P
 Figures marked "previous layout" come from the layouts of commit ea8af3f and the runs named with
 them (the whole sign-off runs are recorded in *First whole sign-off runs*). They will change when
 both levels are rebuilt, and the "final layout" columns are kept for the figures of the closed
-design. The block is not signed off yet.
+design. Both levels pass whole recorded ``signoff`` runs on their final layouts
+(``runs/viterbi_decoder_final.rst``, ``runs/hsscch_detector_final.rst``). The block is not
+released: ``make signoff`` has not been run from a clean checkout, and the whole-design clock
+tree misses the plan's insertion and skew targets.
 
 Outline and keep-outs
 ---------------------
