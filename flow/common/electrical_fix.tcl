@@ -118,3 +118,93 @@ proc fix_electrical {nets reach report} {
   }
   return $changes
 }
+
+# Clock sinks far from their leaf buffer. A register that the tree builder clustered with
+# registers tens of um away sits at the end of a long leaf wire with a slow clock edge: on the
+# top built from the partition's final views, g_bank[7]'s request register was clocked by a leaf
+# buffer 59.9 um away among the result queue's registers, 73.4 ps of slew at SS against 48 ps at
+# its neighbours, and 63.2 ps at TT against the 60 ps limit. Each register clock pin whose slew at
+# the slow corner exceeds limit_ps moves to the nearest leaf buffer within radius (database units)
+# whose output arrival lies within window_ps of its own leaf's, so that its latency stays nearly
+# the same. The partition's clock pins are left alone. Returns the number of pins moved.
+proc reassign_far_clock_sinks {limit_ps radius window_ps report} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_leaf_* [$inst getName]]} {
+      lappend leaves $inst
+    }
+  }
+  set moved 0
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew <= $limit_ps} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] eq "viterbi_decoder"} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      error "no database pin for [get_full_name $pin]"
+    }
+    set net [$iterm getNet]
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      puts $report "[get_full_name $pin]: [format %.1f $slew] ps, no driver, left"
+      continue
+    }
+    set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+    lassign [pin_xy $iterm] x y
+    set best NULL
+    set best_distance $radius
+    foreach leaf $leaves {
+      if {$leaf eq [$driver getInst]} {
+        continue
+      }
+      set out [$leaf findITerm Y]
+      if {$out eq "NULL"} {
+        continue
+      }
+      lassign [pin_xy $out] lx ly
+      set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+      if {$distance >= $best_distance} {
+        continue
+      }
+      set leaf_arrival [get_property [get_pins [$leaf getName]/Y] arrival_max_rise]
+      if {abs($leaf_arrival - $arrival) > $window_ps} {
+        continue
+      }
+      set best $leaf
+      set best_distance $distance
+    }
+    if {$best eq "NULL"} {
+      puts $report "[get_full_name $pin]: [format %.1f $slew] ps, no leaf buffer near enough, left"
+      continue
+    }
+    set target [[$best findITerm Y] getNet]
+    $iterm disconnect
+    $iterm connect $target
+    puts $report [format "%s: %.1f ps on %s from %s, moved to %s (%.1f um away, output arrival %+.1f ps)" \
+      [get_full_name $pin] $slew [$net getName] [[$driver getInst] getName] [$best getName] \
+      [expr {double($best_distance) / [$block getDbUnitsPerMicron]}] \
+      [expr {[get_property [get_pins [$best getName]/Y] arrival_max_rise] - $arrival}]]
+    incr moved
+  }
+  return $moved
+}
+
+# Register clock pins (the partition's left out) over limit_ps of slew at the slow corner
+proc far_clock_sink_count {limit_ps} {
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "viterbi_decoder"} {
+      continue
+    }
+    if {[get_property $pin slew_max] > $limit_ps} {
+      incr count
+    }
+  }
+  return $count
+}

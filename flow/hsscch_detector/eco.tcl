@@ -8,7 +8,9 @@ source flow/common/electrical_fix.tcl
 set ::clock_tree_built 1
 
 # Round 1 repairs the routed database, round 2 the result of round 1 on its own extracted wires,
-# since the wires of the nets that round 1 routed again were only estimated when it repaired them
+# since the wires of the nets that round 1 routed again were only estimated when it repaired them.
+# Rounds 3 and 4 mend the slew misses left net by net; round 4 also moves far clock sinks and
+# stops the stage on any violation left.
 set round $::env(HSSCCH_ECO_ROUND)
 set input [expr {$round == 1 ? "5_2_detail_route" : "5_3_eco"}]
 set tag [expr {$round == 1 ? "5_3_eco" : "5_3_eco_$round"}]
@@ -56,6 +58,18 @@ puts "eco: $electrical slew and capacitance violations"
 if {$electrical > 0} {
   set repair 1
 }
+# Round 4, the last, also moves register clock pins over 60 ps of slew at SS off far leaf
+# buffers: the TT limit is 60 ps, and a pin's slew at SS is the larger (73.4 against 63.2 ps at
+# the one pin that missed)
+set clock_slew_limit 60
+set far_sinks 0
+if {$round >= 4} {
+  set far_sinks [far_clock_sink_count $clock_slew_limit]
+  puts "eco: $far_sinks register clock pins over $clock_slew_limit ps of slew"
+  if {$far_sinks > 0} {
+    set repair 1
+  }
+}
 if {!$::env(HSSCCH_ECO) || !$repair} {
   # Copy the routed database, since extraction has dropped the router's patches from this one
   puts "eco: no change (repair [expr {$::env(HSSCCH_ECO) ? {not needed} : {turned off}}])"
@@ -68,6 +82,13 @@ if {!$::env(HSSCCH_ECO) || !$repair} {
   # Start the incremental global route ahead of every change, so that it routes the new nets too:
   # on the partition, far-load buffers put in before it were left without guides
   global_route -start_incremental
+  if {$round >= 4} {
+    set report [open $build/reports/${tag}_clock_sinks.txt w]
+    set moved [reassign_far_clock_sinks $clock_slew_limit [expr {20 * [$block getDbUnitsPerMicron]}] 10 $report]
+    puts $report "$moved of $far_sinks pins moved"
+    close $report
+    puts "eco: $moved of $far_sinks register clock pins moved to a nearer leaf buffer"
+  }
   if {$round >= 3} {
     # Round 3 mends the slew misses that rounds 1 and 2 leave, net by net: on the final top of the
     # rebuild, 11 of the 13 were inputs of far-load buffers still far from their driver (a tie
@@ -132,4 +153,18 @@ if {!$::env(HSSCCH_ECO) || !$repair} {
   report_placed_timing $tag
   report_hold_timing $tag
   report_pair_timing $tag
+
+  # The last round passes nothing on that its own timer finds over a limit: on the top built
+  # from the partition's final views, round 3's reroute left two input-port nets of 178 um at
+  # 329.8 and 328.6 ps, and that database went on to sign-off
+  if {$round >= 4} {
+    set slew_left [sta::max_slew_violation_count]
+    set capacitance_left [sta::max_capacitance_violation_count]
+    set sinks_left [far_clock_sink_count $clock_slew_limit]
+    puts "eco: after round $round, $slew_left slew and $capacitance_left capacitance violations,\
+      $sinks_left register clock pins over $clock_slew_limit ps"
+    if {$slew_left + $capacitance_left + $sinks_left > 0} {
+      error "eco: violations remain after the last round"
+    }
+  }
 }

@@ -140,12 +140,14 @@ route-hsscch_detector: global_route-hsscch_detector
 		env HSSCCH_ROUTE_ITERATIONS=$(HSSCCH_ROUTE_ITERATIONS) $(call hsscch_run,detail_route)
 
 # Timing repair on the routed database, with the wires of the touched nets routed again
-# Margins in ps. The repair runs in three rounds. The second works on the extracted wires of the
+# Margins in ps. The repair runs in four rounds. The second works on the extracted wires of the
 # first: on the second build a bank RAM input met 10 ps of hold on the repair's estimated wires and
 # missed by 14.2 ps once they were routed. A margin of 25 ps in one round instead put 2,808 hold
 # buffers on 2,102 endpoints (the last one repaired a scan input) and 6,135 nets to route again.
 # The third mends only the slew misses that the second leaves: a tie cell beside each load of a
-# constant net, and elsewhere the strongest driver and a repeater half way to far loads.
+# constant net, and elsewhere the strongest driver and a repeater half way to far loads. The
+# fourth does the same on what the third's reroute leaves, moves register clock pins over 60 ps
+# of slew at SS to a nearer leaf buffer, and stops the stage on any violation left.
 HSSCCH_ECO_SETUP_MARGIN = 10
 HSSCCH_ECO_HOLD_MARGIN = 10
 # Slew margin in ps below the 320 ps limit, for the far-load buffers and the repair
@@ -171,7 +173,19 @@ eco-hsscch_detector: route-hsscch_detector $(HSSCCH_FINAL_VIEWS)
 		$(subst logs/eco.log,logs/eco_2.log,$(call hsscch_run_final,eco)) && \
 		env HSSCCH_ROUTE_ITERATIONS=$(HSSCCH_ROUTE_ITERATIONS) HSSCCH_ECO=$(HSSCCH_ECO) HSSCCH_ECO_SETUP_MARGIN=$(HSSCCH_ECO_SETUP_MARGIN) \
 		HSSCCH_ECO_HOLD_MARGIN=$(HSSCCH_ECO_HOLD_MARGIN) HSSCCH_ECO_SLEW_MARGIN=$(HSSCCH_ECO_SLEW_MARGIN) HSSCCH_ECO_ROUND=3 \
-		$(subst logs/eco.log,logs/eco_3.log,$(call hsscch_run_final,eco)) && $(call hsscch_abstract_check,5_3_eco,)"
+		$(subst logs/eco.log,logs/eco_3.log,$(call hsscch_run_final,eco)) && \
+		env HSSCCH_ROUTE_ITERATIONS=$(HSSCCH_ROUTE_ITERATIONS) HSSCCH_ECO=$(HSSCCH_ECO) HSSCCH_ECO_SETUP_MARGIN=$(HSSCCH_ECO_SETUP_MARGIN) \
+		HSSCCH_ECO_HOLD_MARGIN=$(HSSCCH_ECO_HOLD_MARGIN) HSSCCH_ECO_SLEW_MARGIN=$(HSSCCH_ECO_SLEW_MARGIN) HSSCCH_ECO_ROUND=4 \
+		$(subst logs/eco.log,logs/eco_4.log,$(call hsscch_run_final,eco)) && $(call hsscch_abstract_check,5_3_eco,)"
+
+# The repaired database against the limits that the last round enforces; ECO_CHECK_BUILD names
+# another build folder, as for a bad input (the top's third-round database, which has two slew
+# misses and one far clock pin)
+ECO_CHECK_BUILD ?= $(HSSCCH_BUILD)
+.PHONY: eco-check-hsscch_detector
+eco-check-hsscch_detector:
+	HSSCCH_BUILD=$(abspath $(ECO_CHECK_BUILD)) DECODER_VIEWS=$(abspath $(HSSCCH_FINAL_DECODER)) \
+	openroad -no_init -no_splash -exit -threads 2 $(HSSCCH_FLOW)/eco_check.tcl
 
 fill-hsscch_detector: eco-hsscch_detector
 	$(HSSCCH_STAMP) $(HSSCCH_STAMPS)/fill $(HSSCCH_STAMPS)/eco $(HSSCCH_COMMON) $(HSSCCH_FLOW)/fill.tcl -- \
