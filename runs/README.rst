@@ -290,7 +290,7 @@ the top's standard-cell area without macros.
      - 0
      - 0 router
      - not recorded
-   * - hsscch_detector_final.rst, on the partition's fifth round, final
+   * - hsscch_detector_final.rst, on the partition's fifth round
      - final GDS, whole sign-off (recorded), SIGNOFF PASS
      - +85.8 (sign-off)
      - 0
@@ -298,6 +298,30 @@ the top's standard-cell area without macros.
      - 0
      - 0 (sign-off deck)
      - 2,513.6
+   * - hsscch_detector_final.rst, committed flow on the partition's final views, ECO round 3
+     - final GDS, whole sign-off, SIGNOFF FAIL (2 slew pins, 1 clock pin); not taken
+     - +95.4 (sign-off)
+     - 0
+     - +10.0 (FF, sign-off)
+     - 0
+     - 0 (sign-off deck)
+     - 2,530.4
+   * - hsscch_detector_final.rst, committed flow, ECO round 4, final
+     - final GDS, whole sign-off in make signoff (recorded), SIGNOFF PASS
+     - +95.4 (sign-off)
+     - 0
+     - +9.6 (FF, sign-off)
+     - 0
+     - 0 (sign-off deck)
+     - 2,531.8
+   * - make_signoff.rst, empty build folder at b2ba662
+     - partition ECO round 3 when recorded; not ended
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - mutants.rst
      - bench and mutants
      - n/a
@@ -326,4 +350,8 @@ its repair is in its record.
 The top's rebuild on the partition's final views gives sign-off's figures, from its recorded
 whole run; its area is sign-off's standard-cell area. The rows of ECO rounds that were not taken
 give the round's own extracted timing. The partition's final database is that of its fifth
-round, and the top's that of its fourth round (round 3's repair run again with a 40 um reach).
+round. The top's final database is the one that the committed flow builds from the partition's
+final views, after its fourth ECO round (commit 2715c6e); the top built earlier on the
+partition's second-round views, whose fourth round was round 3's repair run again with a 40 um
+reach, is no longer the final one. The run from an empty build folder gives no figures until it
+ends; its record compares its stages with the recorded databases.

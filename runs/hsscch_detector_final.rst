@@ -408,3 +408,92 @@ at the worst rail, and power is 99.16 mW. There is no slew, capacitance or fanou
 The hand-off views of both levels were then written from these layouts
 (``make hsscch_detector-views-write`` with the partition's final views, and ``make
 handoff-gather``).
+
+The top by the committed flow on the partition's final views
+------------------------------------------------------------
+
+The top layout recorded above was built on the partition's views of its second ECO round, and
+its last round was run by hand. A clean ``make signoff`` builds the top from synthesis on the
+partition's final views instead. That build was run on its own, at commit b2ba662, in a build
+folder holding only the partition's final build (its stage stamps all unchanged):
+``make gds-hsscch_detector views-hsscch_detector HSSCCH_CORES=8``, then ``signoff run
+signoff/hsscch_detector.toml -j 7``. Flow figures (the flow's own timer)::
+
+    synthesis to clock tree   12 min
+    global route              WNS +114.7 ps at SS, hold +4.9 ps at FF
+    detailed route            34 min 51 s, 0 violations
+    eco round 1               50 nets over 300 ps, 68 far-load buffers, 680 nets routed again;
+                              WNS +94.9 ps, hold -1.8 ps at FF
+    eco round 2               24 nets, 37 buffers, 268 nets routed again; hold +10.0 ps at FF
+    eco round 3               9 nets over the slew limit, 18 changes, 115 nets routed again;
+                              WNS +95.4 ps, hold +10.0 ps at FF
+    layout to views           2 h 31 min in all
+
+Sign-off (not recorded)::
+
+    SIGNOFF FAIL hsscch_detector (not signed off): 28 passed; failed: clocks, electrical
+
+- electrical: ``split_load_364545/A`` 329.8 ps and ``split_load_354544/A`` 328.6 ps at SS against
+  320. Each is the far-load buffer of an input port's buffer (``input49``, a BUFx2, and
+  ``input47``, a BUFx3) 178 um away. The flow's own timer reads the same two pins on round 3's
+  extracted wires (329.85 and 328.57 ps): round 3's reroute left them, and the stage passed its
+  database on.
+- clocks: 63.2 ps of clock slew at TT against 60 at ``g_bank[7].u_soft_bank.request_data[15]``.
+  The tree builder clustered that register with the result queue's registers: its leaf buffer
+  ``clkbuf_leaf_95_core_clk_regs`` sits 59.9 um away, and the pin reads 73.4 ps at SS against
+  48 ps at its neighbours.
+
+Round 4 (``flow/hsscch_detector/eco.tcl``, ``flow/common/electrical_fix.tcl``, commit 2715c6e)
+mends the misses that round 3 leaves, as round 3 does. It also moves each register clock pin
+over 60 ps of slew at SS (a pin's SS slew is the larger) to the nearest leaf buffer within 20 um
+whose output arrival lies within 10 ps of its own leaf's. After its reroute it stops the stage
+on any slew or capacitance violation, or any register clock pin over 60 ps, that its own timer
+still finds. It ran on round 3's database by the eco stage's own command for round 4, and the
+stage's stamp was then written from its inputs::
+
+    eco round 4        2 slew violations, 1 register clock pin over 60 ps
+                       g_bank[7].u_soft_bank.request_data[15]$_DFFE_PP_/CLK: moved to
+                       clkbuf_leaf_85_core_clk_regs, 12.9 um away, output arrival -0.6 ps
+                       net47, net49: input buffer to BUFx24 and a BUFx12f repeater half way
+                       4 changes, 34 nets routed again, 0 router violations, 22 min
+                       WNS +95.4 ps, hold +31.7 ps at SS and +9.6 ps at FF
+                       after round 4: 0 slew and 0 capacitance violations, 0 clock pins over 60 ps
+
+The same limits are judged by ``make eco-check-hsscch_detector``. On round 3's database
+(``ECO_CHECK_BUILD`` pointing at a copy of it) it printed ``eco check: 2 slew and 0 capacitance
+violations, 1 register clock pins over 60 ps`` and ``FAIL  eco check``, and make stopped.
+
+``make signoff SIGNOFF_RECORD=--record SIGNOFF_TIMING_JOBS=2`` then ran at commit 2715c6e in the
+build folder, with this top copied in beside the partition's final build (every layout stage
+unchanged by its stamps, so none ran again). It took 63 minutes, beside the partition's
+run from an empty folder (``runs/make_signoff.rst``)::
+
+    SIGNOFF PASS viterbi_decoder: 27 passed
+    SIGNOFF PASS hsscch_detector: 29 passed
+    pass  floorplan, scan flush, four-state at both levels; flat timing; targets
+    FAIL  clock trees
+
+==================== ===========================================================================
+check                result
+==================== ===========================================================================
+slack                pass: setup +95.4 ps at SS, +249.3 ps at TT; hold +9.6 ps at FF, +31.7 ps
+                     at SS (both modes); estimates on the partition's Liberty views
+electrical           pass: no slew or capacitance miss; worst slew ``split_load_304539/A``
+                     316.8 ps at SS
+clocks               pass: worst clock slew at TT 22.7 ps; port skew 20.5 ps at SS
+ir                   pass: 1.29% on VDD, 1.51% on VSS (10.6 mV) against the top's 2%
+power                pass: 99.19 mW at TT on the workload
+routing, drc, lvs    pass: 0 router violations; DRC deck 0 violations on the windows it drew
+record               renewed in ``runs/signoff.csv`` (cell area 2,531.8 um2, 18,771 cells,
+                     224,063 um of wire)
+flat timing          pass in all 8 sessions: setup +10.0 ps at SS (inside the partitions), hold
+                     +9.6 ps at FF; request +230.7 to +477.7 ps, return +265.9 to +660.2 ps
+targets              pass: utilization 72.4% and 33.7%; SLVT 6.88% (8,619 of 125,286 cells);
+                     pin sides; IR sum 1.935% on VDD and 2.195% on VSS
+clock tree           fail: whole design at SS insertion 454.8 ps against 400, skew 126.1 ps
+                     against 60 (FF 285.7 and 82.4 ps); partition alone 44.5 ps against 20
+==================== ===========================================================================
+
+``make bank-access-gates`` on this top's netlist gave 4 cycles on all 24 pairs, and ``make
+pin-order`` wrote the same pin table as before. The earlier final top (built on the partition's
+second-round views) is kept outside the repository and no longer recorded as final.

@@ -1,18 +1,18 @@
 name,figure,value
 hsscch_detector,bench_part1_decision_cycles,808
-hsscch_detector,cell_area_um2,2513.58
+hsscch_detector,cell_area_um2,2531.82
 hsscch_detector,core_area_um2,43883.3
 hsscch_detector,die_area_um2,44529.6
 hsscch_detector,excepted_endpoints,468
 hsscch_detector,exceptions,15
-hsscch_detector,hold_slack_ns,0.003914
+hsscch_detector,hold_slack_ns,0.009618
 hsscch_detector,max_delays_ns,1.25
 hsscch_detector,period_ns,1.25
-hsscch_detector,power_mw,99.1589
-hsscch_detector,setup_slack_ns,0.085791
+hsscch_detector,power_mw,99.1872
+hsscch_detector,setup_slack_ns,0.095369
 hsscch_detector,synth_cells,16794
 hsscch_detector,timed_endpoints,11788
-hsscch_detector,wire_length_um,223354
+hsscch_detector,wire_length_um,224063
 viterbi_decoder,bench_part1_candidate_cycles,128
 viterbi_decoder,cell_area_um2,4905.4
 viterbi_decoder,core_area_um2,11122.2

@@ -1,0 +1,79 @@
+make signoff from an empty build folder
+=======================================
+
+What was run
+------------
+
+``make signoff SIGNOFF_CORES=8`` at commit b2ba662, on a fresh clone of the repository whose
+``build`` folder was empty, with HOME set to an empty folder. It started at 23:10 UTC on
+2026-12-26, beside other runs of 8 threads (15 cores in all).
+
+Where it stood
+--------------
+
+The run did not end. At 03:44 the kernel's out-of-memory killer stopped the router of the
+partition's third ECO round (15.8 GB), in its second pass. Beside it ran, on the same 47 GB
+machine, the recorded ``make signoff`` of the final layouts (``runs/hsscch_detector_final.rst``)
+with the top's sign-off and two timing sessions. The eco stage failed, and ``make signoff`` went
+on as it is written to: the partition's sign-off ended in ERROR on its missing final database,
+and the top's layout step started the partition's eco stage again from round 1. That run was
+stopped at 04:13, since it could not end in the session. The stamps of every partition stage up
+to detailed routing are kept, so the same command in the same folder starts again at the eco
+stage. No verdict of this run exists.
+
+The failure was the machine's, not the flow's: the routers of the partition's ECO rounds peak
+at about 16 GB, and a run of ``make signoff`` needs the machine to itself, or room for 16 GB
+beside whatever runs with it.
+
+Stage times of the partition (from the stamps and logs of the run)::
+
+    synthesis                     23:08 to 23:12
+    floorplan, macros, pins,      to 23:13
+    supplies, scan
+    global and detailed place     to 23:16
+    clock tree                    to 23:29
+    global route and repair       to 23:59
+    detailed route                to 01:42  (1 h 43 min, 0 violations)
+    ECO round 1                   to 02:31  (238 nets routed again)
+    ECO round 2                   to 03:15  (20 nets routed again)
+    ECO round 3                   03:15 to 03:44, stopped in the router's second pass (16 nets
+                                  to route again; 832 violations after its first pass)
+
+The stage times of the records add to about 10 hours on this machine for the whole command, more
+than one 8-hour session.
+
+What it showed
+--------------
+
+Each stage of the partition that ended was compared with the database recorded for the signed-off
+layout (``runs/viterbi_decoder_final.rst``), which was built in several runs and adoptions:
+
+- ``1_synth.odb`` to ``4_cts.odb``: byte for byte the same.
+- ``5_1_grt.odb``: the files differ, but its DEF (written from each by ``write_def``) and its
+  route guides are the same.
+- ``5_2_route.spef``: the same but for its date line.
+- ECO rounds 1 and 2: the same log lines (slew and capacitance violations, each swap round's paths,
+  cells and WNS, the nets routed again). Round 2's database, extracted at the start of round 3,
+  gives the same SPEF as the recorded round-2 database but for its date line.
+- ECO round 3: the same 16 nets to route again as the recorded round, but 832 router violations
+  after the first pass against the recorded round's 846. The recorded rounds 3, 4 and 5 ran in
+  folders of their own at 7, 6 and 6 threads (their scripts are kept outside the repository),
+  while ``make signoff`` runs every stage at 8; the router's result depends on its thread count.
+  So from round 3 on, a clean ``make signoff`` builds a partition that differs from the recorded
+  one, and whether it closes is not known until it runs. The recorded partition is not what the
+  committed flow builds at 8 threads.
+
+The synthesis netlist ``1_2_yosys.v`` differs from the recorded one in text only (source paths
+in its attributes); the database read from it is the same.
+
+Not shown by this run: the partition's ECO rounds 3 to 5 to their end, its fill, GDS and views,
+both sign-off runs, the top's layout from an empty folder, and the project's checks after them.
+
+The top's part of make signoff
+------------------------------
+
+The top that this run would build (from synthesis on the partition's final views) was built on
+its own beside it, from the partition's recorded final build, at 8 threads as in make signoff
+(``runs/hsscch_detector_final.rst``, "The top by the committed flow on the partition's final
+views"). Its sign-off failed on two slew pins and one clock pin; a fourth ECO round was added to
+the flow (commit 2715c6e), and that top is the one recorded as final.
