@@ -254,3 +254,10 @@ the build folder, and the stamps of the clock tree, global route, route and ECO 
 keyed again. Those stages' inputs changed only in ``route.mk`` (the round count) and in the
 ECO's own scripts. ``make gds-viterbi_decoder views-viterbi_decoder`` then ran fill, final and
 GDS, and wrote the views of each corner in a session of its own.
+
+Rounds 3, 4 and 5 as adopted ran in folders of their own at 7, 6 and 6 threads, while the flow
+runs every stage at ``VITERBI_CORES`` (8 in ``make signoff``). A ``make signoff`` from an empty
+build folder (``runs/make_signoff.rst``) gave the recorded databases through round 2, and in
+round 3 its router read 832 violations after its first pass against the adopted round's 846. The
+final database recorded here is therefore not the one that the committed flow builds at 8
+threads from round 3 on; that build's result is not known yet.
