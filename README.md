@@ -12,9 +12,11 @@ survivor RAMs (14 SRAM macros in all).
 ![Routed top level: three decoder partitions along the south edge, the banks in pairs along the north edge, the top logic in the band between](runs/hsscch_detector_routed.png)
 
 The design is **not signed off**, and release 1.0 has not been made, because `make signoff`
-has not yet run to its end from an empty build folder. Both levels have a final GDS built by the
-committed flow, and `make signoff` at commit 2715c6e, run in a build folder whose layout stages
-were all current (`runs/make_signoff.rst`), gave:
+has not yet run to its end from an empty build folder. The top's final GDS is built by the
+committed flow from the partition's final views. The partition's is built by its stages, with
+ECO rounds 3 to 5 adopted from runs in folders of their own at 7, 6 and 6 threads. `make signoff`
+at commit 2715c6e, run in a build folder whose layout stages were all current (record in
+`runs/hsscch_detector_final.rst`), gave:
 
 - **Partition `viterbi_decoder`** (ECO round 5): **SIGNOFF PASS**, 27 checks.
   - Setup is +10.0 ps at SS and hold +12.0 ps at FF.
