@@ -17,6 +17,16 @@ set round [expr {[info exists ::env(VITERBI_ECO_ROUND)] ? $::env(VITERBI_ECO_ROU
 set input [expr {$round == 1 ? "5_2_route" : "5_3_eco"}]
 set tag [expr {$round == 1 ? "5_3_eco" : "5_3_eco_$round"}]
 puts "eco: round $round on $input"
+
+# Each round's session runs at a pinned thread count, whatever the stage is given: the detailed
+# router's result depends on its thread count. The rounds of the recorded partition ran at these
+# counts (runs/viterbi_decoder_final.rst); round 2 gave the same wires at 6 threads and at 8
+# (runs/make_signoff.rst).
+set round_threads {8 8 7 6 6}
+if {$round > [llength $round_threads]} {
+    error "eco: no thread count pinned for round $round"
+}
+set_thread_count [lindex $round_threads [expr {$round - 1}]]
 open_corners $corners $::env(RESULTS_DIR)/$input.odb $::env(SDC_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FASTROUTE_TCL)
@@ -138,6 +148,7 @@ if {!$::env(VITERBI_ECO) || ($setup_ok && $hold_ok && $electrical == 0)} {
 
 # The next round in a session of its own, on the saved database of this one
 if {$round < $::env(VITERBI_ECO_ROUNDS)} {
-    exec env VITERBI_ECO_ROUND=[expr {$round + 1}] openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+    exec env VITERBI_ECO_ROUND=[expr {$round + 1}] openroad -no_init -no_splash -exit \
+        -threads [lindex $round_threads $round] \
         [info script] >@ stdout 2>@ stderr
 }
