@@ -322,6 +322,14 @@ the top's standard-cell area without macros.
      - n/a
      - n/a
      - n/a
+   * - make_signoff.rst, partition ECO round 3 repeated at 7 threads on the recorded round 2
+     - partition ECO round 3, routed (extracted)
+     - +10.1
+     - 0
+     - +12.2
+     - n/a
+     - 0
+     - n/a
    * - mutants.rst
      - bench and mutants
      - n/a

@@ -69,6 +69,32 @@ in its attributes); the database read from it is the same.
 Not shown by this run: the partition's ECO rounds 3 to 5 to their end, its fill, GDS and views,
 both sign-off runs, the top's layout from an empty folder, and the project's checks after them.
 
+Round 3 repeated at the recorded thread count
+---------------------------------------------
+
+The partition's ECO script now pins each round's thread count to the one its recorded round ran
+at (8, 8, 7, 6 and 6 for rounds 1 to 5; commit 46495f8). Round 3 alone was then run again at 7
+threads, in a folder of its own, on the recorded round-2 database, with the committed ECO script
+and the command of the eco stage (``VITERBI_ECO_ROUND=3``, ``VITERBI_ECO_ROUNDS=3``). Every log
+line up to the detailed router equals the recorded round's: 45 slew and capacitance violations,
+8 repeaters on 8 nets, +10.4 ps on estimates, 35,496 cells locked, 16 nets to route again. The
+router did not repeat::
+
+    router violations by pass, 7 threads
+    recorded round 3     846  139  62  10  4  4  0
+    repeat               834  147  82  11  6  6  0      (24 minutes)
+
+    extracted after the round      slow setup WNS   fast hold WNS
+    recorded                       +10.1 ps         +12.0 ps
+    repeat                         +10.1 ps         +12.2 ps
+
+So the ECO's detailed route of a few nets on a routed database does not repeat from run to run,
+even at one thread count and on the same database, while the partition's full detailed route
+and ECO rounds 1 and 2 did repeat. The recorded rounds 3 to 5 cannot be rebuilt exactly. The
+repeat routed clean and timed within 0.2 ps of the recorded round, so the rebuilt partition is
+expected to close as the recorded one did; that is shown only by running it, which the next
+``make signoff`` from an empty folder does.
+
 The top's part of make signoff
 ------------------------------
 
