@@ -165,7 +165,7 @@ Changes after the reviews
 -------------------------
 
 One fix of the reviews was changed later, when a run showed that it failed (L1). That change was
-then reviewed from the requirements, the plan, the floorplan document, the run records, the
+then reviewed from the requirements, the plan, *Floorplan*, the run records, the
 pending list and the flow scripts, and the review found five faults (V1 to V5). Where a run showed
 a case to be wrong, the row says so with its figure.
 
@@ -227,7 +227,7 @@ a case to be wrong, the row says so with its figure.
        every unchanged cell locked in legalization, and the loop meets setup at SS: +10.0 ps in
        the recorded whole sign-off run of round 5 (SIGNOFF PASS), hold +12.0 ps at FF. The same repeaters with
        the cells free moved neighbours whose rerouted nets doubled their load (-27.8 ps), and a
-       fifth round on nets whose loads spread round the driver gave -28.9 ps; neither was taken.
+       fifth round on nets whose loads spread round the driver gave -28.9 ps. Neither was taken.
      - ``runs/viterbi_decoder_split.rst``, ``runs/viterbi_decoder_route.rst``,
        ``runs/viterbi_decoder_final.rst``
    * - V3
@@ -252,8 +252,8 @@ a case to be wrong, the row says so with its figure.
      - medium
      - The top's M8 and M9 straps are at a 10.8 um pitch, which doubles the M9 supply pins and the
        M8 straps over the partitions. Sign-off measured 0.64% on VDD and 0.69% on VSS in the 64%
-       partition's final GDS, and 1.29% and 1.51% in the final top's recorded run: 1.93% and 2.20%
-       summed by hand, against 3% per rail.
+       partition's final GDS, and 1.29% and 1.51% in the final top's recorded run. Summed by
+       hand, that is 1.93% and 2.20% against 3% per rail.
      - ``runs/hsscch_detector_route.rst``, ``runs/viterbi_decoder_final.rst``,
        ``runs/hsscch_detector_final.rst``, ``make targets``
    * - V5
@@ -266,7 +266,7 @@ a case to be wrong, the row says so with its figure.
        120.9 to 131.1 ps. Each bank RAM has its own clock buffer beside its request register's
        leaf buffer, instead of loading that leaf net. Not closed: on the 64% partition's final
        layout and the routed top without its repair, the whole design had 511.7 ps of insertion
-       and 172.3 ps of skew at SS; the bank RAMs' buffers sat behind long wires (clocks at
+       and 172.3 ps of skew at SS. The bank RAMs' buffers sat behind long wires (clocks at
        416.8 to 511.7 ps), and ``u_decoder0``'s root buffer saw 171 ps of input slew. On the
        final top, rebuilt on the partition's final views, it has 449.9 ps of insertion and
        122.3 ps of skew at SS, and the partition alone 44.5 ps of skew against 20.

@@ -34,7 +34,7 @@ views-           ``views/``                      LEF abstract and Liberty views
 
 Each target ends in ``-viterbi_decoder`` (for example ``make place-viterbi_decoder``). A stage
 runs again only when the content of its scripts, settings, constraints or the previous stage
-changes, so you restart from the stage that you edited. The flow runs on 8 threads;
+changes, so you restart from the stage that you edited. The flow runs on 8 threads, and
 ``VITERBI_CORES`` sets 1 to 8.
 
 Outline
@@ -196,11 +196,11 @@ every other port but ``scan_en``            shift       6,000 ps    4,000 ps
 
 The reset and the scan enable reach all 4,332 registers through a buffer tree, so they keep
 most of the cycle inside. In functional mode ``scan_en`` is left free, so its paths to the SE
-pins and the clock gate are timed; in shift mode it is held at 1. Every minimum delay is 0.
+pins and the clock gate are timed. In shift mode it is held at 1. Every minimum delay is 0.
 Every port has a BUFx4_ASAP7_75t_L driver and a 10 fF load.
 
 The constraints are in ``constraints/viterbi_decoder.func.sdc`` and
-``constraints/viterbi_decoder.shift.sdc``; ``signoff/viterbi_decoder.toml`` holds the same budgets
+``constraints/viterbi_decoder.shift.sdc``, and ``signoff/viterbi_decoder.toml`` holds the same budgets
 as limits.
 
 Placed results
@@ -286,9 +286,9 @@ design area (cells and RAMs)    7,951 um2      7,971 um2      7,934 um2
 =============================== ============== ============== ==============
 
 The router's violations fell from 27,903 after its first pass to 8,001, 7,332 and 419, and
-sign-off's checker counts 386 on the final database; the kit's DRC deck finds no marker. The
+sign-off's checker counts 386 on the final database. The kit's DRC deck finds no marker. The
 worst setup path is the add-compare-select loop, from a read-select flop of the path metric
-store through the butterfly to a metric flop, 1,585 of 13,526 endpoints miss. Static IR drop is
+store through the butterfly to a metric flop, and 1,585 of 13,526 endpoints miss. Static IR drop is
 0.73% (VSS) at the partition's 22.68 mW on the workload at TT. The repair on the routed database
 is the next step for both the slack and the slew.
 
@@ -348,7 +348,7 @@ the floorplan and scan targets, ``early-hsscch_detector`` runs the sign-off tool
 on it, and ``image-hsscch_detector`` writes the layout picture to
 ``build/hsscch_detector/reports/3_3_detail_place.png``. A stage runs again only when the content
 of its scripts, the constraints, the RTL or the stage before it changes. The flow runs on 4
-threads; ``HSSCCH_CORES`` sets 1 to 8. ``HSSCCH_DECODER`` names the folder of the partition's
+threads, and ``HSSCCH_CORES`` sets 1 to 8. ``HSSCCH_DECODER`` names the folder of the partition's
 abstract and timing views (``build/viterbi_decoder/views`` unless you set it), and
 ``HSSCCH_DECODER_AREA`` the partition's floorplan report, from which the floorplan stage reads
 its cell and RAM area. When the default folder holds no views, as on a clean checkout, the
@@ -425,7 +425,7 @@ partition overlap. Well taps stand every 25 um along each row.
 Pins
 ----
 
-Every top-level port is on the west, north or east edge; none is on the south edge. Each group
+Every top-level port is on the west, north or east edge, and none is on the south edge. Each group
 is spread evenly over its stretch of edge, on the M4 tracks of the west and east edges and the
 M5 tracks of the north edge, 0.084 um deep into the die:
 
@@ -470,7 +470,7 @@ they cross. Each bank gets M5 straps 1.08 um apart over its M4 supply stripes, j
 core's M6 straps that cross it. The vias from M6 to M7 and from M7 to M8 are cut 78 nm apart and
 those from M8 to M9 114 nm apart, because the arrays that the grid generator makes by default
 break the deck's via spacing above M6. Only the M9 straps reach the die's edge and form the
-supply pins; the M8 straps end at the core. The grid stage checks that every supply shape of
+supply pins. The M8 straps end at the core. The grid stage checks that every supply shape of
 both nets is connected.
 
 The static drop is limited to 3% of the supply per rail, of which the top may take 2% and each
@@ -484,7 +484,7 @@ Scan
 
 The scan stage replaces each DFFHQN flop by the SDFH flop of the same drive, with the procedures
 in ``flow/common/scan.tcl``, and joins its SE pin to ``scan_en``. The first two flops of each
-reset synchronizer have an asynchronous clear and no scan twin; the stage stops if any other
+reset synchronizer have an asynchronous clear and no scan twin. The stage stops if any other
 flop lacks one.
 
 After a first global placement the flops are stitched by location into sixteen chains, 4 x
@@ -547,7 +547,7 @@ skew of the decoder's sinks, RAMs included  20 ps     the ACS loop's budget allo
                                                       skew (plan, section Add-compare-select)
 insertion delay, whole design               400 ps    a path between the levels shares only the tree's
                                                       root, so 5% derates on both branches cost it about
-                                                      10% of the insertion; 400 ps keeps that within
+                                                      10% of the insertion, and 400 ps keeps that within
                                                       the 40 ps setup uncertainty
 insertion delay of the decoder alone        360 ps    400 ps less about 40 ps of the top's tree ahead of
                                                       a partition pin
@@ -589,7 +589,7 @@ the scan paths between neighbouring flops and on the bank RAMs' inputs.
 The request path (decoder fetch register to bank request register) and the return path (bank
 read register to decoder branch-metric input register) of every decoder-bank pair have these
 worst setup slacks after the tree, in ps. The part inside the partition comes from its timing
-view:
+view, so the slacks are estimates:
 
 ======== ========= ========= ========= ========= ========= =========
 bank     request   request   request   return    return    return
@@ -607,7 +607,7 @@ bank     request   request   request   return    return    return
 
 Each stage writes the table to ``build/hsscch_detector/reports/STAGE.pairs.txt``. Note that with
 ideal clocks the timer adds a partition's clock tree path to its outputs' launch, so at the
-placement stage the current views' 10,324 ps shows in every request slack; after the tree, with
+placement stage the current views' 10,324 ps shows in every request slack. After the tree, with
 propagated clocks, it no longer enters. With that path taken out of a copy of the views, the
 placed request slacks are +240.0 to +468.1 ps and the return slacks +593.0 to +733.4 ps.
 
@@ -634,5 +634,5 @@ Liberty view a corner, each written in a session of its own, the netlist, the SP
 
 The run in ``runs/hsscch_detector_route.rst`` reached zero router violations in seven passes,
 with +90.5 ps of setup at SS and +12.7 and +0.3 ps of hold at SS and FF on the extracted wires
-(the partition by its global-route views). The whole sign-off run and the flat timing across
-both levels give the figures of the README.
+(the partition by its global-route views, so the slacks are estimates). The whole sign-off run
+and the flat timing across both levels give the figures of the README.

@@ -13,7 +13,7 @@ them (the whole sign-off runs are recorded in *First whole sign-off runs*). They
 both levels are rebuilt, and the "final layout" columns are kept for the figures of the closed
 design. Both levels pass whole recorded ``signoff`` runs on their final layouts
 (``runs/viterbi_decoder_final.rst``, ``runs/hsscch_detector_final.rst``). The block is not
-released: ``make signoff`` has not been run from a clean checkout, and the whole-design clock
+released, because ``make signoff`` has not been run from a clean checkout, and the whole-design clock
 tree misses the plan's insertion and skew targets.
 
 Outline and keep-outs
@@ -134,7 +134,7 @@ to 158.8 ps at SS), behind which each partition adds its own tree. The project's
 558.8 ps and 151.1 ps at SS, and the final layout with 454.8 ps and 126.1 ps (``make clock-tree``
 in ``make signoff`` at commit 2715c6e, on the final top of ``runs/hsscch_detector_final.rst``).
 The hand-off views of the final layout were written, but their clock-tree figures were not read
-for this table; the Liberty rows give the views of the previous layout.
+for this table. The Liberty rows give the views of the previous layout.
 
 Port budgets
 ------------

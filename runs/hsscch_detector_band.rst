@@ -56,4 +56,4 @@ routes, and stops on any overflow that remains. Hold at FF on the global routes 
 before that repair, which the probe did not have.
 
 Figures rest on the partition's placed abstract and timing views, so they are estimates.
-The partition's own routing at 68% was not part of the probe; its records follow.
+The partition's own routing at 68% was not part of the probe. Its records follow.

@@ -17,7 +17,8 @@ threads:
   neighbours, and the code selector, report arbiter and configuration registers join the middle
   region, which spans 30% to 78% of the core.
 
-The fences are lifted after global placement, so that repair and tree buffers go anywhere.
+The fences are lifted after global placement, so that repair and tree buffers go anywhere. The
+slacks rest on the partition's placed views and are estimates.
 
 =============================== ================ ================ ================
 figure                          no fences        fences, v1       fences, v2
@@ -29,7 +30,7 @@ overflow, tiles / tracks        13,764 / 21,498  not finished     20,000 / 45,91
 =============================== ================ ================ ================
 
 Version 1 was stopped in its 23rd of 30 extra iterations, with both others still overflowing.
-The first fenced placement split the code selector's logic over all three regions; its worst
+The first fenced placement split the code selector's logic over all three regions. Its worst
 path ran from 179 um to 85 um, 224 um, 121 um and 234 um along the band. Version 2 keeps each unit
 together, but its input units still fill their region to 53%.
 
@@ -54,6 +55,6 @@ middle of each quarter of the north edge, so that the middle of the band keeps i
     request / return slack       +335.5 to +537.3 ps / +406.0 to +698.9 ps at SS, after the tree
 
 What overflows now lies in the band between 80 and 120 um, where the fetch pins of the first two
-partitions meet (``fetch_rdata`` nets and a clock leaf net). The layouts of this session were
-already in detailed routing at the 68% split when this result came, so they keep the banks over
-the middle; the flow's default (64% split, banks in pairs) has not been routed.
+partitions meet (``fetch_rdata`` nets and a clock leaf net). The 68% layouts were
+already in detailed routing when this result came, so they keep the banks over
+the middle. The flow's default (64% split, banks in pairs) has not been routed.

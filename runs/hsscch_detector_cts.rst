@@ -78,7 +78,8 @@ hold +18.8 and +8.4 ps, 1,167 hold buffers).
 
 The worst setup path after the tree is the one of the placed run, from the code selector's
 ``result_carrier`` register to a result queue entry (9 gates and 6 buffers). The
-partition's internal insertion is not part of these figures: the views carry none, so the pair
-slacks will move by it once the routed views exist, and the tree will then balance the
-partitions against the registers by the figure in their views. Clock-pin slew, skew at the port
-registers and the four-cycle bank access on the built tree were not measured.
+partition's internal insertion is not part of these figures, because the views carry none, so
+the figures are estimates. The pair slacks will move by it once the routed views exist, and the
+tree will then balance the partitions against the registers by the figure in their views.
+Clock-pin slew, skew at the port registers and the four-cycle bank access on the built tree were
+not measured.

@@ -5,7 +5,9 @@ The top was built with the flow's defaults (banks in pairs along the north edge,
 adjustment of a fifth on M2 and M3 and a tenth on M4 to M7) on the 64% partition, from commit
 9eb91b1 on, with ``make route-hsscch_detector HSSCCH_DECODER=build/viterbi_decoder/views_grt``
 on 6 threads. The partition's views came from its global-route database while the partition
-itself was routed (``runs/viterbi_decoder_final.rst``).
+itself was routed (``runs/viterbi_decoder_final.rst``). The top's own slacks below, from its
+flow and its sign-off runs, rest on the partition's timing views, and figures at RAM pins rest
+on the typical-only RAM models, so both are estimates.
 
 Placement, tree and global route
 --------------------------------
@@ -20,7 +22,7 @@ Synthesis to the clock tree took 40 minutes::
 Global routing with 30 extra iterations left 4 tiles one track over, all in one column at
 x = 92.9 to 93.5 um between the partitions' top edge and bank 2 (horizontal, M4 and M6). A
 second run with a twentieth of M4 to M7 held back instead of a tenth left 3 such tiles, and one
-with 60 extra iterations left none; the flow now uses 60 (commit 624f935). The 60-iteration run
+with 60 extra iterations left none. The flow now uses 60 (commit 624f935). The 60-iteration run
 was made in a folder of its own with the committed script on 3 threads, and its database,
 reports and log were copied into the flow's folder::
 
@@ -38,7 +40,7 @@ From pass 12 to pass 20 one violation stayed, an M4 spacing between net ``_12307
 shape at (93.32, 141.72) um, in the column that had overflowed, and the stubborn-tile passes
 took 4 to 6 minutes each. The flow's route now ends the router at 16 passes and rips up and
 routes again the nets that it leaves in violation (commit 0542376). This run's script was
-edited while it ran; Tcl read the new lines after the router, so the rip-up step (with nothing
+edited while it ran. Tcl read the new lines after the router, so the rip-up step (with nothing
 to do), the save and both checks ran, and then stopped on a fragment of an old line. The
 database, saved with 0 violations, 0 antenna violations and no open net, was kept and the
 stage's stamp written for the new script.
@@ -57,7 +59,7 @@ The ECO stage now bars those regions, routes the 32 nets again with its repair, 
 result the same way (commit a8c6ac1).
 
 A first ECO with a hold margin of 25 ps put 2,808 hold buffers on 2,102 endpoints (the last one
-it repaired was a scan input) and 6,135 nets to route again; it was stopped. The margin is back
+it repaired was a scan input) and 6,135 nets to route again. It was stopped. The margin is back
 at 10 ps and the ECO runs in two rounds (commit c487e48). Round 1, on the partition's views of
 its first ECO round, started from::
 
@@ -110,12 +112,12 @@ power (figure)       27.0 mW; clock insertion 375.7 ps and skew 72.7 ps at the t
 ==================== ===========================================================================
 
 The verdict was ``SIGNOFF FAIL hsscch_detector (not signed off): 20 passed; failed: power, ir,
-drc; open: macros, lvs, slack, electrical, levels, record``; power, ir and drc failed only on
+drc; open: macros, lvs, slack, electrical, levels, record``. Power, ir and drc failed only on
 their pending rows, which said that no GDS existed.
 
 ``make targets`` on these databases passed utilization (partition 72.4% of its core, top 33.6%
 of its core outside the partitions), the SLVT share (6.87% of all cells) and the pin sides, and
-the IR sum stopped, as it should, because the top's ir check had failed on its pending row; the
+the IR sum stopped, as it should, because the top's ir check had failed on its pending row. The
 sum above was added by hand.
 
 The ir and power checks also reported their pending rows as stale, since those rows said that
@@ -152,11 +154,11 @@ The whole-design clock report at SS groups the sinks as follows::
 The bank RAMs' own clock buffers are reached over long wires (224.7 ps of slew at
 ``bank_clock_buffer7/A``), and ``u_decoder0``'s root buffer sees 171 ps of input slew from the
 top's leaf driver, which puts its registers 33 ps after the other copies'. Both are for the
-top's tree to fix; the input-port hold misses of the first full pass (-27.1 to -56.9 ps) are
+top's tree to fix. The input-port hold misses of the first full pass (-27.1 to -56.9 ps) are
 gone.
 
-The pin order (``doc/pin_order.rst``) was generated from this measurement's final database;
-the pins are placed at the floorplan and no later stage moves them.
+The pin order (``doc/pin_order.rst``) was generated from this measurement's final database.
+The pins are placed at the floorplan and no later stage moves them.
 
 Rebuild on the partition's final views
 --------------------------------------
@@ -169,7 +171,7 @@ threads, from commit b870381 on. Two changes came first:
 * The power grid keeps the core grid's straps out of the partition outlines (commit b870381).
   The measurement's grid had an M5 VDD strap 0.84 to 0.96 um inside ``u_decoder0``'s east edge,
   M6 stubs up to 0.96 um into it and an M7 strap along its west edge, in the strip where the
-  global-route abstract had no obstruction; the LVS short of VDD into ``u_decoder0`` is taken to
+  global-route abstract had no obstruction. The LVS short of VDD into ``u_decoder0`` is taken to
   come from there (the short was not traced shape by shape). The pdn stage's new keep-out check
   failed on that run's grid (402 shapes), failed again with a macro-grid halo of 0.3 um (an M7
   strap 0.12 um inside ``u_decoder0``), and passes with a halo of 1.5 um east and west, which
@@ -210,7 +212,7 @@ final GDS of its second ECO round, and ``signoff run signoff/hsscch_detector.tom
     lvs, slack, record; open: electrical, levels
 
 Every failed check failed only on its pending row, which the run found stale ("nothing fails
-under the pending row"); those rows are removed. By check:
+under the pending row"). Those rows are removed. By check:
 
 ==================== ===========================================================================
 check                result
@@ -241,9 +243,9 @@ is a constant bit: a TIELOx1 drives three buffers at x = 92.2, 101.1 and 183.5 u
 the farthest), where a tie cell beside each load group was needed. ``net50`` is an input
 port's BUFx2 at x = 36.6 um on the north edge driving one buffer 135 um away (611 ps). A far-load
 buffer helps only where it sits between the driver and the loads or its driver is sized for the
-wire to it; the measurement's 20 pins fell to 13.
+wire to it. The measurement's 20 pins fell to 13.
 
-Project checks on the final layouts (both levels after their second ECO round; the top's third
+Project checks on the final layouts (both levels after their second ECO round, and the top's third
 round came later and was not measured by them):
 
 ==================== ===========================================================================
@@ -268,8 +270,8 @@ After the sign-off run, ``make pin-order`` was started with the default partitio
 stamps hash file paths as well as content, so the top's stages from synthesis to the global
 route ran again on 4 threads and overwrote those stages' results. The make was stopped in the
 detailed route, but its router process ran on beside the later runs until it was found and
-ended about an hour later, before it saved anything; it had overwritten the route's log. The sign-off run had read its synthesized netlist at 13:11, before that,
-and the route, repair, final databases, GDS and extraction above are untouched; the stages
+ended about an hour later, before it saved anything, but it had overwritten the route's log. The sign-off run had read its synthesized netlist at 13:11, before that,
+and the route, repair, final databases, GDS and extraction above are untouched. The stages
 from synthesis to the global route in the build folder no longer belong to them, and the route
 stage's stamp was removed, so the next ``make`` routes again. ``doc/pin_order.rst`` was then
 written by ``scripts/pin_order.py`` on the final database directly.
@@ -280,9 +282,9 @@ Third ECO round: the slew misses net by net
 A third round of the top's repair (``flow/common/electrical_fix.tcl``, round 3 in
 ``flow/hsscch_detector/eco.tcl``) works only on the nets over the slew limit that round 2
 leaves. On a constant net it replaces each buffer by a tie cell of the driver's kind at the
-buffer's place, and gives any other load a tie cell beside it; on any other net it takes the
+buffer's place, and gives any other load a tie cell beside it. On any other net it takes the
 strongest drive of the driver's family and, where the farthest load lies beyond 60 um, puts a
-BUFx12f half way to the loads; then it repairs hold. It ran from the final top's round-2
+BUFx12f half way to the loads. Then it repairs hold. It ran from the final top's round-2
 database in a folder of its own on 6 threads, with the flow's fill and final scripts after it,
 and its databases were copied into the build folder (the round-2 results kept aside) and
 streamed to GDS by the flow's GDS step::
@@ -303,13 +305,13 @@ by ``signoff run signoff/hsscch_detector.toml --only routing,lvs,macros,slack,el
 
     SIGNOFF PARTIAL hsscch_detector (not signed off): 6 passed; open: electrical
 
-Routing, LVS, macros, clocks and IR pass; slack passes with setup +85.6 ps at SS and hold
+Routing, LVS, macros, clocks and IR pass. Slack passes with setup +85.6 ps at SS and hold
 +3.7 ps at FF. Slew misses at one pin at SS, 342.5 ps at the input of a far-load buffer that a
 new repeater (BUFx12f, half way on an input port's net whose loads lay 225 um away) now drives
-from about 100 um; TT and FF pass. The same repair run once more on round 3's database, as a
-fourth round in a folder of its own, found that one net and made no change on it; the reason
+from about 100 um. TT and FF pass. The same repair run once more on round 3's database, as a
+fourth round in a folder of its own, found that one net and made no change on it. The reason
 was not traced, and the run was stopped before its reroute. The build folder holds round 3's
-final databases and GDS (round 2's kept aside); the flow's ECO stage runs three rounds.
+final databases and GDS (round 2's kept aside). The flow's ECO stage runs three rounds.
 
 Round 3 run again with a 40 um reach
 ------------------------------------
@@ -368,7 +370,7 @@ function checks      bench, coverage, mutants, equivalence, gate-level simulatio
                      crossings, constraints, goals: pass
 ==================== ===========================================================================
 
-Project checks on these layouts (commit f480b8f, run beside the sign-off; run again with the
+Project checks on these layouts (commit f480b8f, run beside the sign-off, and run again with the
 partition's fifth round, commit 5fc607b, with the same results and figures):
 
 ==================== ===========================================================================
@@ -436,7 +438,7 @@ Sign-off (not recorded)::
 - electrical: ``split_load_364545/A`` 329.8 ps and ``split_load_354544/A`` 328.6 ps at SS against
   320. Each is the far-load buffer of an input port's buffer (``input49``, a BUFx2, and
   ``input47``, a BUFx3) 178 um away. The flow's own timer reads the same two pins on round 3's
-  extracted wires (329.85 and 328.57 ps): round 3's reroute left them, and the stage passed its
+  extracted wires (329.85 and 328.57 ps). Round 3's reroute left them, and the stage passed its
   database on.
 - clocks: 63.2 ps of clock slew at TT against 60 at ``g_bank[7].u_soft_bank.request_data[15]``.
   The tree builder clustered that register with the result queue's registers: its leaf buffer

@@ -19,8 +19,8 @@ them on the horizontal layers, and the stage stops after it has saved its databa
 The cause is the shape of the top's area. The three partitions block M1 to M7 over 259 um of
 the core's 264.71 um width, so the top's 19,500 cells and all their nets sit in the band of
 22.68 um above them. In a band 12 times as long as it is tall, the placer spreads each unit
-along the rows and almost every net runs east-west: the vertical layers are a quarter used on
-average, the horizontal ones overflow. The eight banks take M1 to M4 in the upper half of the
+along the rows and almost every net runs east-west. The vertical layers are a quarter used on
+average, while the horizontal ones overflow. The eight banks take M1 to M4 in the upper half of the
 band's middle third, so the traffic between the input units, the banks, the crossbar and the
 decoders' fetch ports squeezes below them, and the overflow is worst there (x from 91 to 160 um
 in the congestion report). Global placement had already inflated the cells by 34.7% for
@@ -46,7 +46,8 @@ example M6 over the partitions left to the top, at least in a strip along their 
 a different split of the die between the partitions and the top. That is a floorplan decision
 above this flow, and nothing was changed for it.
 
-The timing on the global routes reflects the detours and is not a result:
+The timing on the global routes reflects the detours and is not a result. Every slack below
+rests on the partition's placed views and is an estimate:
 
 ======================================== ======================= =======================
 figure                                   clock tree built        global routes
@@ -65,6 +66,6 @@ Two faults of the stage were fixed on the way. The first version left the spacin
 clock nets, and while tiles overflowed the router took it off one net at a time and repeated all
 its iterations each time (``GRT-0273 Disabled NDR (to reduce congestion)``), so the run was
 stopped after 17 minutes. The second read the constraints without ``clock_tree_built`` and timed
-with ideal clocks (WNS -445.0 ps, hold +37.4 and +13.9 ps); the figures above come from the
+with ideal clocks (WNS -445.0 ps, hold +37.4 and +13.9 ps). The figures above come from the
 third. Detailed routing, parasitic extraction and the routed sign-off were not run, since the
 global routes overflow and the partition's routed views do not exist yet.

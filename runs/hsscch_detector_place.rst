@@ -57,6 +57,9 @@ top cell area                            2,351.7 um\ :sup:`2`    2,399.1 um\ :su
 cells and taps over the band's rows      59.1% (placed globally) 53.5%
 ======================================== ======================= =======================
 
+Every slack in the table rests on the partition's views (placeholder or placed) and is an
+estimate.
+
 The early sign-off on ``results/3_3_detail_place.odb`` ended SIGNOFF PARTIAL with lock,
 placement (taps), exceptions, constrained and sdc passing (11,788 timed endpoints, 15
 exceptions). The floorplan check (``make check-hsscch_detector``) passed 141 items and failed

@@ -5,7 +5,7 @@ The top was built from its synthesis to GDS with ``make final-hsscch_detector`` 
 ``make views-hsscch_detector`` on 5 and 4 threads, with the band of 39.42 um over partitions of
 86.40 x 126.36 um. The partition's layout was not final when the top started, so the top ran on
 the partition's views from its global-routed database (``HSSCCH_DECODER=build/viterbi_decoder/views_grt``).
-Those views have the same outline, pins and blocked layers as the final ones; their clock
+Those views have the same outline, pins and blocked layers as the final ones. Their clock
 insertion is 285.2 ps at SS against 271.3 ps in the final view, and the final abstract's
 obstructions start 0.37 um nearer the partition's west and south edges. Sign-off reads the final
 views (``build/viterbi_decoder/views``). The top's figures below rest on the partition's views
@@ -41,7 +41,7 @@ reached zero violations in seven passes and 56 minutes::
     Number of violations: 8280, 1357, 925, 42, 2, 2, 0
 
 The repair on the routed database stopped twice. The first time the incremental global route
-used the stock adjustment and reported congestion (GRT-0116); with 0.20 the router's
+used the stock adjustment and reported congestion (GRT-0116). With 0.20 the router's
 connectivity check then broke on ``soft1_data[5]`` and the process ended with a segmentation
 fault after 330 nets had been released for rerouting. Setup had +90.5 ps and hold +12.7 ps at SS
 and +0.3 ps at FF on the extracted wires, so the stage was run with ``HSSCCH_ECO=0`` and passes
@@ -60,8 +60,8 @@ top standard-cell area (um2)    2,351.8        2,579.8        2,583.8        2,5
 =============================== ============== ============== ============== ==============
 
 Timing is OpenROAD's, with both corners in one session and the partition by its timing view.
-The request and return slacks are the top's side of each path against the view's port timing;
-the flat figures across both levels are in the bank access document.
+The request and return slacks are the top's side of each path against the view's port timing.
+The flat figures across both levels are in *Bank access*.
 
 Second build: 68% split, partition views after the tree
 -------------------------------------------------------
@@ -74,6 +74,8 @@ views from the clock-tree database (``make viterbi_decoder-views-write VITERBI_V
 whose clock insertion is 246.6 ps at SS with the partition's SLVT tree and its clock pin in the
 middle of its north edge. The M8 and M9 straps are at 10.8 um, the scan ports carry shift mode's
 hold budget in the flow, and each bank RAM has its own clock buffer. The band has no fences.
+As in the first build, the top's figures rest on the partition's views and the typical-only
+RAM models, so they are estimates.
 
 The tree builder now reached the partitions' clock pins 40 to 60 ps earlier than in the first
 build, and balanced the top's registers against them::
@@ -92,7 +94,7 @@ detailed router reached zero violations in six passes and 35 minutes on 6 thread
 
 The routed-database repair then stopped twice more before it ran through. First
 ``sta::max_fanout_violation_count`` crashed (``sta::CheckFanouts::check``, segmentation fault),
-since no fanout limit is set; the stage now counts slew and capacitance misses only. Then the
+since no fanout limit is set. The stage now counts slew and capacitance misses only. Then the
 router found 1,258 nets broken, most of them untouched by the repair, and crashed as in the first
 build::
 
@@ -119,6 +121,6 @@ router violations               n/a            n/a            n/a            0
 design area with macros (um2)   35,599         n/a            35,796         35,801
 =============================== ============== ============== ============== ==============
 
-The hold miss at FF after the repair is at ``g_bank[1]``'s RAM input ``wd_in[12]``: the repair
+The hold miss at FF after the repair is at ``g_bank[1]``'s RAM input ``wd_in[12]``. The repair
 met its 10 ps margin on the estimated routes of the released nets, and the extracted wires took
 24 ps from it.

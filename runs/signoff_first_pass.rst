@@ -5,7 +5,7 @@ First whole sign-off runs
 ran whole on the final databases of ``runs/viterbi_decoder_route.rst`` and
 ``runs/hsscch_detector_route.rst``, the layouts of commit ea8af3f. The partition's run read the
 pending list of that time, whose rows from before routing no longer failed, and the top's run
-still had the row for its old global-route overflow; ``signoff/pending`` now holds only the misses
+still had the row for its old global-route overflow. ``signoff/pending`` now holds only the misses
 that these runs found::
 
     SIGNOFF FAIL viterbi_decoder (not signed off): 13 passed; failed: grid, power, ir, drc,

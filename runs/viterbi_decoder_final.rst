@@ -4,7 +4,8 @@ Viterbi decoder at the 64% split, to GDS
 The flow's default partition (86.40 x 134.19 um, 63.9% of the outline at the floorplan, 68.9%
 of the core placed) was taken from its clock tree to GDS and views with
 ``make gds-viterbi_decoder views-viterbi_decoder`` on 8 threads, at commit 9eb91b1 and the
-ECO change of commit c487e48. Times are from the logs of that build.
+ECO change of commit c487e48. Times are from the logs of that build. Slacks at the survivor
+RAMs' pins rest on the typical-only RAM models and are estimates.
 
 Clock tree
 ----------
@@ -27,7 +28,7 @@ The stage ran again for the SLVT swap after legalization (commit d0bd98a), 25 mi
     fast setup WNS 127.6 ps TNS 0.0 ps hold WNS 10.5 ps TNS 0.0 ps
 
 No layer overflowed (M2 62.0%, M3 66.9%, M4 55.5% used). The margin of 26.7 ps is short of the
-40 ps that design review row V2 asks before detailed routing; the run went on, since the 68%
+40 ps that *Design review* (row V2) asks before detailed routing. The run went on, since the 68%
 partition had shown that routing costs about 33 ps and the ECO stage repairs on the extracted
 wires.
 
@@ -59,10 +60,10 @@ net drove 13.1 fF at 209 ps of slew once routed. A whole sign-off run on this da
 function check, and left setup (-42.6 ps, 113 endpoints, TNS -1.954 ns) and slew (72 pins over
 320 ps at SS) open.
 
-Round 2 repairs round 1's result on its own extracted wires; the ECO stage now runs both rounds
+Round 2 repairs round 1's result on its own extracted wires, and the ECO stage now runs both rounds
 (commit c487e48). Round 2 was run from round 1's database in a folder of its own with the
 ECO script of round 1 on 6 threads, and its database, reports and log were copied into the
-flow's folder as the stage's result; the stage's stamp was written for the two-round script.
+flow's folder as the stage's result. The stage's stamp was written for the two-round script.
 A rebuild runs round 2 on 8 threads and may differ in detail::
 
     before                 slow setup WNS -42.6 ps, 72 slew and capacitance violations
@@ -105,7 +106,7 @@ function checks      bench, coverage (lines and branches 100%), mutants (93.3%, 
                      equivalence, gate-level simulation, RTL checks: pass
 ==================== ===========================================================================
 
-The whole run took 22 minutes; the operating system ended one of its Python processes for
+The whole run took 22 minutes. The operating system ended one of its Python processes for
 lack of memory after the verdict and the record were written, while two other runs shared the
 machine.
 
@@ -143,9 +144,9 @@ database in folders of its own on 6 threads:
 The split nets' drivers now drive long wires to several buffers: on the worst path a read
 select's INVx4 drives 57.6 fF, with 134.8 ps of wire to one buffer and 410 ps of slew at its
 input. The repair had seen no setup miss, since the new nets had no parasitics when it ran.
-The result was not taken: the partition keeps round 2, and its ECO script is back to two rounds
+The result was not taken. The partition keeps round 2, and its ECO script is back to two rounds
 (commit 35517f4). A buffer for far loads serves only when it sits between the driver and the
-loads, or with the driver sized for the wire to it; a next attempt should build a tree from the
+loads, or with the driver sized for the wire to it. A next attempt should build a tree from the
 driver (or clone the driver beside each group) and time it on extracted wires before routing.
 
 Rounds 3 and 4: repeaters half way to the far loads
@@ -248,7 +249,7 @@ windows the tool drew), LVS, IR drop (0.69% at the worst rail), power (24.06 mW)
 function check pass.
 
 The ECO stage runs five rounds (``VITERBI_ECO_ROUNDS`` in ``route.mk``). Rounds 1 and 2 are
-unchanged. Rounds 3 and 4 place repeaters and round 5 swaps drivers to SLVT; all three lock
+unchanged. Rounds 3 and 4 place repeaters and round 5 swaps drivers to SLVT, and all three lock
 every unchanged cell around ``detailed_placement``. Each round that was adopted was copied into
 the build folder, and the stamps of the clock tree, global route, route and ECO stages were
 keyed again. Those stages' inputs changed only in ``route.mk`` (the round count) and in the
@@ -260,4 +261,4 @@ runs every stage at ``VITERBI_CORES`` (8 in ``make signoff``). A ``make signoff`
 build folder (``runs/make_signoff.rst``) gave the recorded databases through round 2, and in
 round 3 its router read 832 violations after its first pass against the adopted round's 846. The
 final database recorded here is therefore not the one that the committed flow builds at 8
-threads from round 3 on; that build's result is not known yet.
+threads from round 3 on, and that build's result is not known yet.

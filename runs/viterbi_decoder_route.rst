@@ -22,7 +22,7 @@ pins::
 
 The pins of fakeram7_64x256 are 24 nm tall and stand 48 nm apart, one M4 track each, along the
 RAM's west edge. The RAMs stood on plain row boundaries, so their pin centres lay 24 nm (first
-RAM) and 12 nm (second RAM) off the M4 tracks: pin access found no planar access point on any of
+RAM) and 12 nm (second RAM) off the M4 tracks. Pin access found no planar access point on any of
 the 1,042 RAM pins (``#macroValidPlanarAp = 0``, ``#macroValidViaAp = 1042``) and warned 521
 times that no track passes through a pin's centre (DRT-0419). Reaching every pin by a via on the
 pin itself left the router no path for some of them.
@@ -83,7 +83,7 @@ ran ``global_connect``::
 
 Each such pin overlaps a supply rail, where the router can count it as a short, and the violations
 stalled at about the same number (5,059). The three stages now end with ``global_connect``. The
-fix has not been run yet: the databases in ``build/viterbi_decoder`` predate it, and the next
+fix has not been run yet. The databases in ``build/viterbi_decoder`` predate it, and the next
 ``make route-viterbi_decoder`` reruns from detailed placement.
 
 =============================== ============ ============ ============ ============ ============
@@ -129,14 +129,14 @@ the bench, not the layout.
 Third run: the partition at 68%
 -------------------------------
 
-The partition was built again at 86.40 x 126.36 um (67.9% at the floorplan, section Outline of
-the floorplan document), so that the top's band routes, with ``global_connect`` at the end of
+The partition was built again at 86.40 x 126.36 um (67.9% at the floorplan, *Floorplan*, section
+Outline), so that the top's band routes, with ``global_connect`` at the end of
 every stage. The synthesized netlist is the same as before.
 
 The placement met timing with less margin (+4.4 ps, 73.1% of the core), and the tree with its
 hold repair (2,071 hold buffers) ended at +6.0 ps at SS, hold +34.6 ps at SS and +14.1 ps at
 FF. Global routing had no overflow, with M2 to M7 between 15% and 65% used. On the global
-routes setup fell to -131.1 ps at SS (TNS -119,566.9 ps), against -40.1 ps at 60%: the denser
+routes setup fell to -131.1 ps at SS (TNS -119,566.9 ps), against -40.1 ps at 60%, because the denser
 core puts more of each net on M2 and M3. The repair on those routes brought it to +0.6 ps, and
 after the incremental route of the repaired nets it read -34.5 ps (TNS -2,396.7 ps), with hold at
 +28.6 ps at SS and +12.5 ps at FF::
@@ -183,7 +183,7 @@ The 68% partition of ``viterbi_decoder_split.rst`` (split A, flow of commit b816
 ``VITERBI_START_UTILIZATION_MAX=0.68 PLACE_DENSITY=0.70``, 7 threads) went on from its global
 routes, where setup stood at -31.4 ps at SS (TNS -0.91 ns) after the SLVT swap that follows
 legalization, to detailed routing without a cap. The route stage now ends with a check of the
-router's report, which fails on any violation or short; run on the report of the third run's
+router's report, which fails on any violation or short. Run on the report of the third run's
 capped route it failed as it should::
 
     router report 5_2_route_drc.rpt: 419 violations, 83 of them shorts

@@ -46,7 +46,7 @@ legalization, which moves no cell (commit d0bd98a).
 
 B is the better partition, but the top's band at B's height overflowed at global routing by
 21,498 tracks, and by more with the band's units fenced (``hsscch_detector_band_b.rst``). The
-layouts of this session therefore use A (commit 64a10c9), which misses the floorplan check's 70%
+layouts built then therefore use A (commit 64a10c9), which misses the floorplan check's 70%
 rule for placed utilization (73%). A's global route was run again with the swap after
 legalization, and A went on to detailed routing with 7 threads.
 
