@@ -252,8 +252,8 @@ a case to be wrong, the row says so with its figure.
      - medium
      - The top's M8 and M9 straps are at a 10.8 um pitch, which doubles the M9 supply pins and the
        M8 straps over the partitions. Sign-off measured 0.64% on VDD and 0.69% on VSS in the 64%
-       partition's final GDS, and 1.29% and 1.51% in the final top's recorded run. Summed by
-       hand, that is 1.93% and 2.20% against 3% per rail.
+       partition's final GDS, and 1.29% and 1.51% in the final top's recorded run. ``make
+       targets`` sums them to 1.94% and 2.20% against 3% per rail.
      - ``runs/hsscch_detector_route.rst``, ``runs/viterbi_decoder_final.rst``,
        ``runs/hsscch_detector_final.rst``, ``make targets``
    * - V5
@@ -268,8 +268,9 @@ a case to be wrong, the row says so with its figure.
        layout and the routed top without its repair, the whole design had 511.7 ps of insertion
        and 172.3 ps of skew at SS. The bank RAMs' buffers sat behind long wires (clocks at
        416.8 to 511.7 ps), and ``u_decoder0``'s root buffer saw 171 ps of input slew. On the
-       final top, rebuilt on the partition's final views, it has 449.9 ps of insertion and
-       122.3 ps of skew at SS, and the partition alone 44.5 ps of skew against 20.
+       final top, built by the committed flow on the partition's final views, ``make
+       clock-tree`` in ``make signoff`` at commit 2715c6e gives 454.8 ps of insertion and
+       126.1 ps of skew at SS, and the partition alone 44.5 ps of skew against 20.
      - ``runs/hsscch_detector_route.rst``, ``runs/hsscch_detector_final.rst``,
        ``make clock-tree``
 

@@ -26,7 +26,8 @@ place-           ``3_place.odb``                 repair, detailed placement, pla
 cts-             ``4_cts.odb``                   clock tree, setup and hold repair
 global_route-    ``5_1_grt.odb``                 global route, repair on its parasitics
 route-           ``5_2_route.odb``               detailed route, antenna check
-fill-            ``5_3_fill.odb``                filler and decap cells
+eco-             ``5_3_eco.odb``                 repair on the extracted wires, five rounds
+fill-            ``5_4_fill.odb``                filler and decap cells
 final-           ``6_final.odb``                 DEF, netlist, SDC, SPEF, routed timing
 gds-             ``6_final.gds``                 GDS streamed from the DEF
 views-           ``views/``                      LEF abstract and Liberty views
@@ -47,51 +48,56 @@ at least 1.08 um at each end and between neighbours, so a copy may be at most
 of the 10.8 um M7 supply straps, 8 x 10.8 = 86.40 um (1,600 sites). Each pair of M7 straps is
 centred in its pitch, so the pairs stand at the same places in R0 and MY copies.
 
-The height is the fewest rows at which the cells and the two RAMs fill no more than 68% of the
-outline. The cells are counted from the synthesized netlist after the synthesis buffers are
-removed, with every flop at the area of its scan twin (SDFHx1 for DFFHQNx1):
-7,410.9 / (0.68 x 86.40) = 126.14 um, rounded up to 468 rows of 0.27 um.
+The height is the fewest rows at which the cells and the two RAMs fill no more than 64% of the
+outline (``VITERBI_START_UTILIZATION_MAX``). The cells are counted from the synthesized netlist
+after the synthesis buffers are removed and each tie load is given a tie cell of its own, with
+every flop at the area of its scan twin (SDFHx1 for DFFHQNx1):
+7,408.8 / (0.64 x 86.40) = 133.98 um, rounded up to 497 rows of 0.27 um.
 
 =========================================== ==================
 item                                        value
 =========================================== ==================
-synthesized cells (buffers included)        31,894
-synthesized cells without buffers           28,550
-flops                                       4,332
-cell area with scan flops                   4,298.7 um\ :sup:`2`
+synthesized cells (buffers included)        32,098
+synthesized cells without buffers           28,865
+flops                                       4,428
+cell area with scan flops                   4,296.6 um\ :sup:`2`
 survivor RAMs, 2 x 33.25 x 46.80 um         3,112.2 um\ :sup:`2`
-cells and RAMs                              7,410.9 um\ :sup:`2`
+cells and RAMs                              7,408.8 um\ :sup:`2`
 widest copy in the top's row                86.796 um
-die, 1,600 sites by 468 rows                86.40 x 126.36 um, 10,917.5 um\ :sup:`2`
-cells and RAMs over the die                 67.9%
-core, with a 1.08 um margin all round       84.24 x 124.20 um, 10,462.6 um\ :sup:`2`
-cells and RAMs over the core                70.8%
+die, 1,600 sites by 497 rows                86.40 x 134.19 um, 11,594.0 um\ :sup:`2`
+cells and RAMs over the die                 63.9%
+core, with a 1.08 um margin all round       84.24 x 132.03 um, 11,122.2 um\ :sup:`2`
+cells and RAMs over the core                66.6%
 =========================================== ==================
 
-The limit was 60% at first, as the plan's review asked for the partition that holds the shuffle
-network and the ACS loop. With the top's real size that left the top a band of 22.68 um over
-the row of partitions, and the top's global routing overflowed by 120,217 tracks there
-(``runs/hsscch_detector_global_route.rst``). The die is fixed at 56% for all levels, so the top
-can only grow at the partitions' expense. At 68% the band is 39.42 um tall, and the same top
-netlist routes globally with 14 tracks of overflow in 12 tiles at the bank pins, against
-120,217 (``runs/hsscch_detector_band.rst``). The partition routed globally with its M2 to M7
-a third to two thirds used at 60%, which leaves room for the denser core. The change is listed
-in the design review as L1.
+The figures are those of the floorplan stage on the RTL of commit ac79a91, the run recorded as
+split B in ``runs/viterbi_decoder_split.rst``, on which the final partition was built
+(``runs/viterbi_decoder_final.rst``). The flop count comes from the synthesis statistics of the
+same run. Placed, the cells, taps and RAMs fill 68.9% of the core, within the floorplan check's
+70%. The partition leaves the top a band of 165.780 - 134.19 = 31.59 um over the row of
+partitions, which routes with the banks in pairs (*HS-SCCH detector floorplan*, section
+Partitions and banks).
+
+The limit was 60% in the plan and was raised to 68% when the top's band overflowed at global
+routing (``runs/hsscch_detector_global_route.rst``, ``runs/hsscch_detector_band.rst``). It was
+then lowered to 64%, because the 68% partition placed at 73% of its core and missed setup once
+routed (``runs/viterbi_decoder_split.rst``, rows L1 and V1 of *Design review*).
 
 The floorplan stage derives the width and the height from the settings in
-``flow/viterbi_decoder/config.mk`` (the top's core width, the number of copies, the channel and
-the strap pitch) and from the netlist, and stops when the cells and RAMs fill more than 68% of
-the outline. It writes the figures to ``build/viterbi_decoder/reports/2_1_floorplan_cells.txt``.
-The figures above come from ``make place-viterbi_decoder`` on the current RTL. A larger netlist
-makes the partition taller, and the top's macro stage stops when a copy no longer fits under the
+``flow/viterbi_decoder/config.mk`` (the top's core width, the number of copies, the channel, the
+strap pitch and the limit) and from the netlist, and stops when the cells and RAMs fill more
+than the limit. It writes the figures to
+``build/viterbi_decoder/reports/2_1_floorplan_cells.txt``. A larger netlist makes the partition
+taller, and the top's floorplan and macro stages stop when the band can no longer hold the
 banks.
 
 The RAM column reaches 96.48 um (two RAMs, each on the first row boundary that puts its pins on
-M4 tracks), and its 2.16 um halo brings its top to 98.64 um. That leaves a band of 26.7 um above
-the column, under the north pins, for the fetch, report and control logic, and a strip 45.6 um
-wide west of the column and its pin channel for the path metric store. The synthesized logic is about 1.5 times
-the plan's first estimate of 2,800 um\ :sup:`2`, mostly in the path metric store and its read
-and write networks (18,600 cells), so the partition is larger than the plan's 74 x 133 um.
+M4 tracks), and its 2.16 um halo brings its top to 98.64 um. That leaves a band of 34.47 um
+above the column, under the north pins, for the fetch, report and control logic, and a strip
+45.6 um wide west of the column and its pin channel for the path metric store. The synthesized
+logic is about 1.5 times the plan's first estimate of 2,800 um\ :sup:`2`, mostly in the path
+metric store and its read and write networks (18,600 cells), so the partition is larger than
+the plan's 74 x 133 um.
 
 Survivor RAMs
 -------------
@@ -194,7 +200,7 @@ ports                                       mode        outside     inside
 every other port but ``scan_en``            shift       6,000 ps    4,000 ps
 =========================================== =========== =========== ===============
 
-The reset and the scan enable reach all 4,332 registers through a buffer tree, so they keep
+The reset and the scan enable reach all 4,428 registers through a buffer tree, so they keep
 most of the cycle inside. In functional mode ``scan_en`` is left free, so its paths to the SE
 pins and the clock gate are timed. In shift mode it is held at 1. Every minimum delay is 0.
 Every port has a BUFx4_ASAP7_75t_L driver and a 10 fF load.
@@ -206,26 +212,30 @@ as limits.
 Placed results
 --------------
 
-These figures come from ``make place-viterbi_decoder`` on the outline above, at SS (0.63 V,
-100 C) with the functional constraints: scan flops and the clock gate in, 5% derates, 40 ps of
-setup uncertainty and ideal clocks. Wires are estimated from placement.
+``make place-viterbi_decoder`` times the placed database at SS (0.63 V, 100 C) with the
+functional constraints: scan flops and the clock gate in, 5% derates, 40 ps of setup
+uncertainty and ideal clocks. Wires are estimated from placement. The table gives the run at
+the 60% outline of 86.40 x 143.10 um with the RAMs on M4 tracks (``runs/viterbi_decoder_place.rst``)
+and the current 64% outline, split B of ``runs/viterbi_decoder_split.rst``. The placed cell
+counts and the SLVT share of split B were not recorded.
 
-=========================================== ==================
-figure                                      value
-=========================================== ==================
-worst setup slack                           +30.2 ps
-total negative slack                        0 ps
-placed cells (taps excluded)                31,081
-placed cells without buffers                28,549
-utilization of the core (cells, taps, RAMs) 64.7%
-SLVT share                                  0%
-=========================================== ==================
+=========================================== ================== ==================
+figure                                      60%, 143.10 um     64%, 134.19 um
+=========================================== ================== ==================
+worst setup slack                           +30.2 ps           +22.7 ps
+total negative slack                        0 ps               0 ps
+placed cells (taps excluded)                31,081             not recorded
+placed cells without buffers                28,549             not recorded
+utilization of the core (cells, taps, RAMs) 64.7%              68.9%
+design area (cells and RAMs)                7,684 um\ :sup:`2`  7,663 um\ :sup:`2`
+SLVT share                                  0%                 not recorded
+=========================================== ================== ==================
 
-The worst path is the add-compare-select loop: from a read-select register of the path metric
-store, through its fanout buffers, the OR4 read multiplexer, the butterfly's adder and
-comparator, and the metric store's write multiplexer, to a metric flop. The same placement with
-the RAMs on plain row boundaries gave -1.9 ps, so the placer's spread from run to run is about
-30 ps here.
+In the 60% run the worst path is the add-compare-select loop: from a read-select register of
+the path metric store, through its fanout buffers, the OR4 read multiplexer, the butterfly's
+adder and comparator, and the metric store's write multiplexer, to a metric flop. The same
+placement with the RAMs on plain row boundaries gave -1.9 ps, so the placer's spread from run
+to run is about 30 ps here. At the 68% outline (split A) the same netlist placed at -13.0 ps.
 
 ``make check-viterbi_decoder`` holds the placed database to these targets (utilization, halo,
 pin channel, RAM orientation and grid, pin sides and order, layers, scan share and chains), and
@@ -236,41 +246,84 @@ Clock tree
 
 ``core_clk`` enters on the north edge and drives the clock gate and the few free-running
 registers of the wake-up logic. Every other register and both RAMs sit behind the gate, on
-``gated_clk``. The clock tree stage builds one tree from the port through the gate, with LVT
-buffers up to BUFx12 (BUFx12 at the root, BUFx8 at the leaves), and estimates the clock wires
+``gated_clk``. The clock tree stage builds one tree from the port through the gate, with SLVT
+buffers BUFx4, BUFx8 and BUFx12 (BUFx12 at the root), and estimates the clock wires
 on M5, where the tree is routed, because the platform's average wire resistance is 2.7 times
 that of M5. The RAM clock pins are taken off the net before the tree is built and then joined to
 the leaf net of the flop nearest to each, because the tree builder would otherwise put them on a
 macro tree of their own and clock them apart from the registers that feed them.
 
 The constraints are then read again with ``clock_tree_built`` set, so that the port budgets
-count from the tree's mean arrival, and setup and then hold are repaired with the slow and the
-fast corner loaded together. Hold is repaired to a margin of 15 ps, because timing across the
-hierarchy reads hold inside a block a few ps worse than the block alone. The repair inserted
-1,643 hold buffers, and its worst endpoints were RAM inputs, which need 50 ps of hold at every
-corner.
+count from the tree's mean arrival. Setup is repaired to a margin of 40 ps, for the routes, and
+cells on paths still short of it are swapped to SLVT within 12% of all cells. Hold is then
+repaired with the slow and the fast corner loaded together, to a margin of 15 ps, because timing
+across the hierarchy reads hold inside a block a few ps worse than the block alone. The worst
+hold endpoints are RAM inputs, which need 50 ps of hold at every corner. The hold repair
+inserted 1,643 buffers at the 60% outline and 2,071 at the 68% outline
+(``runs/viterbi_decoder_route.rst``, second and third runs).
 
 Routing and finishing
 ---------------------
 
 Signals are routed on M2 to M7 and the clock on M4 to M7. Global routing is followed by another
-round of setup and hold repair on its parasitics and an incremental route of the nets that
-moved. The detailed route stage runs the router's checker, and the antenna check finds nothing,
-because the kit has no antenna rules. Filler and decap cells then fill every gap in the rows. The
-final stage writes the DEF, the netlist and the SDC, extracts the parasitics with the platform's
-rules and times the routed layout at both corners. The GDS is streamed by the flow's own target
-from the DEF in the results folder, where the layout's LEF paths resolve, so that the vias are
-kept.
+round of repair on its parasitics (setup to 40 ps, the SLVT swap, hold), an incremental route of
+the nets that moved and, after legalization, a last SLVT swap that moves no cell. The detailed
+router runs to its own limit (``VITERBI_ROUTE_ITERATIONS = 64``), the nets that it leaves in
+violation are ripped up and routed again, and the stage fails on any violation, antenna
+violation or open net that remains. The kit has no antenna rules, so the antenna check finds
+nothing. Filler and decap cells then fill every gap in the rows. The final stage writes the DEF,
+the netlist and the SDC, extracts the parasitics with the platform's rules and times the routed
+layout at both corners. The GDS is streamed by the flow's own target from the DEF in the
+results folder, where the layout's LEF paths resolve, so that the vias are kept.
 
-Between detailed routing and fill, the ECO stage extracts the routed wires, repairs setup and
-hold to 10 ps of margin, routes the touched nets again and saves the database before its own
-extraction, which would drop the router's patches. ``VITERBI_ECO=0`` passes the routed database
-on unchanged. The detailed route is capped at ``VITERBI_ROUTE_ITERATIONS = 3`` (four passes),
-because at 68% each pass takes about 27 minutes on 8 threads.
+Between detailed routing and fill, the ECO stage repairs the routed database in five rounds
+(``VITERBI_ECO_ROUNDS``), each in an openroad session of its own on the extracted wires of the
+round before. A round that finds setup and hold at 10 ps of margin or more and no slew or
+capacitance miss changes nothing. Every round first swaps cells on short paths to SLVT, then
+makes the changes below, and last repairs hold to 10 ps of margin:
 
-The figures below come from ``make gds-viterbi_decoder views-viterbi_decoder VITERBI_ECO=0`` on
-the 68% outline (``runs/viterbi_decoder_route.rst``), and the routed column from the whole
-sign-off run on its final database:
+========= ====================================================================================
+round     changes
+========= ====================================================================================
+1, 2      ``repair_design`` and setup repair to 10 ps of margin
+3, 4      a repeater half way to the far loads of each net over the slew limit, and of each net
+          on a path below 10 ps whose farthest load lies beyond 35 um
+5         the driver of each net still over the slew limit swapped to its SLVT twin, then
+          ``repair_design`` and setup repair as in rounds 1 and 2
+========= ====================================================================================
+
+From round 3 on, every unchanged cell is locked while the new cells are legalized. Each round
+routes the touched nets again and saves the database before its own extraction, which would
+drop the router's patches. Because the detailed router's result depends on its
+thread count, each round runs at a pinned count (8, 8, 7, 6 and 6 threads), that of the round
+recorded in ``runs/viterbi_decoder_final.rst``. ``VITERBI_ECO=0`` passes the routed database on
+unchanged.
+
+The final partition (``runs/viterbi_decoder_final.rst``) routed clean after nine of the router's
+passes in 1 h 58 min. Its ECO rounds 3 to 5 were run in folders of their own and adopted, and
+its whole recorded sign-off run reads SIGNOFF PASS:
+
+=============================== ==================================================
+figure                          final partition, fifth ECO round
+=============================== ==================================================
+setup WNS at SS / TT / FF       +10.0 / +103.0 / +135.5 ps
+hold WNS at FF / SS             +12.0 / +26.7 ps
+slew, capacitance, fanout       no miss
+router violations               0
+static IR drop, worst rail      0.69%
+power at TT on the workload     24.06 mW
+=============================== ==================================================
+
+Slacks at the RAM pins rest on the typical-only RAM models and are estimates. A repeat of round 3
+at its pinned 7 threads on the recorded round-2 database routed clean with other router passes
+and timed within 0.2 ps of the recorded round (``runs/make_signoff.rst``), so the committed flow
+does not rebuild rounds 3 to 5 exactly. No ``make signoff`` from an empty build folder has been
+recorded to its end.
+
+The first full pass routed the 68% outline with the route capped at four passes and without the
+ECO stage (``make gds-viterbi_decoder views-viterbi_decoder VITERBI_ECO=0``,
+``runs/viterbi_decoder_route.rst``). Its routed column comes from the whole sign-off run on that
+database:
 
 =============================== ============== ============== ==============
 figure                          clock tree     global route   routed
@@ -285,12 +338,10 @@ placed cells                    n/a            n/a            34,072
 design area (cells and RAMs)    7,951 um2      7,971 um2      7,934 um2
 =============================== ============== ============== ==============
 
-The router's violations fell from 27,903 after its first pass to 8,001, 7,332 and 419, and
-sign-off's checker counts 386 on the final database. The kit's DRC deck finds no marker. The
-worst setup path is the add-compare-select loop, from a read-select flop of the path metric
-store through the butterfly to a metric flop, and 1,585 of 13,526 endpoints miss. Static IR drop is
-0.73% (VSS) at the partition's 22.68 mW on the workload at TT. The repair on the routed database
-is the next step for both the slack and the slew.
+In that pass the router's violations fell from 27,903 after its first pass to 8,001, 7,332 and
+419, and 1,585 of 13,526 endpoints missed setup in the add-compare-select loop. Static IR drop
+was 0.73% (VSS) at 22.68 mW on the workload at TT. Rows V2 and V3 of *Design review* give the
+fixes that followed.
 
 Views for the top level
 -----------------------
@@ -303,11 +354,9 @@ hides hold misses at the top. The constraints are the functional ones without
 ``set_driving_cell``, because the timing model would otherwise count the port's driver into
 every arc. The views come from the final database with its extracted parasitics and its tree,
 so every arc carries the insertion delay. ``VITERBI_VIEW_SOURCE=3_place`` writes early views
-from the placed database instead, with ideal clocks. Until the routed database exists, the views
-in ``build/viterbi_decoder/views`` come from the global route (``make
-viterbi_decoder-views-write VITERBI_VIEW_SOURCE=5_1_grt``), with the tree and parasitics
-estimated from the global routes. There ``fetch_valid`` follows the clock by 472 ps at SS and
-274 ps at FF. Figures at the top that rest on them are estimates. The abstract is 86.40 x 126.36 um and
+from the placed database instead, with ideal clocks. The final top was built on the views of the
+final partition, after its fifth ECO round (``runs/hsscch_detector_final.rst``), and figures at
+the top that rest on them are estimates. The abstract is 86.40 x 134.19 um and
 blocks M1 to M7 over the core, so the partition is closed to the top's routing. Its VDD and VSS
 pins are the eight M7 strap pairs, which the top reaches from M8.
 
@@ -316,10 +365,11 @@ HS-SCCH detector floorplan
 ==========================
 
 The top level places the three ``viterbi_decoder`` partitions in a row along the south edge and
-the eight bank RAMs (fakeram7_64x21) in a row along the north edge, above the middle partition.
-The top's own logic fills the band between the partitions' north edges and the north edge of
-the die: the input units at the west end beside the soft-bit pins, the banks with the crossbar
-and the scheduler in the middle, the register block under the register pins, and the selector,
+the eight bank RAMs (fakeram7_64x21) in four pairs along the north edge, one pair over the middle
+of each quarter of the core. The top's own logic fills the band between the partitions' north
+edges and the north edge of the die: the input units at the west end beside the soft-bit pins,
+the crossbar and the scheduler in the middle, the register block under the register pins, and
+the selector,
 CRC checker and result queue at the east end beside the result pins. Every partition port is on
 its north edge, so the request and return paths of the bank access run up into the band and
 back without crossing a partition.
@@ -341,6 +391,12 @@ global_place-    ``3_2_resized.odb``             global placement, chains, port 
 place-           ``3_3_detail_place.odb``        detailed placement, placed timing
 cts-             ``4_1_cts.odb``                 clock trees, setup and hold repair
 global_route-    ``5_1_global_route.odb``        global routing, timing on the routes
+route-           ``5_2_detail_route.odb``        detailed route, antenna check
+eco-             ``5_3_eco.odb``                 repair on the extracted wires, four rounds
+fill-            ``5_4_fill.odb``                filler and decap cells
+final-           ``6_final.odb``                 DEF, netlist, SDC, SPEF, routed timing
+gds-             ``6_final.gds``                 GDS merged with the partition's
+views-           hand-off folder                 abstract, Liberty, netlist, SPEF, SDC
 ================ =============================== ==========================================
 
 Each target ends in ``-hsscch_detector``. ``check-hsscch_detector`` holds the placed database to
@@ -359,7 +415,7 @@ Outline
 
 The outline is a 1.6:1 rectangle, long side east-west, sized so that the synthesized cells of
 every level, with every flop at the area of its scan twin, and all RAMs fill 56% of the die.
-It is fixed at RTL freeze. Until then the figures follow the latest synthesis of each level:
+It was fixed at RTL freeze (commit baae1ca) from the synthesis of each level at that commit:
 
 ================================================== ===================
 item                                               area
@@ -396,9 +452,10 @@ the partition's report, counts the top's cells and banks, writes all the figures
 
 The outline bounds each partition. Three partitions and four channels of at least 1.08 um must
 fit the core's width, and a bank of 11.20 um with its clearance must fit above them, so a
-partition may be at most 86.796 um wide. The partition is 86.40 x 126.36 um, which leaves a band
-of 39.42 um for the top. The macro stage stops when a partition is too wide for the row or too
-tall for the banks.
+partition may be at most 86.796 um wide. The partition is 86.40 x 134.19 um (*Viterbi decoder
+floorplan*, section Outline), which leaves a band of 165.780 - 134.19 = 31.59 um for the top.
+The floorplan and macro stages stop when a partition is too wide for the row or too tall for
+the banks.
 
 Partitions and banks
 --------------------
@@ -407,15 +464,20 @@ The macro stage finds the partitions and the banks by their masters and places t
 order. The partitions stand on the south edge of the core with equal channels of 1.38 um
 between them and at both ends, so that no two partitions abut and their edge rails never meet.
 Each copy is turned R0 or MY so that its ``fetch_*`` pins, found by their positions in the
-abstract, lie nearest the middle of the die, where the banks are. With the partition's own
-abstract, ``u_decoder0`` is turned MY and the other two stay R0.
+abstract, lie nearest the middle of the core. With the partition's own abstract, ``u_decoder0``
+is turned MY and the other two stay R0.
 
-The banks form a row as wide as one partition, centred on the die and flush with the north edge
-of the core. Banks 2c and 2c+1 hold part 1 and part 2 of carrier c. The first of each pair is
-turned MY and the second R0, so that the pin edges of the pair face each other across a gap of
-a quarter of the partition's width less two banks (10.6 um for 86.40 um), which holds that
-pair's bank registers and arbiters. The backs of neighbouring pairs abut. The crossbar and the
-scheduler sit in the gaps and in the band below and beside the row.
+The banks stand in four pairs on the highest row that fits them under the north edge of the
+core, one pair centred on the middle of each quarter of the core's width. Banks 2c and 2c+1 hold
+part 1 and part 2 of carrier c. The first of each pair is turned MY and the second R0, so that
+the pin edges of the pair face each other across a gap of a quarter of the partition's width
+less two banks (21.60 - 2 x 5.51 = 10.58 um, about 10.5 um once snapped to sites), which holds
+that pair's bank registers and arbiters. Between the pairs the band keeps its whole height.
+All eight banks in one row over the middle partition, as in the 68% layouts, took 13.5 um of
+the 31.59 um band there, and global routing overflowed under them by 21,498 tracks
+(``runs/hsscch_detector_band_b.rst``). With the banks in pairs the band routes globally without
+overflow (``runs/hsscch_detector_final.rst``). The macro stage
+stops if the banks would overlap the partitions.
 
 Rows are cut 2.16 um around every macro, and rows narrower than 2.16 um are dropped, so the
 channels between partitions hold no cells and every RAM pin keeps room for its routes and hold
@@ -460,12 +522,13 @@ M1, M2            0.018 um rails on every row boundary         cell supply
 M5                0.12 um straps, 5.4 um pitch                 top logic
 M6                0.288 um straps, 5.4 um pitch                top logic, banks
 M7                0.544 um straps, 10.8 um pitch               top logic
-M8                1.6 um straps, 21.6 um pitch, whole core     joins the partitions' M7 pins
-M9                1.6 um straps, 21.6 um pitch, whole die      supply pins
+M8                1.6 um straps, 10.8 um pitch, whole core     joins the partitions' M7 pins
+M9                1.6 um straps, 10.8 um pitch, whole die      supply pins
 ================= ============================================ ============================
 
-The M5 to M7 straps stop at the partitions, whose abstracts block M1 to M7 but for their M7
-supply pins. The M8 straps run over the partitions and drop vias onto every M7 supply pin that
+The M5 to M7 straps stop 1.5 um east and west of the partitions, which keeps them out of the
+channels beside the partitions and out of the outlines, whose abstracts block M1 to M7 but for
+their M7 supply pins. The grid stage stops if a core strap enters a partition. The M8 straps run over the partitions and drop vias onto every M7 supply pin that
 they cross. Each bank gets M5 straps 1.08 um apart over its M4 supply stripes, joined to the
 core's M6 straps that cross it. The vias from M6 to M7 and from M7 to M8 are cut 78 nm apart and
 those from M8 to M9 114 nm apart, because the arrays that the grid generator makes by default
@@ -477,7 +540,20 @@ The static drop is limited to 3% of the supply per rail, of which the top may ta
 partition 1%, because the two drops add. The analysis counts 2.5 mW for each fakeram7_64x256
 (15 mW for the six) and 0.4 mW for each fakeram7_64x21 (3.2 mW for the eight), and the top is fed
 on its M9 straps. The flow gives M8 and M9 the resistance of the kit's extraction rules,
-which the platform leaves out. The drop has not been analysed yet.
+which the platform leaves out. At 21.6 um the M8 and M9 straps left the top 2.46% against its
+2%, so their pitch is now 10.8 um (row V4 of *Design review*). The final layouts meet both
+shares, and ``make targets`` sums the two levels per rail (``make signoff`` at commit 2715c6e,
+``runs/hsscch_detector_final.rst``):
+
+=========================== ======= =========== ===========
+level                       share   VDD         VSS
+=========================== ======= =========== ===========
+``viterbi_decoder``         1%      0.64%       0.69%
+``hsscch_detector`` top     2%      1.29%       1.51%
+sum                         3%      1.94%       2.20%
+=========================== ======= =========== ===========
+
+The partition's figures come from its own whole sign-off run (``runs/viterbi_decoder_final.rst``).
 
 Scan
 ----
@@ -503,25 +579,30 @@ chains         clock                          flops
 A chain never mixes clocks, and one that would end on a synchronizer's first stage ends on the
 flop before it instead. Every chain output reaches its ``scan_out`` port through an AND gate
 with ``scan_en``, so the scan outputs stay low in functional mode, where the constraints time
-no scan path. No shift simulation has been run through the chains yet.
+no scan path. ``make scan-flush-hsscch_detector`` shifts data through all 16 chains of the final
+netlist, and ``make scan-flush-viterbi_decoder`` through the partition's four chains of 1,107
+flops. Both passed in
+``make signoff`` at commit 2715c6e (``runs/hsscch_detector_final.rst``).
 
 Clocking
 --------
 
 ``core_clk`` drives the top's registers, the eight banks and the three partitions. The clock
-tree stage takes the banks' clock pins off the clock net, builds the tree over the registers
-and the partitions' clock pins with BUFx4, BUFx8 and BUFx12 (clock wires estimated on M5), and
-then joins each bank's clock pin to the leaf net of the bank request register that drives its
-enable. The banks so hang on the register tree, next to the registers that drive and capture
-them, and not on a tree of their own, which would clock them apart from those registers and
-cost hold buffers on every RAM input.
+tree stage takes the banks' clock pins off the clock net and builds the tree over the registers
+and the partitions' clock pins with BUFx4, BUFx8 and BUFx12 (clock wires estimated on M5). Each
+bank is then clocked by a BUFx8 of its own, fed from the net that feeds the leaf buffer of the
+bank request register that drives the bank's enable. The banks so hang on the register tree,
+next to the registers that drive and capture them, and not on a tree of their own, which would
+clock them apart from those registers and cost hold buffers on every RAM input. On the leaf net
+itself, the RAM's clock pin slowed the register's clock edge (75 ps of slew at TT) and arrived
+up to 60 ps after the registers.
 
 Each partition has its own tree behind its clock gate. Its slow timing view gives that insertion
 delay as a clock tree path, which the tree builder balances against the top's registers, so that
 the partitions' clock pins are reached earlier than the top's registers by that delay and the
 registers on both ends of the request and return paths see the same clock. A view written from
 a placed partition, before its tree is built, gives the delay of the unbuffered clock net
-instead (10,324 ps at SS for the current views). No tree can balance that, so the stage then
+instead (10,324 ps at SS in the first placed views, ``runs/hsscch_detector_cts.rst``). No tree can balance that, so the stage then
 leaves the partitions' insertion out and balances their clock pins against the registers. It
 prints the insertion that it read. ``reg_clk`` drives only the register block and the register
 side of the crossing.
@@ -562,10 +643,11 @@ constraints set no limit on clock-path slew, so the slew is reported and does no
 Placed results
 --------------
 
-The figures below come from ``make place-hsscch_detector`` and ``make cts-hsscch_detector`` on
-the current RTL, with the partition's placed views (ideal clocks inside the partition and wires
-estimated from its placement). They are estimates until the partition's routed views exist.
-Wires at the top are estimated from placement. Every figure is at SS with 5% derates and the
+The figures below come from the top's first placement and clock tree
+(``runs/hsscch_detector_place.rst``, ``runs/hsscch_detector_cts.rst``), with the banks in one row
+over the middle and the placed views of the 60% partition (86.40 x 143.10 um, ideal clocks
+inside the partition and wires estimated from its placement), so they are estimates. Wires at
+the top are estimated from placement. Every figure is at SS with 5% derates and the
 functional constraints, with the scan enable left free.
 
 =============================================== ============================ ============================
@@ -607,7 +689,7 @@ bank     request   request   request   return    return    return
 
 Each stage writes the table to ``build/hsscch_detector/reports/STAGE.pairs.txt``. Note that with
 ideal clocks the timer adds a partition's clock tree path to its outputs' launch, so at the
-placement stage the current views' 10,324 ps shows in every request slack. After the tree, with
+placement stage those views' 10,324 ps shows in every request slack. After the tree, with
 propagated clocks, it no longer enters. With that path taken out of a copy of the views, the
 placed request slacks are +240.0 to +468.1 ps and the return slacks +593.0 to +733.4 ps.
 
@@ -623,16 +705,47 @@ Routing and finishing
 ---------------------
 
 In a band of 22.68 um over partitions at 60%, global routing overflowed by 120,217 tracks,
-nearly all on the horizontal layers (``runs/hsscch_detector_global_route.rst``). With the band at
-39.42 um it routes. The global-route stage leaves a fifth of each layer to the detailed router
-(the stock quarter left two tiles at the middle partition's report pins one track over),
-repairs setup and hold on the global routes and stops on any overflow. Detailed routing, the
-ECO stage (as for the partition, ``HSSCCH_ECO=0`` passes the routed database on), fill and the
-final stage follow, and the GDS is merged with the partition's. ``make views-hsscch_detector``
-writes the hand-off views to ``build/handoff/hsscch_detector``: the GDS, the abstract, one
-Liberty view a corner, each written in a session of its own, the netlist, the SPEF and the SDC.
+nearly all on the horizontal layers (``runs/hsscch_detector_global_route.rst``). The 31.59 um band
+of the 64% partition routes with the banks in pairs. The global-route stage leaves a fifth of M2
+and M3 and a tenth of M4 to M7 to the detailed router, runs 60 extra iterations (30 left four
+tiles one track over in one column at x = 93 um), stops on any overflow and repairs setup and
+hold on the global routes. The detailed router is stopped at 16 passes
+(``HSSCCH_ROUTE_ITERATIONS``), the nets that it leaves in violation are ripped up and routed
+again, and the stage fails on any violation, antenna violation or open net that remains. One
+violation once held the router for nine passes of up to 6 minutes each.
 
-The run in ``runs/hsscch_detector_route.rst`` reached zero router violations in seven passes,
-with +90.5 ps of setup at SS and +12.7 and +0.3 ps of hold at SS and FF on the extracted wires
-(the partition by its global-route views, so the slacks are estimates). The whole sign-off run
-and the flat timing across both levels give the figures of the README.
+The ECO stage first checks the routed top against the partition's final abstract
+(``abstract_check.py``) and bars any region that only the final abstract obstructs. It then
+repairs the routed database in four rounds, each on the extracted wires of the round before:
+
+========= ====================================================================================
+round     changes
+========= ====================================================================================
+1         the nets that cross the new obstructions routed again, a buffer of its own for each
+          group of far loads on nets over 300 ps of slew, ``repair_design``, and setup and hold
+          to 10 ps of margin
+2         the same on the extracted wires of round 1
+3         on each net still over the slew limit, a tie cell beside each load of a constant net,
+          and elsewhere the strongest driver of its family and a repeater half way to loads
+          beyond 40 um, then hold
+4         as round 3 on what round 3 leaves, and each register clock pin over 60 ps of slew at
+          SS moved to a nearer leaf buffer. The stage then fails on any slew or capacitance miss
+          or register clock pin over 60 ps that remains.
+========= ====================================================================================
+
+``HSSCCH_ECO=0`` passes the routed database on. Fill and the final stage follow, and the GDS is
+merged with the partition's. ``make views-hsscch_detector`` writes the hand-off views to
+``build/handoff/hsscch_detector``: the GDS, the abstract, one Liberty view a corner, each
+written in a session of its own, the netlist, the SPEF and the SDC.
+
+The final top was built by this flow on the partition's final views at 8 threads, with round 4
+run by the ECO stage's own command (``runs/hsscch_detector_final.rst``, commits b2ba662 and
+2715c6e). Its detailed route was clean, and after round 4 the flow's timer read setup +95.4 ps at
+SS and hold +9.6 ps at FF, with no slew or capacitance violation. Its whole sign-off run in
+``make signoff`` at commit 2715c6e reads SIGNOFF PASS, with the partition by its timing views,
+so the slacks are estimates. The whole-design clock tree misses its targets (section Clock tree
+targets). The README gives the figures of both levels and the flat timing.
+
+The earlier run in ``runs/hsscch_detector_route.rst``, with the banks in one row on the 68%
+partition's 39.42 um band, reached zero router violations in seven passes, with +90.5 ps of
+setup at SS and +12.7 and +0.3 ps of hold at SS and FF on the extracted wires.

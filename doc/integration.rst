@@ -64,16 +64,16 @@ level                       share   previous layout                 latest layou
 =========================== ======= =============================== ================================
 ``viterbi_decoder``         1%      0.73% (5.09 mV, VSS)            0.69% (4.81 mV, VSS)
 ``hsscch_detector`` top     2%      2.46% (17.24 mV, VDD)           1.51% (10.6 mV, VSS)
-block, per rail             3%      3.16% (VDD), 3.15% (VSS)        1.93% (VDD), 2.20% (VSS)
+block, per rail             3%      3.16% (VDD), 3.15% (VSS)        1.94% (VDD), 2.20% (VSS)
 =========================== ======= =============================== ================================
 
 The previous layout misses both the top's share and the block's 3%. In the latest layout the
 partition's figure comes from its final GDS and the top's from the recorded whole sign-off run on
-the final top (``runs/hsscch_detector_final.rst``). The sum here is the two figures added by
-hand: ``make targets`` refused to sum them, because that run's ``ir`` check also failed on a
-pending row that it found stale. The run gives 99.15 mW for the block on the testbench's
-workload at TT, with the partitions counted by their own run's power (24.06 mW each) and the RAMs
-at the fixed figures above, so the power is an estimate.
+the final top, and ``make targets`` sums them per rail and passes (1.935% on VDD and 2.195% on
+VSS in ``make signoff`` at commit 2715c6e, ``runs/hsscch_detector_final.rst``). The top's run
+there gives 99.19 mW for the block on the testbench's workload at TT, with the partitions
+counted by their own run's power (24.06 mW each) and the RAMs at the fixed figures above, so the
+power is an estimate.
 
 Clocks
 ------

@@ -433,22 +433,23 @@ Placement
 ~~~~~~~~~
 
 The three decoder partitions stand in a row along the south edge. Each is sized from its
-synthesis so that cells and RAMs start at no more than 68% of its area. The band to the north
-holds the 11.2 um banks and the top's logic. The first estimate was 60%, about 74 x 133 um at
-(2,800 + 2 x 1,556) / 0.6 = 9,850 um\ :sup:`2`, with a band of about 13 um for 1,400 um\ :sup:`2`
-of top cells and banks. The top came out at 2,700 um\ :sup:`2` with its banks, and a band of
-22.68 um over partitions at 60% could not be routed, so the limit was raised to 68%, which
-gives the top a band of 39.42 um (*Floorplan*, section Outline). The outline as a
-whole stays at 56%.
+synthesis so that cells and RAMs start at no more than 64% of its area, which gives 86.40 x
+134.19 um (63.9%) and leaves the top a band of 31.59 um (*Floorplan*, section Outline). The band
+to the north holds the 11.2 um banks and the top's logic. The first estimate was 60%, about
+74 x 133 um at (2,800 + 2 x 1,556) / 0.6 = 9,850 um\ :sup:`2`, with a band of about 13 um for
+1,400 um\ :sup:`2` of top cells and banks. The top came out at 2,700 um\ :sup:`2` with its
+banks, and its band over partitions at 60% could not be routed. A limit of 68% then routed the
+top but left the partition 73% full once placed, so the limit is now 64% (*Design review*,
+rows L1 and V1). The outline as a whole stays at 56%.
 
 Inside a partition the two 64x256 RAMs are stacked in one column along one side with their
 pins (on the M4 edge) facing the logic, and the metric array sits beside them. The ``job``,
 ``fetch`` and ``report`` ports are on the partition's north edge. The copies are placed R0 or MY.
 
 The top's band runs along the north edge: the input units at the west end beside the soft-bit
-pins, the eight banks in a row with the crossbar and scheduler among them above the middle
-decoder, the register block by the north pins, and the selector, CRC checker and result queue at
-the east end beside the result pins. No pin is on the south edge.
+pins, the eight banks in four pairs along the north edge, one pair over each quarter of the
+core, the crossbar and scheduler in the middle, the register block by the north pins, and the
+selector, CRC checker and result queue at the east end beside the result pins. No pin is on the south edge.
 
 With four decoders the same rules give an outline of about 44,700 um\ :sup:`2`
 (267 x 167 um) and partitions of about 64 x 154 um. The floorplan, the scan ports and the list of
