@@ -112,6 +112,12 @@ signoff:
 routed_image = QT_QPA_PLATFORM=offscreen IMAGE_DB=$(1) IMAGE_PNG=$(2) IMAGE_WIDTH=$(3) \
 	openroad -gui -no_splash -threads 2 flow/common/routed_image.tcl -exit
 
+# Release tables from the last make signoff in build/ (RELEASE_RUN names that run)
+RELEASE_RUN ?= make signoff in build/
+.PHONY: release-notes
+release-notes:
+	python3 scripts/release_notes.py --run "$(RELEASE_RUN)" --out doc/generated/release_status.rst
+
 .PHONY: images
 images:
 	$(call routed_image,$(VITERBI_BUILD)/results/6_final.odb,$(VITERBI_BUILD)/reports/6_final.png,400)

@@ -1,0 +1,152 @@
+#!/usr/bin/env python3
+"""Release status tables from one make signoff run"""
+
+import argparse
+import json
+import pathlib
+import sys
+
+LEVELS = ["viterbi_decoder", "hsscch_detector"]
+
+
+def fail(message):
+    print(f"release notes: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+def read_steps(path):
+    if not path.is_file():
+        fail(f"no step list {path}")
+    steps = []
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        result, _, name = line.partition("  ")
+        if result not in ("pass", "FAIL") or not name.strip():
+            fail(f"{path}:{number}: unparsed line '{line}'")
+        steps.append((name.strip(), result))
+    if not steps:
+        fail(f"{path} lists no step")
+    return steps
+
+
+def read_report(build, level):
+    path = build / "signoff" / level / "report.json"
+    if not path.is_file():
+        fail(f"no sign-off report {path}")
+    try:
+        report = json.loads(path.read_text())
+    except json.JSONDecodeError as error:
+        fail(f"{path}: {error}")
+    for key in ("verdict", "figures", "checks", "inputs", "release", "version"):
+        if key not in report:
+            fail(f"{path} has no '{key}'")
+    return report
+
+
+def read_pending(path):
+    if not path.is_file():
+        fail(f"no pending list {path}")
+    rows = []
+    for line in path.read_text().splitlines():
+        if not line.strip() or line.startswith("#"):
+            continue
+        name, _, reason = line.partition(" ")
+        rows.append((name, reason.strip()))
+    return rows
+
+
+def figure(report, name, scale=1.0, digits=1, unit=""):
+    value = report["figures"].get(name)
+    if value is None:
+        return "not measured"
+    return f"{value * scale:+.{digits}f}{unit}" if "slack" in name else f"{value * scale:.{digits}f}{unit}"
+
+
+def table(header, rows):
+    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
+    rule = " ".join("=" * width for width in widths)
+    lines = [rule, " ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    for row in rows:
+        lines.append(" ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return "\n".join(lines)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", default="build", type=pathlib.Path)
+    parser.add_argument("--pending", default="signoff/pending", type=pathlib.Path)
+    parser.add_argument("--run", required=True, help="the run that built the folder, as the tables name it")
+    parser.add_argument("--out", required=True, type=pathlib.Path)
+    args = parser.parse_args()
+
+    steps = read_steps(args.build / "signoff" / "make_signoff.txt")
+    reports = {level: read_report(args.build, level) for level in LEVELS}
+    pending = read_pending(args.pending)
+
+    # Verdicts and main figures of each level
+    rows = []
+    for level, report in reports.items():
+        statuses = [check["status"] for check in report["checks"].values()]
+        rows.append([
+            f"``{level}``",
+            f"SIGNOFF {report['verdict']}",
+            "yes" if report["release"] else "no",
+            str(statuses.count("pass")),
+            str(statuses.count("n/a")),
+            str(len(statuses) - statuses.count("pass") - statuses.count("n/a")),
+        ])
+    verdicts = table(["level", "verdict", "release bars", "passed", "n/a", "other"], rows)
+
+    names = [
+        ("setup slack at SS, func (ps)", "setup_slack_func_SS_ns", 1000.0, 1, ""),
+        ("hold slack at FF, func (ps)", "hold_slack_func_FF_ns", 1000.0, 1, ""),
+        ("hold slack at SS, func (ps)", "hold_slack_func_SS_ns", 1000.0, 1, ""),
+        ("setup slack at SS, shift (ps)", "setup_slack_shift_SS_ns", 1000.0, 1, ""),
+        ("static IR drop, worst rail (%)", "ir_drop_pct", 1.0, 2, ""),
+        ("power at TT on the workload (mW)", "power_mw", 1.0, 2, ""),
+        ("die area (um2)", "die_area_um2", 1.0, 1, ""),
+        ("standard-cell area (um2)", "cell_area_um2", 1.0, 1, ""),
+        ("placed cells", "placed_cells", 1.0, 0, ""),
+        ("router violations", "router_violations", 1.0, 0, ""),
+        ("DRC violations", "drc_violations", 1.0, 0, ""),
+    ]
+    rows = [[label] + [figure(reports[level], name, scale, digits, unit) for level in LEVELS]
+            for label, name, scale, digits, unit in names]
+    figures = table(["figure"] + [f"``{level}``" for level in LEVELS], rows)
+
+    # Layout files that the verdicts judged
+    layouts = {}
+    for report in reports.values():
+        for path, digest in report["inputs"].items():
+            if path.endswith((".gds", ".odb")):
+                if layouts.setdefault(path, digest) != digest:
+                    fail(f"the two sign-off runs read different versions of {path}")
+    files = table(["file", "sha256, first 16 digits"],
+                  [[f"``{path}``", digest[:16]] for path, digest in sorted(layouts.items())])
+
+    steps_table = table(["make signoff step", "result"], [[name, result] for name, result in steps])
+    pending_table = table(["pending row", "reason"], pending) if pending else "No row is pending."
+
+    version = reports[LEVELS[0]]["version"]
+    text = f""".. Generated by scripts/release_notes.py from build/signoff/make_signoff.txt,
+.. build/signoff/LEVEL/report.json and signoff/pending. Do not edit.
+
+The tables below come from {args.run}, read by ``signoff`` {version}.
+
+{verdicts}
+
+{figures}
+
+{steps_table}
+
+{files}
+
+{pending_table}
+"""
+    args.out.parent.mkdir(parents=True, exist_ok=True)
+    args.out.write_text(text)
+    print(f"release notes: {args.out} written, {len(steps)} steps, {len(pending)} pending rows")
+
+
+if __name__ == "__main__":
+    main()
