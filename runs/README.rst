@@ -330,6 +330,14 @@ the top's standard-cell area without macros.
      - n/a
      - 0
      - n/a
+   * - make_signoff.rst, empty build folder resumed at 053c8f0, partition
+     - partition final, SIGNOFF PASS (sign-off's figures)
+     - +10.2
+     - 0
+     - +12.2
+     - n/a
+     - 0
+     - 8,057
    * - mutants.rst
      - bench and mutants
      - n/a

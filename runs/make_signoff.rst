@@ -95,6 +95,61 @@ repeat routed clean and timed within 0.2 ps of the recorded round, so the rebuil
 expected to close as the recorded one did; that is shown only by running it, which the next
 ``make signoff`` from an empty folder does.
 
+The same folder, resumed at 053c8f0
+-----------------------------------
+
+The same command was started again in the same folder, with the clone at commit 46495f8 (the
+thread pin of the partition's ECO rounds) and the options ``SIGNOFF_TIMING_JOBS=2
+SIGNOFF_RECORD=--record``, alone on the machine. The stamps of the partition's stages through
+detailed routing matched, and those stages were skipped. At 05:57 the out-of-memory killer
+stopped the router of ECO round 2 again, because a whole ``signoff --release`` run of the
+partition had been started beside it in the main build folder. That attempt was stopped, and
+the command was started once more at 06:15 at commit 053c8f0, whose flow files equal those of
+46495f8 (later commits change documents and add ``make release-notes``). The machine ran nothing
+else beside it from then on. The partition's stages through detailed routing were skipped again
+on their stamps, so every partition stage of this run comes from one flow content, built in
+this folder from an empty ``build``.
+
+The partition's eco stage ran from 06:15 to 08:25, with each round at its pinned thread count:
+
+===== ============== ==================================== ======================================
+round nets routed    router violations by pass            after the round, extracted
+===== ============== ==================================== ======================================
+1     238            5,839  914  577  72  13  2  2  0     not timed (round 2 times it)
+2     20             700  73  55  5  5  0                 SS setup -12.7 ps, FF hold +11.9 ps
+3     16             862  145  86  10  5  5  0            SS setup +10.0 ps, FF hold +12.2 ps
+4     0              not run                              SS setup +10.2 ps, FF hold +12.2 ps
+5     0              not run (no change needed)           as round 4
+===== ============== ==================================== ======================================
+
+Rounds 1 and 2 gave the recorded figures again. Round 3 put the same 8 repeaters on the same 8
+nets and routed clean with other passes than the recorded round (846 first) and the repeat
+above (834 first). Unlike the recorded round, it left no slew miss, so round 4 placed no
+repeater (it swapped 2 cells to SLVT within its margin) and round 5 found nothing to repair.
+Fill, final, GDS and views followed by 08:30.
+
+The partition's whole sign-off in the same command (with ``--record``) read::
+
+    SIGNOFF PASS viterbi_decoder: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+============================== ========================= =========================
+figure                         this run                  recorded final partition
+============================== ========================= =========================
+setup at SS / TT / FF          +10.2 / +104.2 / +135.6   +10.0 / +103.0 / +135.5
+hold at FF / SS                +12.2 / +26.8             +12.0 / +26.7
+worst slew at SS               319.7 ps (limit 320)      317.5 ps
+static IR drop, VDD / VSS      0.64% / 0.69%             0.64% / 0.69%
+power at TT on the workload    24.06 mW                  24.06 mW
+placed cells                   35,504                    35,505
+router and DRC violations      0 / 0                     0 / 0
+============================== ========================= =========================
+
+Slacks are in ps. Figures at the RAM pins rest on the typical-only RAM models and are estimates.
+The partition's floorplan check, scan flush and four-state simulation passed in the same
+command. The worst slew pin (``u_path_metric_store/place4141/A``, 319.7 ps) is the one that
+the recorded round 5 mended by an SLVT driver. Here it lies 0.3 ps inside the limit, so no
+round repaired it.
+
 The top's part of make signoff
 ------------------------------
 

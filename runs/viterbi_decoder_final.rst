@@ -256,9 +256,12 @@ keyed again. Those stages' inputs changed only in ``route.mk`` (the round count)
 ECO's own scripts. ``make gds-viterbi_decoder views-viterbi_decoder`` then ran fill, final and
 GDS, and wrote the views of each corner in a session of its own.
 
-Rounds 3, 4 and 5 as adopted ran in folders of their own at 7, 6 and 6 threads, while the flow
-runs every stage at ``VITERBI_CORES`` (8 in ``make signoff``). A ``make signoff`` from an empty
-build folder (``runs/make_signoff.rst``) gave the recorded databases through round 2, and in
-round 3 its router read 832 violations after its first pass against the adopted round's 846. The
-final database recorded here is therefore not the one that the committed flow builds at 8
-threads from round 3 on, and that build's result is not known yet.
+Rounds 3, 4 and 5 as adopted ran in folders of their own at 7, 6 and 6 threads. The ECO script
+now pins each round to those counts (commit 46495f8), but the detailed route of an ECO round
+does not repeat from run to run even at one thread count. Round 3, run again on the recorded
+round-2 database, read 834 violations after its first pass against 846 and routed clean at the
+same +10.1 ps (``runs/make_signoff.rst``). The database recorded here therefore cannot be
+rebuilt exactly. The committed flow's own build, from an empty folder in ``make signoff`` at
+commit 053c8f0, reached SIGNOFF PASS with setup +10.2 ps at SS and hold +12.2 ps at FF, and
+its round 3 left no slew miss for rounds 4 and 5 (``runs/make_signoff.rst``, "The same folder,
+resumed at 053c8f0").
