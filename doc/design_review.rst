@@ -269,8 +269,9 @@ a case to be wrong, the row says so with its figure.
        and 172.3 ps of skew at SS. The bank RAMs' buffers sat behind long wires (clocks at
        416.8 to 511.7 ps), and ``u_decoder0``'s root buffer saw 171 ps of input slew. On the
        final top, built by the committed flow on the partition's final views, ``make
-       clock-tree`` in ``make signoff`` at commit 2715c6e gives 454.8 ps of insertion and
-       126.1 ps of skew at SS, and the partition alone 44.5 ps of skew against 20.
+       clock-tree`` in the ``make signoff`` from an empty build folder at commit 053c8f0 gives
+       450.6 ps of insertion and 122.7 ps of skew at SS, and the partition alone 44.5 ps of
+       skew against 20.
      - ``runs/hsscch_detector_route.rst``, ``runs/hsscch_detector_final.rst``,
        ``make clock-tree``
 

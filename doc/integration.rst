@@ -110,15 +110,15 @@ Liberty views of ``make views-hsscch_detector``:
    * - ``core_clk``, the top's registers, which hold every port
      - 460.1 to 503.5 ps, mean 473.3 ps
      - 271.8 to 303.7 ps, mean 280.5 ps
-     - SS 344.8 to 404.8 ps, mean 367.8 ps; FF 203.3 to 246.8 ps, mean 219.6 ps
+     - SS 332.5 to 405.9 ps, mean 358.3 ps; FF 193.9 to 250.9 ps, mean 213.4 ps
    * - ``core_clk``, bank RAMs
      - 495.7 to 558.8 ps
      - 292.5 to 355.7 ps
-     - SS 386.0 to 454.8 ps; FF 223.2 to 285.7 ps
+     - SS 383.0 to 450.6 ps; FF 223.1 to 284.9 ps
    * - ``core_clk``, every sink, the partitions' included
      - 407.7 to 558.8 ps
      - 249.3 to 355.7 ps
-     - SS 328.7 to 454.8 ps; FF 203.3 to 285.7 ps
+     - SS 327.9 to 450.6 ps; FF 193.9 to 284.9 ps
    * - ``core_clk``, Liberty view, rising edge (estimate)
      - 135.7 to 532.1 ps
      - 87.2 to 338.7 ps
@@ -131,8 +131,8 @@ Liberty views of ``make views-hsscch_detector``:
 The minimum of the ``core_clk`` view lies near the arrival at the partitions' clock pins (144.8
 to 158.8 ps at SS), behind which each partition adds its own tree. The project's targets are
 400 ps of insertion and 60 ps of skew over every sink, which the previous layout misses with
-558.8 ps and 151.1 ps at SS, and the final layout with 454.8 ps and 126.1 ps (``make clock-tree``
-in ``make signoff`` at commit 2715c6e, on the final top of ``runs/hsscch_detector_final.rst``).
+558.8 ps and 151.1 ps at SS, and the final layout with 450.6 ps and 122.7 ps (``make clock-tree``
+in the ``make signoff`` from an empty build folder at commit 053c8f0, ``runs/make_signoff.rst``).
 The hand-off views of the final layout were written, but their clock-tree figures were not read
 for this table. The Liberty rows give the views of the previous layout.
 

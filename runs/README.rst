@@ -338,6 +338,14 @@ the top's standard-cell area without macros.
      - n/a
      - 0
      - 8,057
+   * - make_signoff.rst, empty build folder at 053c8f0, top
+     - top final, SIGNOFF PASS (sign-off's figures, estimates)
+     - +85.3
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 2,515.2
    * - mutants.rst
      - bench and mutants
      - n/a
@@ -369,5 +377,5 @@ give the round's own extracted timing. The partition's final database is that of
 round. The top's final database is the one that the committed flow builds from the partition's
 final views, after its fourth ECO round (commit 2715c6e); the top built earlier on the
 partition's second-round views, whose fourth round was round 3's repair run again with a 40 um
-reach, is no longer the final one. The run from an empty build folder gives no figures until it
-ends; its record compares its stages with the recorded databases.
+reach, is no longer the final one. The run from an empty build folder at 053c8f0 gives sign-off's
+figures of both levels; its layouts replace the recorded ones as the final layouts.

@@ -1,8 +1,39 @@
 make signoff from an empty build folder
 =======================================
 
-What was run
-------------
+Result
+------
+
+``make signoff`` from an empty build folder ran to its end at commit 053c8f0 on 2026-12-27,
+after two earlier starts in the same folder whose finished stages it kept on their content
+stamps (sections below). Its status file reads::
+
+    pass  viterbi_decoder layout and views
+    pass  signoff viterbi_decoder
+    pass  floorplan viterbi_decoder
+    pass  scan flush viterbi_decoder
+    pass  four-state simulation viterbi_decoder
+    pass  hsscch_detector layout and views
+    pass  floorplan hsscch_detector
+    pass  scan flush hsscch_detector
+    pass  four-state simulation hsscch_detector
+    FAIL  clock trees
+    pass  flat timing
+    pass  signoff hsscch_detector
+    pass  targets
+
+    SIGNOFF PASS viterbi_decoder: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS hsscch_detector: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Both levels are signed off, and every project step passes but ``clock trees``, the one row of
+``signoff/pending``, so the command ends with status 2. The last start took 5 hours (06:15 to
+11:15 UTC, peak 18.7 GB in one process). ``runs/signoff.csv`` was renewed by its two sign-off
+runs (``SIGNOFF_RECORD=--record``), and ``doc/generated/pair_slack.rst``,
+``doc/generated/release_status.rst`` (``make release-notes``), ``doc/pin_order.rst`` and the
+layout pictures come from its build folder.
+
+What was run first
+------------------
 
 ``make signoff SIGNOFF_CORES=8`` at commit b2ba662, on a fresh clone of the repository whose
 ``build`` folder was empty, with HOME set to an empty folder. It started at 23:10 UTC on
@@ -150,8 +181,53 @@ command. The worst slew pin (``u_path_metric_store/place4141/A``, 319.7 ps) is t
 the recorded round 5 mended by an SLVT driver. Here it lies 0.3 ps inside the limit, so no
 round repaired it.
 
-The top's part of make signoff
-------------------------------
+The top in the same run
+-----------------------
+
+The top was built from synthesis on the partition's views of this run, beside the partition's
+sign-off and netlist checks, from 08:31 to 10:41 UTC. Its detailed route was clean after its
+eighth pass (violations by pass 9,059  1,973  1,618  133  37  11  11  0). The eco stage ran its
+four rounds in one stage:
+
+===== ============================================ ============= ===============================
+round changes                                      nets routed   after the round, SS (flow's)
+===== ============================================ ============= ===============================
+1     82 buffers on the far loads of 56 nets,      672           setup +79.6 ps, hold +28.1 ps
+      repair
+2     30 buffers on the far loads of 22 nets       174           setup +79.6 ps, hold +28.2 ps
+3     19 changes on 10 nets over the slew limit    117           setup +79.1 ps, hold +27.6 ps
+4     no register clock pin over 60 ps, no slew    2             setup +79.1 ps, hold +27.6 ps
+      or capacitance miss left
+===== ============================================ ============= ===============================
+
+Its sign-off and the project's checks then ran side by side. The figures, against those of the
+top recorded in ``runs/hsscch_detector_final.rst`` (built the same way on the recorded
+partition's views):
+
+=================================== ======================== ========================
+figure                              this run                 recorded top
+=================================== ======================== ========================
+setup at SS (sign-off)              +85.3 ps                 +95.4 ps
+hold at FF / SS (sign-off)          +3.7 / +24.6 ps          +9.6 / +31.7 ps
+flat timing, setup SS / hold FF     +10.2 / +9.0 ps          +10.0 / +9.6 ps
+request slack of the 24 pairs       +287.6 to +497.3 ps      +230.7 to +477.7 ps
+return slack of the 24 pairs        +314.5 to +655.7 ps      +265.9 to +660.2 ps
+static IR drop, VDD / VSS           1.29% / 1.51%            1.29% / 1.51%
+IR sum with the partition           1.935% / 2.195%          1.935% / 2.195%
+power at TT on the workload         99.16 mW                 99.19 mW
+standard-cell area                  2,515.2 um2              2,531.8 um2
+SLVT share, all levels              6.89%                    6.88%
+whole-design clock tree at SS       450.6 ps, skew 122.7 ps  454.8 ps, skew 126.1 ps
+=================================== ======================== ========================
+
+The top's sign-off times it with the partition as its timing view, so its slacks are
+estimates, and slacks at the RAM pins rest on typical-only RAM models. Flat timing reads both
+netlists with their extracted wires. After the command, ``make pin-order`` (pins unchanged but
+for the commit in the header), ``make images``, ``make handoff-gather`` and
+``make bank-access-gates`` (4 cycles on all 24 pairs) ran on the same build folder and passed.
+
+The top's part of make signoff, before the run
+----------------------------------------------
 
 The top that this run would build (from synthesis on the partition's final views) was built on
 its own beside it, from the partition's recorded final build, at 8 threads as in make signoff

@@ -1,0 +1,90 @@
+Release 1.0
+===========
+
+Release 1.0 of the HS-SCCH multi-code blind detector is the commit that brings this document.
+It holds the RTL, the testbenches, the constraints, the flow and the sign-off configurations of
+the top level ``hsscch_detector`` and of its hardened partition ``viterbi_decoder``
+(``DECODERS`` = 3, 14 SRAM macros), and it builds both layouts to GDS and their hand-off views
+from a clean checkout. Its RTL, constraints, flow scripts and settings are those of commit
+053c8f0, at which the release run below was made. The later commits change documents and run
+records, and add ``make release-notes``.
+
+The release run
+---------------
+
+The release run is ``make signoff SIGNOFF_CORES=8 SIGNOFF_TIMING_JOBS=2 SIGNOFF_RECORD=--record``
+on a clone of the repository whose ``build`` folder was empty, with an empty HOME, on a machine
+of 15 cores and 47 GB (``runs/make_signoff.rst``). It was started three times in the same
+folder:
+
+============ ============= ===================================================================
+start        commit        what it built
+============ ============= ===================================================================
+2026-12-26   b2ba662       the partition from synthesis through detailed routing, then stopped
+                           in ECO round 3 (out of memory, with another run beside it)
+2026-12-27   46495f8       nothing kept, stopped in ECO round 2 (out of memory, with another
+                           run beside it)
+2026-12-27   053c8f0       the partition's ECO rounds, fill, GDS and views, the whole top,
+                           both sign-off runs and every project check, 06:15 to 11:15 UTC
+============ ============= ===================================================================
+
+Each stage runs again when the content of its inputs changes. The partition's stages through
+detailed routing have the same inputs at the three commits, so the last start kept them on
+their stamps, and every stage of both levels was built in that folder by the committed flow.
+
+You can repeat the run with the same command on a clean checkout. It takes about 10 hours on
+this machine, and the partition's ECO routers need about 16 GB each, so run nothing large
+beside it. The detailed routes of the ECO rounds do not repeat exactly from run to run, so a
+repeat gives layouts that differ in detail from these.
+
+Verdicts and figures
+--------------------
+
+Both levels are signed off. The partition's whole sign-off run ends ``SIGNOFF PASS
+viterbi_decoder: 27 passed``, and the top's ``SIGNOFF PASS hsscch_detector: 29 passed``. Every
+project check passes except ``clock trees``, so the command ends with status 2 on that step.
+After the command, ``make bank-access-gates`` on the same netlists gave 4 cycles for all 24
+decoder-bank pairs (``doc/bank_access.rst``), and ``make handoff-gather`` found every hand-off
+file of both levels.
+
+The tables below are generated from the run's build folder by ``make release-notes``. Slacks
+at the RAM pins rest on the typical-only RAM models, and the top's slacks and power rest on the
+partition's timing view and the partition's own power run, so all of these are estimates. Flat
+timing of both netlists with their extracted wires gives setup +10.2 ps at SS and hold +9.0 ps
+at FF.
+
+.. include:: generated/release_status.rst
+
+What is open
+------------
+
+The whole-design clock trees miss the plan's targets (*Floorplan*, section Clock tree targets).
+At SS the insertion delay is 450.6 ps against 400 and the skew 122.7 ps against 60, and the
+partition's own skew is 44.5 ps against 20. The latest sinks are the eight bank RAMs, whose
+clock buffers sit behind long wires. The three changes tried (the partition's clock pin at the
+middle of its north edge, SLVT buffers in the partition's tree, a clock buffer of its own for
+each bank RAM) took the insertion from 558.8 ps to 450.6 ps and left the skew above 120 ps. The
+timing of every path passes with these trees, in sign-off and in flat timing. Closing the
+targets needs the top's tree built again, with the bank clock buffers fed from a balanced
+spine, and the partition's tree built again for its own skew. The row stands in
+``signoff/pending``.
+
+What was not run or not judged
+------------------------------
+
+- ``signoff run --release`` was not run on the released layouts.
+- The kit has no antenna rules, so the antenna check has nothing to judge at either level.
+- The DRC deck ran on the windows that ``signoff`` draws (36 of 126 in the partition, 92 of 459
+  at the top), and not on the others.
+- The kit has no LVS deck. The GDS's metal and vias were traced to the cells' pins, and no
+  device was extracted. At the top the partition is traced to its pins and not inside, and the
+  RAMs are black boxes in DRC and LVS, taken as their LEF pins.
+- One set of RC rules serves the slow and the fast corner.
+- Power and IR drop use activity from a simulation without cell delays (no glitch power), the
+  RAMs' power as the statement of work gives it, and ideal supplies at the pins.
+- Equivalence and the netlist comparison hold ``scan_en`` at 0 and leave the scan outputs out.
+  The scan chains are checked by the project's flush simulation instead.
+- The crossing check does not search shift mode, and ``core_rst_n`` is listed with a reason.
+- Mutants in the release run: the partition caught 28 of 30 (one more proved equivalent) and
+  19 of 20 control mutants, and the top 29 of 30 (one more proved equivalent) and 15 of 20,
+  all above their bars. The survivors stand with their arguments in ``runs/mutants.rst``.

@@ -11,45 +11,29 @@ survivor RAMs (14 SRAM macros in all).
 
 ![Routed top level: three decoder partitions along the south edge, the banks in pairs along the north edge, the top logic in the band between](runs/hsscch_detector_routed.png)
 
-The design is **not signed off**, and release 1.0 has not been made, because `make signoff`
-has not yet run to its end from an empty build folder. The top's final GDS is built by the
-committed flow from the partition's final views. The partition's is built by its stages, with
-ECO rounds 3 to 5 adopted from runs in folders of their own at 7, 6 and 6 threads. `make signoff`
-at commit 2715c6e, run in a build folder whose layout stages were all current (record in
-`runs/hsscch_detector_final.rst`), gave:
+Both levels are **signed off**: `make signoff` from an empty build folder ran to its end at
+commit 053c8f0 and gave **SIGNOFF PASS** for the partition `viterbi_decoder` (27 checks) and for
+the top level `hsscch_detector` (29 checks). Every project check in the same command passes
+except `make clock-tree`: the whole-design clock trees miss the plan's insertion and skew
+targets, which is the one row of `signoff/pending`, so the command ends FAIL on that step.
+Release 1.0 is described in `doc/release.rst`. The record of the run is `runs/make_signoff.rst`.
 
-- **Partition `viterbi_decoder`** (ECO round 5): **SIGNOFF PASS**, 27 checks.
-  - Setup is +10.0 ps at SS and hold +12.0 ps at FF.
-  - The add-compare-select loop was closed by repeaters half way to long nets' far loads.
-  - The last slew miss was closed by an SLVT driver (`runs/viterbi_decoder_final.rst`).
-- **Top level `hsscch_detector`** (built from synthesis by the committed flow on the partition's
-  final views, ECO round 4): **SIGNOFF PASS**, 29 checks.
-  - Setup is +95.4 ps at SS and hold +9.6 ps at FF. Both are estimates, because the top is
-    timed with the partition as its timing view.
-  - IR drop is 1.51% at the worst rail, and there is no slew miss
-    (`runs/hsscch_detector_final.rst`).
-- **The project's own checks** in the same `make signoff`:
-  - Pass: floorplan and scan flush and four-state at both levels, flat timing (setup +10.0 ps
-    at SS, hold +9.6 ps at FF), and `make targets` (IR sum 1.94% and 2.20%). Gate-level bank
-    access (`make bank-access-gates`, run beside it) gives 4 cycles on all 24 pairs.
-  - `make clock-tree` fails. The whole-design clock trees miss the plan's targets: insertion
-    454.8 ps against 400, and skew 126.1 ps against 60 at SS. It is the one row in
-    `signoff/pending`, and `make signoff` ends FAIL on it.
+- **Partition** (five ECO rounds in one stage): setup +10.2 ps at SS, hold +12.2 ps at FF, no
+  slew, capacitance or fanout miss, IR drop 0.69% at the worst rail.
+- **Top** (built from synthesis on that partition's views, four ECO rounds): setup +85.3 ps at
+  SS and hold +3.7 ps at FF, estimates because the top is timed with the partition as its
+  timing view. IR drop 1.51% at the worst rail, no slew miss.
+- **Project checks**: floorplan, scan flush and four-state at both levels, flat timing (setup
+  +10.2 ps at SS, hold +9.0 ps at FF), and `make targets` (IR sums 1.94% and 2.20%, SLVT 6.89%)
+  pass. `make bank-access-gates` on the same netlists gives 4 cycles on all 24 pairs.
+- **Clock trees** (`make clock-tree`): insertion 450.6 ps against 400 and skew 122.7 ps against
+  60 at SS for the whole design, and 44.5 ps against 20 inside the partition.
 
-A `make signoff` from an empty build folder was started at commit b2ba662 and did not end
-(`runs/make_signoff.rst`). Its partition stages through ECO round 2 gave the same databases as
-the recorded ones. In round 3 the router read 832 violations after its first pass against the
-recorded round's 846, since the recorded rounds 3 to 5 ran at 7, 6 and 6 threads and `make
-signoff` runs at 8: the recorded partition is not what the committed flow builds, and whether
-that build closes is not known. The round-3 router was then stopped by the out-of-memory killer,
-with the recorded `make signoff` of the final layouts running beside it. The stage times add to
-about 10 hours on this machine, most of it in detailed routes and ECO reroutes (35 to 50 minutes
-each, however few nets change), which is more than one working session. Its stamps are kept by
-content, so the same command in the same folder starts again at the partition's ECO stage.
-
-The top recorded before this (built on the partition's views of its second ECO round, with its
-last round run by hand) is replaced: the committed flow run from the partition's final views
-failed sign-off on two slew pins and one clock pin, which the new fourth ECO round closes.
+The ECO rounds' detailed routes do not repeat from run to run, even at one thread count, so a
+rebuild gives layouts that differ in detail from these; the partition's round 3 has been seen
+to route clean in three runs, with its setup within 0.1 ps of each other (`runs/make_signoff.rst`). The
+layouts recorded before this run (`runs/viterbi_decoder_final.rst`,
+`runs/hsscch_detector_final.rst`) also passed sign-off and are replaced by the run's.
 
 The RTL was frozen at commit baae1ca. The later RTL changes are two simulation-only assertion
 guards and four copies of the path metric store's read-select register (commit ac79a91). Each
@@ -63,44 +47,42 @@ timing views, are estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 800 MHz (1.25 ns), slack >= 0 | partition +10.0 ps (sign-off, final GDS); top +95.4 ps (sign-off, with the partition as its timing view, estimate); flat timing of both levels +10.0 ps, every decoder-bank path at least +230.7 ps | `runs/viterbi_decoder_final.rst` (5fc607b), `runs/hsscch_detector_final.rst` (2715c6e), `make signoff` |
-| hold at SS and FF | slack >= 0 | partition +12.0 ps at FF, +26.7 ps at SS; top +9.6 ps at FF, +31.7 ps at SS (sign-off); flat timing +9.6 ps at FF | same |
+| core clock, setup at SS with 5% OCV | 800 MHz (1.25 ns), slack >= 0 | partition +10.2 ps (sign-off); top +85.3 ps (sign-off, with the partition as its timing view, estimate); flat timing of both levels +10.2 ps, every decoder-bank path at least +287.6 ps | `make signoff` at 053c8f0, `runs/make_signoff.rst` |
+| hold at SS and FF | slack >= 0 | partition +12.2 ps at FF, +26.8 ps at SS; top +3.7 ps at FF, +24.6 ps at SS (sign-off, estimate); flat timing +9.0 ps at FF | `make signoff` at 053c8f0, `runs/make_signoff.rst` |
 | part-1 decision | at most 1,024 cycles | 808 cycles | top testbench, `+test=workload`, `runs/mutants.rst` |
-| bank access, every decoder-bank pair | at most 4 cycles | 4 cycles for all 24 pairs on the RTL and on the final netlists of both levels; 5 on bank 7 with one extra return stage | `make bank-access`, `make bank-access-gates`, `make bank-access-late`, `doc/bank_access.rst`, f480b8f |
-| request and return slack at SS, every pair | reported | request +230.7 to +477.7 ps, return +265.9 to +660.2 ps (flat timing of both final layouts) | `doc/bank_access.rst`, `make signoff` at 2715c6e |
+| bank access, every decoder-bank pair | at most 4 cycles | 4 cycles for all 24 pairs on the RTL and on the netlists of both levels built by `make signoff` at 053c8f0; 5 on bank 7 with one extra return stage | `make bank-access`, `make bank-access-gates`, `make bank-access-late`, `doc/bank_access.rst` |
+| request and return slack at SS, every pair | reported | request +287.6 to +497.3 ps, return +314.5 to +655.7 ps (flat timing of both levels) | `doc/bank_access.rst`, `make signoff` at 053c8f0, `runs/make_signoff.rst` |
 | placed cells | about 52,000 | about 121,000: the corrected size is in `doc/plan.rst` | `doc/plan.rst`, section Corrected size |
 | SRAM macros | 14 | 14 (6 fakeram7_64x256, 8 fakeram7_64x21) | |
 | outline | 1.6:1, long side east-west, 56% at RTL freeze | 266.868 x 166.860 um, 44,529.6 um2, 55.98% (frozen) | `doc/plan.rst`, section RTL freeze |
 | partition placed utilization | at most 70% (floorplan check) | 68.9% (86.40 x 134.19 um, 63.9% at the floorplan) | `scripts/check_floorplan.py`, `runs/viterbi_decoder_final.rst` |
-| SLVT share | at most 32% of all cells | 6.88% of all cells (partition 2,873 of 35,505, swap budget 12%; top 0) | `make targets` |
+| SLVT share | at most 32% of all cells | 6.89% of all cells (partition 2,874 of 35,504, swap budget 12%; top 0 of 18,556) | `make targets` in `make signoff` at 053c8f0 |
 | pins | soft bits west, result east, register port and strobe north | as specified; partition ports on its north edge, clock pin in its middle | `scripts/check_floorplan.py`, `doc/pin_order.rst` |
-| routing | signals M2 to M7, M8 and M9 for power | 0 violations and 0 shorts at both levels; DRC deck 0 violations at both levels, on the windows that `signoff` draws (92 of 459 at the top, 36 of 117 in the partition); LVS clean at both levels | `runs/viterbi_decoder_final.rst`, `runs/hsscch_detector_final.rst` |
-| static IR drop | 3% per rail (2% top, 1% partition) | partition 0.64% VDD, 0.69% VSS; top 1.29% VDD, 1.51% VSS (sign-off); sum 1.94% VDD, 2.20% VSS (`make targets`) | `make signoff` at 2715c6e |
-| scan | 16 chains, each flushes in shift | partition: 4 chains flush on the final netlist; top: 16 chains flush on the final netlists | `make scan-flush-viterbi_decoder`, `make scan-flush-hsscch_detector` |
-| reset | no control output unknown after reset | none unknown on the final netlists of both levels | `make four-state-viterbi_decoder`, `make four-state-hsscch_detector` |
-| clock trees | insertion 400 ps, skew 60 ps (whole), partition skew 20 ps (plan) | whole design at SS: insertion 454.8 ps, skew 126.1 ps; partition alone 269.9 ps insertion, 44.5 ps skew | `make clock-tree` in `make signoff` at 2715c6e |
-| electrical | slew at most 320 ps, capacitance within Liberty | no slew, capacitance or fanout miss at either level (sign-off) | `runs/viterbi_decoder_final.rst`, `runs/hsscch_detector_final.rst` |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top SIGNOFF PASS; both from whole recorded runs in `make signoff` at 2715c6e on the final layouts, not from an empty build folder | `runs/signoff.csv`, `runs/make_signoff.rst` |
+| routing | signals M2 to M7, M8 and M9 for power | 0 violations and 0 shorts at both levels; DRC deck 0 violations at both levels, on the windows that `signoff` draws; LVS clean at both levels (metal and vias traced, the kit has no device deck) | `make signoff` at 053c8f0, `runs/make_signoff.rst` |
+| static IR drop | 3% per rail (2% top, 1% partition) | partition 0.64% VDD, 0.69% VSS; top 1.29% VDD, 1.51% VSS (sign-off); sum 1.94% VDD, 2.20% VSS (`make targets`) | `make signoff` at 053c8f0, `runs/make_signoff.rst` |
+| scan | 16 chains, each flushes in shift | partition: 4 chains flush on its netlist; top: 16 chains flush on the netlists of both levels | `make scan-flush-viterbi_decoder`, `make scan-flush-hsscch_detector` in `make signoff` at 053c8f0, `runs/make_signoff.rst` |
+| reset | no control output unknown after reset | none unknown on the netlists of both levels | `make four-state-viterbi_decoder`, `make four-state-hsscch_detector` in `make signoff` at 053c8f0, `runs/make_signoff.rst` |
+| clock trees | insertion 400 ps, skew 60 ps (whole), partition skew 20 ps (plan) | missed: whole design at SS insertion 450.6 ps, skew 122.7 ps; partition alone 270.0 ps insertion, 44.5 ps skew (`signoff/pending`) | `make clock-tree` in `make signoff` at 053c8f0, `runs/make_signoff.rst` |
+| electrical | slew at most 320 ps, capacitance within Liberty | no slew, capacitance or fanout miss at either level (sign-off); worst partition slew 319.7 ps at SS | `make signoff` at 053c8f0, `runs/make_signoff.rst` |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (27 checks); top SIGNOFF PASS (29 checks); whole recorded runs in one `make signoff` from an empty build folder | `make signoff` at 053c8f0, `runs/make_signoff.rst`, `runs/signoff.csv` |
 
 ## What is closed and what is open
 
 Closed:
 - the specification, the reference model and its cases, and the RTL of both levels;
 - the testbenches: every run passes on the RTL, and the mutants are above their bars;
-- the four-cycle bank access on the whole design, on the RTL and on the final netlists;
+- the four-cycle bank access on the whole design, on the RTL and on the netlists;
 - the constraints of both modes;
-- whole recorded `signoff` runs of both levels' final layouts, in `make signoff` at 2715c6e;
-- the project's flat-timing, scan, four-state and target checks;
-- the pin order and the integration notes.
+- `make signoff` from an empty build folder, with SIGNOFF PASS at both levels and the
+  project's floorplan, scan, four-state, flat-timing and target checks passing;
+- the pin order, the hand-off views and the integration notes, and release 1.0
+  (`doc/release.rst`).
 
 Open:
 - The whole-design clock trees miss the plan's insertion and skew targets (`make clock-tree`).
-  Closing them needs the top's clock tree built again, and the partition's for its own skew.
-- `make signoff` from an empty build folder to its end, and so release 1.0. Its partition
-  differs from the recorded one from ECO round 3 on (thread count), so its closure has to be
-  shown by that run.
-- The top's fourth ECO round ran by the stage's own command on the third round's database, and
-  its stamp was written from its inputs; a clean run makes all four rounds in one stage.
+  Closing them needs the top's clock tree built again, with the bank clock buffers fed from a
+  balanced spine, and the partition's tree built again for its own skew.
+- `signoff run --release` has not been run on the released layouts.
 
 ## Using the repository
 
@@ -111,7 +93,7 @@ Icarus Verilog, KLayout and Python 3. The project's sign-off is the installed co
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test and case replay, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the crossbar unit bench, the decoder flow through detailed placement with its placed-database gate (constraints that match nothing, unconstrained endpoints, illegal macros, unconnected supply pins), its floorplan check and early sign-off, and the top's synthesis with its early sign-off. Each step leaves its result, and the closing line counts them. At commit 45a9074 it ended `ci: 6 passed, 0 failed` after about 23 minutes on this machine, from a clean checkout with an empty HOME; the later commits change only documents |
+| `make ci` | the test command: model self-test and case replay, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the crossbar unit bench, the decoder flow through detailed placement with its placed-database gate (constraints that match nothing, unconstrained endpoints, illegal macros, unconnected supply pins), its floorplan check and early sign-off, and the top's synthesis with its early sign-off. Each step leaves its result, and the closing line counts them. At commit 45a9074 it ended `ci: 6 passed, 0 failed` after about 23 minutes on this machine, from a clean checkout with an empty HOME; the later commits change documents, the partition's ECO script (not run in CI) and add `make release-notes` |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make bench` | both levels' testbenches through `signoff`, and the crossbar unit bench |
 | `make place-viterbi_decoder` | the partition from RTL through detailed placement |
@@ -120,6 +102,7 @@ Icarus Verilog, KLayout and Python 3. The project's sign-off is the installed co
 | `make views-hsscch_detector` | the top to GDS and its abstract and timing views in `build/handoff/hsscch_detector` |
 | `make handoff` | both levels to GDS and their hand-off views in `build/handoff/LEVEL` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode), checked for missing or foreign files |
 | `make pin-order` | `doc/pin_order.rst` from the top's final layout |
+| `make release-notes` | `doc/generated/release_status.rst`: verdicts, main figures, steps, judged layout files and pending rows of the last `make signoff` in `build/` (`RELEASE_RUN` names that run) |
 | `make bank-access`, `make bank-access-gates`, `make bank-access-late` | the four-cycle bank access measured on the whole design, on RTL and netlists, and shown failing on a copy with one extra return stage |
 | `make signoff` | every level to GDS, `signoff` at each level, then the project's checks: floorplan, targets, scan flush, four-state, clock trees, flat timing. Steps that share no input run side by side, and each leaves a line in `build/signoff/make_signoff.txt`; `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` |
 | `make eco-check-hsscch_detector` | the top's repaired routed database against the limits that its last ECO round enforces (slew, capacitance, register clock pins over 60 ps at SS); `ECO_CHECK_BUILD=DIR` judges another build folder, and it failed on the third round's database (`runs/hsscch_detector_final.rst`) |
@@ -137,6 +120,7 @@ content of its inputs changes. `build/` may be a link to a cache folder.
 - `doc/bank_access.rst`: access latency and request and return slack of every decoder-bank pair.
 - `doc/integration.rst`: notes for the chip team that places the block.
 - `doc/pin_order.rst`: every top-level pin in edge order (generated).
+- `doc/release.rst`: release 1.0, the run that built it and what it leaves open.
 - `runs/`: the table of runs and a record of each run that decided something; `runs/signoff_first_pass.rst` gives the verdicts of the first whole sign-off runs.
 
 ## Layout of the repository
