@@ -125,9 +125,11 @@ routed_image = QT_QPA_PLATFORM=offscreen IMAGE_DB=$(1) IMAGE_PNG=$(2) IMAGE_WIDT
 
 # Release tables from the last make signoff in build/ (RELEASE_RUN names that run)
 RELEASE_RUN ?= make signoff in build/
+# make clock-tree's reports, if another run than make signoff's wrote them
+RELEASE_TIMING ?= build/timing
 .PHONY: release-notes
 release-notes:
-	python3 scripts/release_notes.py --run "$(RELEASE_RUN)" --out doc/generated/release_status.rst
+	python3 scripts/release_notes.py --run "$(RELEASE_RUN)" --timing $(RELEASE_TIMING) --out doc/generated/release_status.rst
 
 .PHONY: images
 images:

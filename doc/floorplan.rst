@@ -778,7 +778,7 @@ worst slew on a clock pin           80 ps            80 ps                 80 ps
 =================================== ================ ===================== ==================
 
 At FF the same figures apply scaled by the ratio of the corners' arrivals (about 0.63), and
-``make clock-tree`` judges skew and insertion at SS and FF. The partition's stage figures are
+``make clock-tree`` judges skew and insertion at SS, TT and FF. The partition's stage figures are
 those of its section Clock tree, with 270 ps of insertion on the final layout, measured alone.
 
 The bank RAMs move from 383.0 to 450.6 ps in release 1.0 to about M - 10 ps. Paths into the banks
@@ -804,7 +804,8 @@ Clock tree targets
 ~~~~~~~~~~~~~~~~~~
 
 ``make clock-tree`` measures both trees on the final netlists with their extracted parasitics,
-in ``func`` and ``shift`` and at SS and FF, one sta session each (``scripts/clock_tree.tcl``).
+in ``func`` and ``shift`` and at SS, TT and FF, one sta session each (``scripts/clock_tree.tcl``).
+The release runs of 1.0.1 and 1.1 were started before TT was added and report SS and FF.
 It walks ``core_clk`` from the port through the buffers, the clock gates and the partitions'
 clock pins, so the whole design's figures count every copy's registers and RAMs at the top's
 arrival plus the copy's own. It fails when one of these targets is missed:
@@ -821,9 +822,11 @@ insertion delay of the decoder alone        270 ps    section Clock budget: 400 
 skew over all sinks of the whole design     60 ps     every sink within 30 ps of the mean
 =========================================== ========= ==================================================
 
-It also reports the worst slew at every pin of the tree, buffers, gates and clock pins, with
-its margin to the Liberty limit (320 ps for cells, 227 ps for the RAM clock pins). The
-constraints set no limit on clock-path slew, so the slew is reported and does not fail the run.
+It also reports the slew at every pin of the tree with its margin to the Liberty limit (320 ps
+for cells, 227 ps for the RAM clock pins), and the worst slew at each kind of pin: the cells
+behind the partition's clock pin (in each copy at the top), buffers and inverters, clock gates,
+RAM clock pins and register clock pins. It fails on any pin over the plan's bound, 60 ps in the
+partition and 80 ps at the top (section Clock budget), at every corner.
 
 Placed results
 --------------

@@ -245,6 +245,72 @@ set worst_slew [lindex $slews 0 0]
 puts $report ""
 puts $report [format "Clock-path slew at %d pins: worst %.1f ps, least margin to Liberty max_transition %s ps, %d pins without a limit" \
   [llength $slews] $worst_slew [expr {$worst_margin eq "none" ? "none" : [format %.1f $worst_margin]}] $unchecked]
+# Worst slew by kind of pin
+# The partition's clock pin is judged at the cells that its net drives inside the partition, in
+# each copy at the top.
+set port_loads [dict create]
+if {$level eq "viterbi_decoder"} {
+  set port_nets [list $root]
+} else {
+  set port_nets {}
+  foreach decoder $decoders {
+    set inside [get_nets -quiet $decoder/core_clk]
+    if {![llength $inside]} {
+      fail "no net inside $decoder/core_clk"
+    }
+    lappend port_nets $inside
+  }
+}
+foreach net $port_nets {
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    dict set port_loads [get_full_name $load] 1
+  }
+}
+if {![dict size $port_loads]} {
+  fail "no load on the partition's clock pin"
+}
+proc pin_kind {name cell} {
+  global port_loads
+  if {[dict exists $port_loads $name]} {
+    return "partition clock pin"
+  }
+  if {[string match fakeram* $cell]} {
+    return "RAM clock pins"
+  }
+  if {[string match ICG* $cell]} {
+    return "clock gates"
+  }
+  if {[regexp {^(BUF|INV|CKINV|HB)} $cell]} {
+    return "buffers and inverters"
+  }
+  if {[regexp {^(DFF|SDF|DLL|DHL|ASYNC)} $cell]} {
+    return "register clock pins"
+  }
+  return "other"
+}
+set kinds [dict create]
+foreach entry $slews {
+  lassign $entry slew limit margin name cell
+  set kind [pin_kind $name $cell]
+  if {$kind eq "other"} {
+    fail "clock-path pin $name of $cell is of no known kind"
+  }
+  if {![dict exists $kinds $kind]} {
+    dict set kinds $kind [list 0 $slew $name]
+  }
+  dict set kinds $kind [lreplace [dict get $kinds $kind] 0 0 [expr {[lindex [dict get $kinds $kind] 0] + 1}]]
+}
+puts $report ""
+puts $report [format "%-24s %6s %9s  %s" "kind of pin" pins "worst ps" "at"]
+foreach kind {"partition clock pin" "buffers and inverters" "clock gates" "RAM clock pins" "register clock pins"} {
+  if {[dict exists $kinds $kind]} {
+    lassign [dict get $kinds $kind] count worst name
+    puts $report [format "%-24s %6d %9.1f  %s" $kind $count $worst $name]
+  } else {
+    puts $report [format "%-24s %6d %9s  %s" $kind 0 none -]
+  }
+}
+
 puts $report ""
 puts $report [format "%8s %8s %8s  %-24s %s" "slew ps" "limit" "margin" cell pin]
 foreach entry $slews {

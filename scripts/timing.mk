@@ -14,10 +14,14 @@ TIMING_OUT ?= build/timing
 TIMING_LEVELS ?= viterbi_decoder hsscch_detector
 TIMING_MODES ?= func shift
 TIMING_CORNERS ?= slow fast
+# The clock trees are reported at the typical corner too, where sign-off holds clock slew
+CLOCK_TREE_CORNERS ?= slow typical fast
 TIMING_THREADS ?= 1
 
 TIMING_SESSIONS := $(foreach level,$(TIMING_LEVELS),\
 	$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(level).$(mode).$(corner))))
+CLOCK_TREE_SESSIONS := $(foreach level,$(TIMING_LEVELS),\
+	$(foreach mode,$(TIMING_MODES),$(foreach corner,$(CLOCK_TREE_CORNERS),$(level).$(mode).$(corner))))
 
 # One sta session a level, mode and corner; NAME.LEVEL.MODE.CORNER runs scripts/NAME.tcl
 timing_env = TIMING_LEVEL=$(1) TIMING_MODE=$(2) TIMING_CORNER=$(3) TIMING_OUT=$(TIMING_OUT) \
@@ -39,9 +43,9 @@ timing-session-%:
 		echo "timing: finished $*"; \
 		grep -h '^FAIL\|^PASS\|^clock tree: [a-z_]* \|^setup \|^hold ' $(TIMING_OUT)/$*.log | sed 's/^/  /'
 
-clock-tree: $(addprefix timing-session-clock_tree.,$(TIMING_SESSIONS))
-	@failed=$$(for session in $(TIMING_SESSIONS); do ls $(TIMING_OUT)/clock_tree.$$session.failed 2>/dev/null; done | wc -l); \
-		echo "clock-tree: $$failed of $(words $(TIMING_SESSIONS)) sessions failed"; test $$failed -eq 0
+clock-tree: $(addprefix timing-session-clock_tree.,$(CLOCK_TREE_SESSIONS))
+	@failed=$$(for session in $(CLOCK_TREE_SESSIONS); do ls $(TIMING_OUT)/clock_tree.$$session.failed 2>/dev/null; done | wc -l); \
+		echo "clock-tree: $$failed of $(words $(CLOCK_TREE_SESSIONS)) sessions failed"; test $$failed -eq 0
 
 flat-timing: $(addprefix timing-session-flat_timing.,$(TIMING_SESSIONS))
 	@failed=$$(for session in $(TIMING_SESSIONS); do ls $(TIMING_OUT)/flat_timing.$$session.failed 2>/dev/null; done | wc -l); \

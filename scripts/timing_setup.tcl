@@ -34,7 +34,7 @@ if {$level ni {viterbi_decoder hsscch_detector}} {
 if {$mode ni {func shift}} {
   fail "unknown mode $mode"
 }
-if {![dict exists {slow SS fast FF} $corner]} {
+if {![dict exists {slow SS typical TT fast FF} $corner]} {
   fail "unknown corner $corner"
 }
 puts "timing: $level, $mode mode, $corner corner"
@@ -42,7 +42,7 @@ puts "timing: $level, $mode mode, $corner corner"
 # Read the cells at the corner
 # The decoder maps to LVT and SLVT and the top to LVT, so both flavors are read at both levels.
 set library $::env(TIMING_LIBRARY)
-set tag [dict get {slow SS fast FF} $corner]
+set tag [dict get {slow SS typical TT fast FF} $corner]
 suppress_msg 1212
 foreach flavor {LVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE} {

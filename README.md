@@ -120,11 +120,11 @@ Icarus Verilog, KLayout and Python 3. The project's sign-off is the installed co
 | `make views-hsscch_detector` | the top to GDS and its abstract and timing views in `build/handoff/hsscch_detector` |
 | `make handoff` | both levels to GDS and their hand-off views in `build/handoff/LEVEL` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode), checked for missing or foreign files |
 | `make pin-order` | `doc/pin_order.rst` from the top's final layout |
-| `make release-notes` | `doc/generated/release_status.rst`: verdicts, main figures, steps, judged layout files and pending rows of the last `make signoff` in `build/` (`RELEASE_RUN` names that run) |
+| `make release-notes` | `doc/generated/release_status.rst`: verdicts, main figures, both clock trees (insertion, skew and worst slew by kind of pin, each mode at SS, TT and FF), steps, judged layout files and pending rows of the last `make signoff` in `build/` (`RELEASE_RUN` names that run, `RELEASE_TIMING` another folder of `make clock-tree` reports) |
 | `make bank-access`, `make bank-access-gates`, `make bank-access-late` | the four-cycle bank access measured on the whole design, on RTL and netlists, and shown failing on a copy with one extra return stage |
 | `make signoff` | every level to GDS, `signoff` at each level, then the project's checks: floorplan, targets, scan flush, four-state, clock trees, flat timing. Steps that share no input run side by side, and each leaves a line in `build/signoff/make_signoff.txt`; `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` |
 | `make eco-check-hsscch_detector` | the top's repaired routed database against the limits that its last ECO round enforces (slew, capacitance, register clock pins over 60 ps at SS); `ECO_CHECK_BUILD=DIR` judges another build folder, and it failed on the third round's database (`runs/hsscch_detector_final.rst`) |
-| `make targets`, `make scan-flush-LEVEL`, `make four-state-LEVEL`, `make clock-tree`, `make flat-timing` | the project's own checks on the final databases; `make targets-bad-inputs`, `make scan-flush-fault-LEVEL`, `make four-state-fault-LEVEL` and `make timing-bad-input` show each failing on a bad input |
+| `make targets`, `make scan-flush-LEVEL`, `make four-state-LEVEL`, `make clock-tree`, `make flat-timing` | the project's own checks on the final databases (`make clock-tree` in both modes at SS, TT and FF, with the worst slew at the partition's clock pin, buffers, clock gates, RAM and register clock pins); `make targets-bad-inputs`, `make scan-flush-fault-LEVEL`, `make four-state-fault-LEVEL` and `make timing-bad-input` show each failing on a bad input |
 
 Each flow stage saves a database under `build/LEVEL/results/` and runs again only when the
 content of its inputs changes. `build/` may be a link to a cache folder.
