@@ -904,7 +904,13 @@ violation once held the router for nine passes of up to 6 minutes each.
 
 The ECO stage first checks the routed top against the partition's final abstract
 (``abstract_check.py``) and bars any region that only the final abstract obstructs. It then
-repairs the routed database in four rounds, each on the extracted wires of the round before:
+repairs the routed database in four rounds, each on the extracted wires of the round before.
+Each round is a make step of its own (``eco_1-hsscch_detector`` to ``eco_4-hsscch_detector``)
+with its own content stamp, database (``5_3_eco_1.odb`` to ``5_3_eco_4.odb``), parasitics and
+reports, run in one openroad session after the previous round's session has exited, so a
+stopped run starts again at the round that failed. ``eco-hsscch_detector`` passes the last
+round's database on as ``5_3_eco.odb`` once its wires keep out of the final abstract's
+obstructions. Releases 1.0.1 and 1.1 ran the four rounds as one step.
 
 ========= ====================================================================================
 round     changes
