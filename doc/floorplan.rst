@@ -805,7 +805,7 @@ Clock tree targets
 
 ``make clock-tree`` measures both trees on the final netlists with their extracted parasitics,
 in ``func`` and ``shift`` and at SS, TT and FF, one sta session each (``scripts/clock_tree.tcl``).
-The release runs of 1.0.1 and 1.1 were started before TT was added and report SS and FF.
+Release 1.0.1's run reports SS and FF only.
 It walks ``core_clk`` from the port through the buffers, the clock gates and the partitions'
 clock pins, so the whole design's figures count every copy's registers and RAMs at the top's
 arrival plus the copy's own. It fails when one of these targets is missed:
@@ -910,7 +910,7 @@ with its own content stamp, database (``5_3_eco_1.odb`` to ``5_3_eco_4.odb``), p
 reports, run in one openroad session after the previous round's session has exited, so a
 stopped run starts again at the round that failed. ``eco-hsscch_detector`` passes the last
 round's database on as ``5_3_eco.odb`` once its wires keep out of the final abstract's
-obstructions. Releases 1.0.1 and 1.1 ran the four rounds as one step.
+obstructions. Release 1.0.1 ran the four rounds as one step.
 
 ========= ====================================================================================
 round     changes
