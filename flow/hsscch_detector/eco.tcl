@@ -138,7 +138,7 @@ if {!$::env(HSSCCH_ECO) || !$repair} {
   puts "eco: $changed nets to route again"
   global_route -end_incremental -allow_congestion
   connect_supplies
-  detailed_route -output_drc $build/reports/${tag}_drc.rpt \
+  eco_detailed_route $block 4 -output_drc $build/reports/${tag}_drc.rpt \
     -droute_end_iter $::env(HSSCCH_ROUTE_ITERATIONS) -drc_report_iter_step 5 -verbose 1
   reroute_violations $build/reports/${tag}_drc.rpt 8
   check_route_complete $build/reports/${tag}_antennas.txt

@@ -125,7 +125,7 @@ if {!$::env(VITERBI_ECO) || ($setup_ok && $hold_ok && $electrical == 0)} {
     global_route -end_incremental
     global_connect
     if {$changed > 0} {
-        detailed_route -output_drc $::env(REPORTS_DIR)/${tag}_drc.rpt \
+        eco_detailed_route $block 4 -output_drc $::env(REPORTS_DIR)/${tag}_drc.rpt \
             -droute_end_iter $::env(VITERBI_ROUTE_ITERATIONS) -drc_report_iter_step 5 -verbose 1
         reroute_violations $::env(REPORTS_DIR)/${tag}_drc.rpt 8
         check_route_report $::env(REPORTS_DIR)/${tag}_drc.rpt
