@@ -127,9 +127,11 @@ routed_image = QT_QPA_PLATFORM=offscreen IMAGE_DB=$(1) IMAGE_PNG=$(2) IMAGE_WIDT
 RELEASE_RUN ?= make signoff in build/
 # make clock-tree's reports, if another run than make signoff's wrote them
 RELEASE_TIMING ?= build/timing
+# The release that the tables describe
+RELEASE ?= next
 .PHONY: release-notes
 release-notes:
-	python3 scripts/release_notes.py --run "$(RELEASE_RUN)" --timing $(RELEASE_TIMING) --out doc/generated/release_status.rst
+	python3 scripts/release_notes.py --run "$(RELEASE_RUN)" --timing $(RELEASE_TIMING) --out doc/generated/release_$(RELEASE)_status.rst
 
 .PHONY: images
 images:

@@ -121,7 +121,7 @@ partition's timing view and the partition's own power run, so all of these are e
 timing of both netlists with their extracted wires gives setup +10.2 ps at SS and hold +9.0 ps
 at FF.
 
-.. include:: generated/release_status.rst
+.. include:: generated/release_1.0_status.rst
 
 What is open
 ~~~~~~~~~~~~

@@ -29,7 +29,7 @@ Both levels are signed off, and every project step passes but ``clock trees``, t
 ``signoff/pending``, so the command ends with status 2. The last start took 5 hours (06:15 to
 11:15 UTC, peak 18.7 GB in one process). ``runs/signoff.csv`` was renewed by its two sign-off
 runs (``SIGNOFF_RECORD=--record``), and ``doc/generated/pair_slack.rst``,
-``doc/generated/release_status.rst`` (``make release-notes``), ``doc/pin_order.rst`` and the
+``doc/generated/release_1.0_status.rst`` (``make release-notes``), ``doc/pin_order.rst`` and the
 layout pictures come from its build folder.
 
 What was run first

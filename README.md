@@ -120,7 +120,7 @@ Icarus Verilog, KLayout and Python 3. The project's sign-off is the installed co
 | `make views-hsscch_detector` | the top to GDS and its abstract and timing views in `build/handoff/hsscch_detector` |
 | `make handoff` | both levels to GDS and their hand-off views in `build/handoff/LEVEL` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode), checked for missing or foreign files |
 | `make pin-order` | `doc/pin_order.rst` from the top's final layout |
-| `make release-notes` | `doc/generated/release_status.rst`: verdicts, main figures, both clock trees (insertion, skew and worst slew by kind of pin, each mode at SS, TT and FF), steps, judged layout files and pending rows of the last `make signoff` in `build/` (`RELEASE_RUN` names that run, `RELEASE_TIMING` another folder of `make clock-tree` reports) |
+| `make release-notes RELEASE=X` | `doc/generated/release_X_status.rst`: verdicts, main figures, both clock trees (insertion, skew and worst slew by kind of pin, each mode at SS, TT and FF), steps, judged layout files and pending rows of the last `make signoff` in `build/` (`RELEASE_RUN` names that run, `RELEASE_TIMING` another folder of `make clock-tree` reports) |
 | `make bank-access`, `make bank-access-gates`, `make bank-access-late` | the four-cycle bank access measured on the whole design, on RTL and netlists, and shown failing on a copy with one extra return stage |
 | `make signoff` | every level to GDS, `signoff` at each level, then the project's checks: floorplan, targets, scan flush, four-state, clock trees, flat timing. Steps that share no input run side by side, and each leaves a line in `build/signoff/make_signoff.txt`; `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` |
 | `make eco-check-hsscch_detector` | the top's repaired routed database against the limits that its last ECO round enforces (slew, capacitance, register clock pins over 60 ps at SS); `ECO_CHECK_BUILD=DIR` judges another build folder, and it failed on the third round's database (`runs/hsscch_detector_final.rst`) |
