@@ -20,6 +20,13 @@ set input [expr {$round == 1 ? "5_2_route" : "5_3_eco_[expr {$round - 1}]"}]
 set tag 5_3_eco_$round
 puts "eco: round $round of $::env(VITERBI_ECO_ROUNDS) on $input"
 
+# The session that make starts runs the round's sessions (eco_round_sessions)
+set access_file $::env(RESULTS_DIR)/${tag}_access.txt
+if {![info exists ::env(ECO_ROUND_SESSION)]} {
+    eco_round_sessions [info script] $access_file 4 {}
+    exit
+}
+
 open_corners $corners $::env(RESULTS_DIR)/$input.odb $::env(SDC_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FASTROUTE_TCL)
@@ -125,7 +132,7 @@ if {!$::env(VITERBI_ECO) || ($setup_ok && $hold_ok && $electrical == 0)} {
     global_route -end_incremental
     global_connect
     if {$changed > 0} {
-        eco_detailed_route $block 4 -output_drc $::env(REPORTS_DIR)/${tag}_drc.rpt \
+        eco_detailed_route $block $access_file -output_drc $::env(REPORTS_DIR)/${tag}_drc.rpt \
             -droute_end_iter $::env(VITERBI_ROUTE_ITERATIONS) -drc_report_iter_step 5 -verbose 1
         reroute_violations $::env(REPORTS_DIR)/${tag}_drc.rpt 8
         check_route_report $::env(REPORTS_DIR)/${tag}_drc.rpt
