@@ -312,31 +312,114 @@ drivers were swapped (3 were already SLVT), no net was routed, and the round end
 It took 6.2 minutes with a peak of 2.6 GB. Whether sign-off's own extraction then reads the
 worst pin further from the limit than release 1.0's 319.7 ps was not run.
 
-Release 1.0.1 at 8a76941 (running)
-----------------------------------
+Release 1.0.1 (running)
+-----------------------
 
 ``make signoff SIGNOFF_CORES=8 SIGNOFF_TIMING_JOBS=2 SIGNOFF_RECORD=--record`` was started on a
 fresh clone at 8a76941, with an empty ``build`` folder and an empty HOME, at 15:55 UTC on
 2026-12-27. From 18:59 the release 1.1 run shared the machine with it (7 threads), so its stage
-times are longer than alone. The partition's stages by then, from
-``build/signoff/stage_usage.txt``'s source (``scripts/stage_usage.py``)::
+times are longer than alone. The partition's stages, from ``build/signoff/stage_usage.txt``'s
+source (``scripts/stage_usage.py``)::
 
-    started (UTC)         level            stage         wall (min)  peak (GB)  result
-    2026-12-27T15:55:23Z  viterbi_decoder  synth         2.4         0.4        ok
-    2026-12-27T15:58:59Z  viterbi_decoder  global_place  2.9         0.8        ok
-    2026-12-27T16:02:36Z  viterbi_decoder  cts           13.2        1.2        ok
-    2026-12-27T16:15:50Z  viterbi_decoder  global_route  32.9        2.0        ok
-    2026-12-27T16:48:45Z  viterbi_decoder  route         112.3       16.6       ok
-    2026-12-27T18:41:06Z  viterbi_decoder  eco_1         47.8        15.7       ok
-    2026-12-27T19:28:53Z  viterbi_decoder  eco_2         41.7        16.4       ok
-    2026-12-27T20:10:33Z  viterbi_decoder  eco_3         55.4        16.3       ok
+    started (UTC)         level            stage          wall (min)  peak (GB)  result
+    2026-12-27T15:55:23Z  viterbi_decoder  synth          2.4         0.4        ok
+    2026-12-27T15:58:59Z  viterbi_decoder  global_place   2.9         0.8        ok
+    2026-12-27T16:02:36Z  viterbi_decoder  cts            13.2        1.2        ok
+    2026-12-27T16:15:50Z  viterbi_decoder  global_route   32.9        2.0        ok
+    2026-12-27T16:48:45Z  viterbi_decoder  route          112.3       16.6       ok
+    2026-12-27T18:41:06Z  viterbi_decoder  eco_1          47.8        15.7       ok
+    2026-12-27T19:28:53Z  viterbi_decoder  eco_2          41.7        16.4       ok
+    2026-12-27T20:10:33Z  viterbi_decoder  eco_3          55.4        16.3       ok
+    2026-12-27T22:00:52Z  viterbi_decoder  eco_4          42.6        15.8       ok
+    2026-12-27T22:43:27Z  viterbi_decoder  eco_5          5.4         2.5        ok
+    2026-12-27T22:48:54Z  viterbi_decoder  fill           0.4         0.7        ok
+    2026-12-27T22:49:19Z  viterbi_decoder  final          2.9         1.5        ok
+    2026-12-27T22:52:30Z  viterbi_decoder  views_6_final  3.1         1.0        ok
 
 The stages from floorplan to scan took under a minute each. Rounds 1 and 2 gave the figures of
 every earlier run (SS setup -42.6 and -12.7 ps after them). Round 3 put the same 8 repeaters on
 8 nets, routed with router violations by pass 834  147  82  11  6  6  0, and read +10.1 ps at SS
 and +12.2 ps at FF, but left 3 slew and capacitance violations, as the run at 9c61018 had left 4.
-Round 4 then put 1 repeater on 1 net and routed 2 nets again. Each round ran in a session of its
-own, and the peak stayed at one router's 16 to 17 GB. Round 4 was routing when the run was stopped
-at the end of its working window. The finished stages keep their stamps, so the same command in
-the same folder resumes at round 4.
+Each round ran in a session of its own, and the peak stayed at one router's 16 to 17 GB.
 
+Round 4 was routing when the run was stopped at the end of a working window, at 21:36. The same
+command in the same folder resumed it at 22:00 on the stamps, and round 4 ran again from its
+start: 1 repeater on 1 net, 2 nets routed again (243  93  50  10  10  0), then SS setup +10.0 ps
+and FF hold +12.1 ps on its extraction. Round 5 found 155 slew and capacitance items against its
+300 ps selection limit, swapped 26 drivers to SLVT on 29 nets within 20 ps of the slew limit,
+routed nothing, and ended::
+
+    eco: after the last round, 0 slew and 0 capacitance violations, setup 10.3 ps, hold 12.1 ps
+
+The partition's sign-off in the same command then ended SIGNOFF PASS (setup +10.3 ps at SS, hold
++12.1 ps at FF, IR drop 0.69%), and its floorplan, scan flush and four-state steps passed.
+
+The top's stages from synthesis to detailed route took 54 minutes (route 33.9 minutes, 10.9 GB
+at most). Its ECO stage then failed, at 00:12 on 2026-12-28. Round 1 had put 75 buffers on the
+far loads of 55 nets and had 819 nets to route, and the detailed router stopped in its third
+pass::
+
+    [ERROR DRT-1231] Pin g_carrier\[1\].u_input_unit.transfer_count\[12\]$_SDFFE_PP0P_/SI does not have access point
+
+The pin is a scan flop's scan input, on net ``_01685_``. ``make signoff`` ended with status 2 and every later step
+listed as not run. The run recorded for release 1.0 had routed the same round without it.
+
+The same error stopped the release 1.1 run's partition at about the same time (section below),
+so both ECO scripts were changed:
+
+- Commit f8967ec (branch ``release-1.0.1``, the top only, so that the partition's stamps hold):
+  on DRT-1231 the round dropped the named pin's net wires and called the router again in the
+  same session. The restarted stage met DRT-1231 on the same pin, then, with that net routed
+  again, on the scan enable of the counter's next flop (``transfer_count[14]``, net
+  ``net2706``). The third call ended its 16 passes with 478 violations, shorts spread over the
+  bank region, and its passes 5 to 16 each took under a second with the count unchanged. The
+  router keeps its own copy of the design from one call to the next in a session, so a call
+  after one that stopped is not to be trusted. This try was stopped.
+- Commit 7007f8a (branch ``release-1.0.1``): a round that the router stops with DRT-1231 runs
+  again from its start in a new session, with the detailed wires of the nets of every cell
+  within 1.5 um of each named pin dropped before its route (``eco_round_sessions`` and
+  ``eco_detailed_route``, ``flow/common/eco_route.tcl`` on the branch, ``eco_nets.tcl`` on
+  main). The session that make starts only runs the tries, up to four, and loads no database.
+  It was seen on simulated tries to run a round again when the pin list grows and to stop when
+  a try fails without naming a pin.
+
+The command was started again in the same folder at 7007f8a at 01:52 UTC. The partition's
+stages and the top's stages through detailed route were kept on their stamps (their inputs are
+the same at 8a76941 and 7007f8a), and the top's ECO stage ran again from round 1.
+
+Release 1.1 (running)
+---------------------
+
+``make signoff SIGNOFF_CORES=7 SIGNOFF_TIMING_JOBS=2 SIGNOFF_RECORD=--record`` was started on a
+fresh clone at 549b424, with an empty ``build`` folder and an empty HOME, at 18:59 UTC on
+2026-12-27, beside the release 1.0.1 run. The partition's stages::
+
+    started (UTC)         level            stage         wall (min)  peak (GB)  result
+    2026-12-27T18:59:13Z  viterbi_decoder  synth         2.4         0.4        ok
+    2026-12-27T19:02:45Z  viterbi_decoder  global_place  3.6         0.8        ok
+    2026-12-27T19:07:05Z  viterbi_decoder  cts           22.3        1.2        ok
+    2026-12-27T19:29:23Z  viterbi_decoder  global_route  53.3        2.0        ok
+    2026-12-27T22:00:52Z  viterbi_decoder  route         107.5       14.4       ok
+
+The detailed route was in its second pass when the run was stopped at the end of a working
+window, and ran again from its start when the same command resumed at 22:00. It routed clean by
+pass (30,775  10,915  10,246  949  147  25  14  14  0).
+
+Once the route's stamp was written, the run was moved to later commits of the flow whose
+partition inputs through detailed route are those of 549b424, so the stamps hold:
+
+- 275a1f9 (23:48): the top's ECO rounds as steps of their own, and ``make clock-tree`` at TT
+  too with the worst slew by kind of pin.
+- 3d9ab97 (00:32) and then the commit that brought this record: the ECO rounds of both levels around DRT-1231 (section
+  above), after the partition's round 1 had stopped on it.
+
+ECO round 1 read the routed database on its extraction at SS setup -1.3 ps (TNS -3.9 ps) and FF
+hold +10.4 ps, with 57 slew and capacitance violations (release 1.0.1's round 1: -42.6 ps after
+its repair). Its SLVT swap took setup to +4.9 ps on its estimate, and the round had 15 nets to
+route. The router stopped in its first pass::
+
+    [ERROR DRT-1231] Pin u_path_metric_store/metric\[12\]\[8\]$_DFF_P_/SE does not have access point
+
+It stopped on the same pin at 3d9ab97, whose retry in the same session was stopped with the
+run, since that retry had failed at the top. The run waits at the commit that brought this record while the release 1.0.1
+run's partition sign-off runs, since the machine cannot hold both beside a router.

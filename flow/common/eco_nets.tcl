@@ -44,7 +44,7 @@ proc destroy_changed_wires {block before} {
 
 # Sessions of a round
 # After a round's repair the detailed router can stop with DRT-1231, a pin without an access
-# point, on a net that the round did not touch. In the release runs of 1.0.1 and 1.1 it stopped
+# point, on a scan flop's pin. In the release runs of 1.0.1 and 1.1 it stopped
 # in its third pass at the top (819 nets to route) on a scan input and, with that net routed
 # again, on the scan enable of the next flop of the same counter, and in its first pass in the
 # partition (15 nets to route) on a scan enable pin. The router keeps its own copy of the design
