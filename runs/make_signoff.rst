@@ -410,8 +410,8 @@ partition inputs through detailed route are those of 549b424, so the stamps hold
 
 - 275a1f9 (23:48): the top's ECO rounds as steps of their own, and ``make clock-tree`` at TT
   too with the worst slew by kind of pin.
-- 3d9ab97 (00:32) and then the commit that brought this record: the ECO rounds of both levels around DRT-1231 (section
-  above), after the partition's round 1 had stopped on it.
+- 3d9ab97 (00:32), then 43eeb97 (01:58): the ECO rounds of both levels around DRT-1231
+  (section above), after the partition's round 1 had stopped on it.
 
 ECO round 1 read the routed database on its extraction at SS setup -1.3 ps (TNS -3.9 ps) and FF
 hold +10.4 ps, with 57 slew and capacitance violations (release 1.0.1's round 1: -42.6 ps after
@@ -421,5 +421,5 @@ route. The router stopped in its first pass::
     [ERROR DRT-1231] Pin u_path_metric_store/metric\[12\]\[8\]$_DFF_P_/SE does not have access point
 
 It stopped on the same pin at 3d9ab97, whose retry in the same session was stopped with the
-run, since that retry had failed at the top. The run waits at the commit that brought this record while the release 1.0.1
+run, since that retry had failed at the top. The run waits at 43eeb97 while the release 1.0.1
 run's partition sign-off runs, since the machine cannot hold both beside a router.
