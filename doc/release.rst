@@ -39,10 +39,23 @@ its clock tree and global route stages on estimates. On the top's global routes,
 1.0's partition views, the whole design came to 45.3 ps of skew and 366.1 ps of insertion at SS.
 The partition's clock tree stage gave 220.5 ps of insertion and 11.5 ps of skew at SS.
 
+The changes after the release run was started, which it was moved to once their stages had not
+yet run (``runs/make_signoff.rst``, section Release 1.1):
+
+- The top's ECO rounds are make steps of their own, each with its own database and stamp.
+- ``make clock-tree`` runs at TT too and reports the worst slew at each kind of pin, and ``make
+  release-notes`` tables both trees.
+- A round that the detailed router stops with DRT-1231 (a pin without an access point) runs
+  again from its start in a new session, with the nets of the cells around that pin routed
+  again, at both levels.
+
 The release run is ``make signoff SIGNOFF_CORES=7 SIGNOFF_TIMING_JOBS=2 SIGNOFF_RECORD=--record``
-on a fresh clone at 549b424, with an empty ``build`` folder and an empty HOME, started at 18:59
-UTC on 2026-12-27 beside the run of release 1.0.1. It had not ended when this was written, so
-release 1.1 has no verdict, and no routed layout of it exists.
+on a fresh clone, with an empty ``build`` folder and an empty HOME, started at 549b424 at 18:59
+UTC on 2026-12-27 beside the run of release 1.0.1, and moved to 275a1f9, 3d9ab97 and 43eeb97
+after the partition's detailed route, whose inputs are the same at those commits. Its routed
+partition read -1.3 ps of setup at SS and +10.4 ps of hold at FF before the ECO (release 1.0.1:
+-42.6 ps after its first round). The first ECO round was stopped by DRT-1231. The run had not
+ended when this was written, so release 1.1 has no verdict, and no final layout of it exists.
 
 Release 1.0.1
 -------------
@@ -63,10 +76,21 @@ sign-off configurations are those of 1.0. What changed in the flow (commit 8a769
 - ``make targets`` holds the final utilization of each level to 75%, derived in *Floorplan*,
   section Utilization after placement (80% before for the partition).
 
+Two changes to the top's ECO were made during the release run, on the branch
+``release-1.0.1`` off 8a76941, which touch none of the partition's inputs:
+
+- A round that the detailed router stops with DRT-1231 runs again from its start in a new
+  session, with the nets of the cells within 1.5 um of the named pin routed again (7007f8a).
+- The top's ECO rounds are make steps of their own (3272482).
+
 The release run is ``make signoff SIGNOFF_CORES=8 SIGNOFF_TIMING_JOBS=2 SIGNOFF_RECORD=--record``
 on a fresh clone at 8a76941, with an empty ``build`` folder and an empty HOME, started at 15:55
-UTC on 2026-12-27. It had not ended when this was written, so release 1.0.1 has no verdict yet,
-and the figures below are those of 1.0.
+UTC on 2026-12-27 and resumed in the same folder at f8967ec, 7007f8a and 3272482 on the stamps
+(``runs/make_signoff.rst``, section Release 1.0.1). Its partition gave SIGNOFF PASS in the run
+(setup +10.3 ps at SS, hold +12.1 ps at FF, IR drop 0.69%), with the floorplan, scan flush and
+four-state steps passing. The top's first ECO round was stopped by DRT-1231 on a scan flop's pin
+at 8a76941, and the run had not ended when this was written, so release 1.0.1 has no verdict
+at the top, and the figures below are those of 1.0.
 
 Release 1.0
 -----------
