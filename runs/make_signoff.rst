@@ -383,9 +383,17 @@ so both ECO scripts were changed:
   It was seen on simulated tries to run a round again when the pin list grows and to stop when
   a try fails without naming a pin.
 
-The command was started again in the same folder at 7007f8a at 01:52 UTC. The partition's
+The command was started again in the same folder at 7007f8a at 01:52 UTC, and at 3272482 at
+01:54, which made the top's ECO rounds make steps of their own, as on main. The partition's
 stages and the top's stages through detailed route were kept on their stamps (their inputs are
-the same at 8a76941 and 7007f8a), and the top's ECO stage ran again from round 1.
+the same at 8a76941 and 3272482). The partition's sign-off step ran again and passed again.
+
+The top's routed database read SS setup +88.8 ps and FF hold -5.7 ps on its extraction, with
+32 slew and capacitance violations. Round 1 (62 minutes, 11.0 GB) put 75 buffers on the far
+loads of 55 nets, routed 819 nets in one session without DRT-1231 this time, clean by pass
+(5,299  278  216  63  46  46  8  7  7  0), and read +84.2 ps at SS and +4.6 ps of hold at FF
+on its own extraction, with 70 slew and capacitance violations left for the later rounds.
+Round 2 put 50 buffers on the far loads of 34 nets and had 552 nets to route.
 
 Release 1.1 (running)
 ---------------------
@@ -421,5 +429,14 @@ route. The router stopped in its first pass::
     [ERROR DRT-1231] Pin u_path_metric_store/metric\[12\]\[8\]$_DFF_P_/SE does not have access point
 
 It stopped on the same pin at 3d9ab97, whose retry in the same session was stopped with the
-run, since that retry had failed at the top. The run waits at 43eeb97 while the release 1.0.1
-run's partition sign-off runs, since the machine cannot hold both beside a router.
+run, since that retry had failed at the top. At 43eeb97 the run waited while the release 1.0.1
+run's partition sign-off ran, since the machine cannot hold both beside a router, and started
+at 02:15. Round 1's first session stopped on the same pin again::
+
+    Error: eco.tcl, 155 eco: DRT-1231 at u_path_metric_store/metric\[12\]\[8\]$_DFF_P_/SE: the round runs again in a new session
+    eco: session 1 stopped on a pin without an access point, the round runs again
+    eco: session 2 of the round
+    eco: 171 nets of the cells within 1.5 um of 1 pins without access points in earlier sessions routed again
+
+The second session's router passed the pin and went on by pass (2,598  508  358  55  8  6 ...).
+
