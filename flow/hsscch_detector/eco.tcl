@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/setup.tcl
 source flow/common/eco_nets.tcl
+source flow/common/eco_route.tcl
 source flow/common/route_check.tcl
 source flow/common/split_loads.tcl
 source flow/common/electrical_fix.tcl
@@ -136,7 +137,7 @@ if {!$::env(HSSCCH_ECO) || !$repair} {
   puts "eco: $changed nets to route again"
   global_route -end_incremental -allow_congestion
   connect_supplies
-  detailed_route -output_drc $build/reports/${tag}_drc.rpt \
+  eco_detailed_route $block 4 -output_drc $build/reports/${tag}_drc.rpt \
     -droute_end_iter $::env(HSSCCH_ROUTE_ITERATIONS) -drc_report_iter_step 5 -verbose 1
   reroute_violations $build/reports/${tag}_drc.rpt 8
   check_route_complete $build/reports/${tag}_antennas.txt

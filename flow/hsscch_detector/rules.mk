@@ -161,7 +161,7 @@ hsscch_abstract_check = openroad -no_splash -threads 1 -python -exit $(HSSCCH_FL
 	$(HSSCCH_BUILD)/results/$(1).odb $(HSSCCH_DECODER)/viterbi_decoder.lef $(HSSCCH_FINAL_DECODER)/viterbi_decoder.lef $(2)
 
 eco-hsscch_detector: route-hsscch_detector $(HSSCCH_FINAL_VIEWS)
-	$(HSSCCH_STAMP) $(HSSCCH_STAMPS)/eco $(HSSCCH_STAMPS)/route $(HSSCCH_COMMON) flow/common/eco_nets.tcl \
+	$(HSSCCH_STAMP) $(HSSCCH_STAMPS)/eco $(HSSCCH_STAMPS)/route $(HSSCCH_COMMON) flow/common/eco_nets.tcl flow/common/eco_route.tcl \
 		flow/common/route_check.tcl flow/common/extract_spef.tcl flow/common/split_loads.tcl flow/common/electrical_fix.tcl $(HSSCCH_FLOW)/eco.tcl $(HSSCCH_FLOW)/abstract_check.py \
 		$(HSSCCH_FINAL_VIEWS) -- \
 		sh -c "$(call hsscch_abstract_check,5_2_detail_route,$(HSSCCH_BUILD)/results/abstract.tcl) && \
