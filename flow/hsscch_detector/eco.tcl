@@ -16,6 +16,13 @@ set round $::env(HSSCCH_ECO_ROUND)
 set input [expr {$round == 1 ? "5_2_detail_route" : "5_3_eco"}]
 set tag [expr {$round == 1 ? "5_3_eco" : "5_3_eco_$round"}]
 puts "eco: round $round on $input"
+
+# The session that make starts runs the round's sessions (eco_round_sessions), each with its log
+set access_file $build/results/${tag}_access.txt
+if {![info exists ::env(ECO_ROUND_SESSION)]} {
+  eco_round_sessions [info script] $access_file 4 [list -log $build/logs/eco_${round}_session_SESSION.log]
+  exit
+}
 load_stage $input
 set block [ord::get_db_block]
 set_global_routing_layer_adjustment M2-M7 0.20
@@ -137,7 +144,7 @@ if {!$::env(HSSCCH_ECO) || !$repair} {
   puts "eco: $changed nets to route again"
   global_route -end_incremental -allow_congestion
   connect_supplies
-  eco_detailed_route $block 4 -output_drc $build/reports/${tag}_drc.rpt \
+  eco_detailed_route $block $access_file -output_drc $build/reports/${tag}_drc.rpt \
     -droute_end_iter $::env(HSSCCH_ROUTE_ITERATIONS) -drc_report_iter_step 5 -verbose 1
   reroute_violations $build/reports/${tag}_drc.rpt 8
   check_route_complete $build/reports/${tag}_antennas.txt
