@@ -12,10 +12,13 @@ set ::clock_tree_built 1
 # since the wires of the nets that round 1 routed again were only estimated when it repaired them.
 # Rounds 3 and 4 mend the slew misses left net by net; round 4 also moves far clock sinks and
 # stops the stage on any violation left.
+# Each round runs in a session of its own, reads the previous round's database and writes its
+# own (5_3_eco_N), with its parasitics and reports under the same name.
 set round $::env(HSSCCH_ECO_ROUND)
-set input [expr {$round == 1 ? "5_2_detail_route" : "5_3_eco"}]
-set tag [expr {$round == 1 ? "5_3_eco" : "5_3_eco_$round"}]
-puts "eco: round $round on $input"
+set last_round $::env(HSSCCH_ECO_ROUNDS)
+set input [expr {$round == 1 ? "5_2_detail_route" : "5_3_eco_[expr {$round - 1}]"}]
+set tag 5_3_eco_$round
+puts "eco: round $round of $last_round on $input"
 
 # The session that make starts runs the round's sessions (eco_round_sessions), each with its log
 set access_file $build/results/${tag}_access.txt
@@ -81,9 +84,8 @@ if {$round >= 4} {
 if {!$::env(HSSCCH_ECO) || !$repair} {
   # Copy the routed database, since extraction has dropped the router's patches from this one
   puts "eco: no change (repair [expr {$::env(HSSCCH_ECO) ? {not needed} : {turned off}}])"
-  if {$input ne "5_3_eco"} {
-    file copy -force $build/results/$input.odb $build/results/5_3_eco.odb
-  }
+  file copy -force $build/results/$input.odb $build/results/$tag.odb
+  file copy -force $build/results/$input.spef $build/results/$tag.spef
 } else {
   # Repair on the extracted parasitics, then route what moved
   set before [net_signatures $block]
@@ -151,12 +153,12 @@ if {!$::env(HSSCCH_ECO) || !$repair} {
   check_route_report $build/reports/${tag}_drc.rpt
 
   # Save before extraction, which drops the router's patches, then time the patched database
-  save_stage 5_3_eco
+  save_stage $tag
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/results/5_3_eco.spef
+  write_spef $build/results/$tag.spef
   foreach corner {slow fast} {
-    read_spef -corner $corner $build/results/5_3_eco.spef
+    read_spef -corner $corner $build/results/$tag.spef
   }
   report_placed_timing $tag
   report_hold_timing $tag

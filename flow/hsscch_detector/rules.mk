@@ -160,23 +160,41 @@ HSSCCH_ECO ?= 1
 hsscch_abstract_check = openroad -no_splash -threads 1 -python -exit $(HSSCCH_FLOW)/abstract_check.py \
 	$(HSSCCH_BUILD)/results/$(1).odb $(HSSCCH_DECODER)/viterbi_decoder.lef $(HSSCCH_FINAL_DECODER)/viterbi_decoder.lef $(2)
 
-eco-hsscch_detector: route-hsscch_detector $(HSSCCH_FINAL_VIEWS)
-	$(HSSCCH_STAMP) $(HSSCCH_STAMPS)/eco $(HSSCCH_STAMPS)/route $(HSSCCH_COMMON) flow/common/eco_nets.tcl flow/common/eco_route.tcl \
-		flow/common/route_check.tcl flow/common/extract_spef.tcl flow/common/split_loads.tcl flow/common/electrical_fix.tcl $(HSSCCH_FLOW)/eco.tcl $(HSSCCH_FLOW)/abstract_check.py \
-		$(HSSCCH_FINAL_VIEWS) -- \
+# Each round is a step of its own, with its database (5_3_eco_N), reports and content stamp, run
+# after the previous round's session has exited, so that a stopped run starts again at the round
+# that failed. Round 1 first checks the routed top against the final abstract.
+HSSCCH_ECO_ROUNDS = 4
+HSSCCH_ECO_INPUTS = $(HSSCCH_COMMON) flow/common/eco_nets.tcl flow/common/eco_route.tcl flow/common/route_check.tcl \
+	flow/common/extract_spef.tcl flow/common/split_loads.tcl flow/common/electrical_fix.tcl \
+	$(HSSCCH_FLOW)/eco.tcl $(HSSCCH_FLOW)/abstract_check.py $(HSSCCH_FINAL_VIEWS)
+hsscch_eco_env = env HSSCCH_ROUTE_ITERATIONS=$(HSSCCH_ROUTE_ITERATIONS) HSSCCH_ECO=$(HSSCCH_ECO) \
+	HSSCCH_ECO_SETUP_MARGIN=$(HSSCCH_ECO_SETUP_MARGIN) HSSCCH_ECO_HOLD_MARGIN=$(HSSCCH_ECO_HOLD_MARGIN) \
+	HSSCCH_ECO_SLEW_MARGIN=$(HSSCCH_ECO_SLEW_MARGIN) HSSCCH_ECO_ROUNDS=$(HSSCCH_ECO_ROUNDS) HSSCCH_ECO_ROUND=$(1) $(2)
+hsscch_eco_run = $(call hsscch_eco_env,$(1),$(2)) $(subst logs/eco.log,logs/eco_$(1).log,$(call hsscch_run_final,eco))
+
+.PHONY: eco_1-hsscch_detector eco_2-hsscch_detector eco_3-hsscch_detector eco_4-hsscch_detector
+eco_1-hsscch_detector: route-hsscch_detector $(HSSCCH_FINAL_VIEWS)
+	$(HSSCCH_STAMP) $(HSSCCH_STAMPS)/eco_1 $(HSSCCH_STAMPS)/route $(HSSCCH_ECO_INPUTS) -- \
 		sh -c "$(call hsscch_abstract_check,5_2_detail_route,$(HSSCCH_BUILD)/results/abstract.tcl) && \
-		env HSSCCH_ROUTE_ITERATIONS=$(HSSCCH_ROUTE_ITERATIONS) HSSCCH_ECO=$(HSSCCH_ECO) HSSCCH_ECO_SETUP_MARGIN=$(HSSCCH_ECO_SETUP_MARGIN) \
-		HSSCCH_ECO_HOLD_MARGIN=$(HSSCCH_ECO_HOLD_MARGIN) HSSCCH_ECO_SLEW_MARGIN=$(HSSCCH_ECO_SLEW_MARGIN) HSSCCH_ABSTRACT_TCL=$(abspath $(HSSCCH_BUILD))/results/abstract.tcl \
-		HSSCCH_ECO_ROUND=1 $(call hsscch_run_final,eco) && \
-		env HSSCCH_ROUTE_ITERATIONS=$(HSSCCH_ROUTE_ITERATIONS) HSSCCH_ECO=$(HSSCCH_ECO) HSSCCH_ECO_SETUP_MARGIN=$(HSSCCH_ECO_SETUP_MARGIN) \
-		HSSCCH_ECO_HOLD_MARGIN=$(HSSCCH_ECO_HOLD_MARGIN) HSSCCH_ECO_SLEW_MARGIN=$(HSSCCH_ECO_SLEW_MARGIN) HSSCCH_ECO_ROUND=2 \
-		$(subst logs/eco.log,logs/eco_2.log,$(call hsscch_run_final,eco)) && \
-		env HSSCCH_ROUTE_ITERATIONS=$(HSSCCH_ROUTE_ITERATIONS) HSSCCH_ECO=$(HSSCCH_ECO) HSSCCH_ECO_SETUP_MARGIN=$(HSSCCH_ECO_SETUP_MARGIN) \
-		HSSCCH_ECO_HOLD_MARGIN=$(HSSCCH_ECO_HOLD_MARGIN) HSSCCH_ECO_SLEW_MARGIN=$(HSSCCH_ECO_SLEW_MARGIN) HSSCCH_ECO_ROUND=3 \
-		$(subst logs/eco.log,logs/eco_3.log,$(call hsscch_run_final,eco)) && \
-		env HSSCCH_ROUTE_ITERATIONS=$(HSSCCH_ROUTE_ITERATIONS) HSSCCH_ECO=$(HSSCCH_ECO) HSSCCH_ECO_SETUP_MARGIN=$(HSSCCH_ECO_SETUP_MARGIN) \
-		HSSCCH_ECO_HOLD_MARGIN=$(HSSCCH_ECO_HOLD_MARGIN) HSSCCH_ECO_SLEW_MARGIN=$(HSSCCH_ECO_SLEW_MARGIN) HSSCCH_ECO_ROUND=4 \
-		$(subst logs/eco.log,logs/eco_4.log,$(call hsscch_run_final,eco)) && $(call hsscch_abstract_check,5_3_eco,)"
+		$(call hsscch_eco_run,1,HSSCCH_ABSTRACT_TCL=$(abspath $(HSSCCH_BUILD))/results/abstract.tcl)"
+
+define hsscch_eco_round
+eco_$(1)-hsscch_detector: eco_$(2)-hsscch_detector
+	$$(HSSCCH_STAMP) $$(HSSCCH_STAMPS)/eco_$(1) $$(HSSCCH_STAMPS)/eco_$(2) $$(HSSCCH_ECO_INPUTS) -- \
+		$$(call hsscch_eco_run,$(1))
+endef
+$(eval $(call hsscch_eco_round,2,1))
+$(eval $(call hsscch_eco_round,3,2))
+$(eval $(call hsscch_eco_round,4,3))
+
+# The last round's database and parasitics go on, once the repaired top's wires keep out of every
+# obstruction of the final abstract
+eco-hsscch_detector: eco_$(HSSCCH_ECO_ROUNDS)-hsscch_detector
+	$(HSSCCH_STAMP) $(HSSCCH_STAMPS)/eco $(HSSCCH_STAMPS)/eco_$(HSSCCH_ECO_ROUNDS) $(HSSCCH_FLOW)/abstract_check.py \
+		$(HSSCCH_FINAL_VIEWS) -- \
+		sh -c "cp $(HSSCCH_BUILD)/results/5_3_eco_$(HSSCCH_ECO_ROUNDS).odb $(HSSCCH_BUILD)/results/5_3_eco.odb && \
+		cp $(HSSCCH_BUILD)/results/5_3_eco_$(HSSCCH_ECO_ROUNDS).spef $(HSSCCH_BUILD)/results/5_3_eco.spef && \
+		$(call hsscch_abstract_check,5_3_eco,)"
 
 # The repaired database against the limits that the last round enforces; ECO_CHECK_BUILD names
 # another build folder, as for a bad input (the top's third-round database, which has two slew
