@@ -393,7 +393,11 @@ The top's routed database read SS setup +88.8 ps and FF hold -5.7 ps on its extr
 loads of 55 nets, routed 819 nets in one session without DRT-1231 this time, clean by pass
 (5,299  278  216  63  46  46  8  7  7  0), and read +84.2 ps at SS and +4.6 ps of hold at FF
 on its own extraction, with 70 slew and capacitance violations left for the later rounds.
-Round 2 put 50 buffers on the far loads of 34 nets and had 552 nets to route.
+Round 2 (30.5 minutes, 12.2 GB) put 50 buffers on the far loads of 34 nets, routed 552 nets,
+and read +84.2 ps at SS and +9.8 ps of hold at FF, with 45 slew and capacitance violations left.
+Round 3 was routing 200 nets, after 26 changes on 14 nets over the slew limit, when this was
+written. The finished rounds keep their stamps, so the same command in the same folder resumes
+at the first round that has not ended.
 
 Release 1.1 (running)
 ---------------------
@@ -438,5 +442,14 @@ at 02:15. Round 1's first session stopped on the same pin again::
     eco: session 2 of the round
     eco: 171 nets of the cells within 1.5 um of 1 pins without access points in earlier sessions routed again
 
-The second session's router passed the pin and went on by pass (2,598  508  358  55  8  6 ...).
+The second session's router passed the pin and routed clean by pass (2,598  508  358  55  8  6
+6  0). Round 1 took 70.1 minutes over its two sessions (16.2 GB at most) and read on its own
+extraction::
+
+    slow setup WNS 1.9 ps TNS 0.0 ps hold WNS 19.3 ps TNS 0.0 ps
+    fast setup WNS 140.7 ps TNS 0.0 ps hold WNS 9.9 ps TNS 0.0 ps
+
+with 9 slew and capacitance violations left (release 1.0.1 after its round 1: -42.6 ps at SS).
+Round 2 swapped 4 cells to SLVT (+11.2 ps on its estimate), put in 1 hold buffer and had 2 nets
+to route when this was written.
 
