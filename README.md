@@ -30,8 +30,8 @@ are now make steps of their own (commit 8a76941, `runs/make_signoff.rst`). The r
 run from a fresh clone signed off the rebuilt partition (setup +10.3 ps at SS, hold +12.1 ps at
 FF), and its top's first ECO round was then stopped by the detailed router's DRT-1231 (a pin
 without an access point). A round so stopped now runs again in a new session with the nets
-around that pin routed again (branch `release-1.0.1`, commit 7007f8a, and main), and the run
-had not ended when this was written.
+around that pin routed again (branch `release-1.0.1`, commits 7007f8a and 3272482, and main).
+The run was in the top's third ECO round when this was written.
 
 - **Partition** (five ECO rounds in one stage): setup +10.2 ps at SS, hold +12.2 ps at FF, no
   slew, capacitance or fanout miss, IR drop 0.69% at the worst rail.
@@ -105,8 +105,9 @@ Open:
 - Release 1.0.1, the same design rebuilt from a clean checkout with the ECO rounds one session
   at a time, was started at commit 8a76941 and resumed at 7007f8a (branch `release-1.0.1`,
   the top's ECO around DRT-1231); it had not ended. The release 1.1 run (started at 549b424,
-  resumed at the commits of main that keep its partition's stamps) was in the partition's first
-  ECO round (`runs/make_signoff.rst`).
+  resumed at the commits of main that keep its partition's stamps) was in the partition's second
+  ECO round, after a first round that read +1.9 ps at SS and +9.9 ps of hold at FF
+  (`runs/make_signoff.rst`).
 - `signoff run --release` has not been run on the released layouts.
 
 ## Using the repository
