@@ -395,8 +395,8 @@ loads of 55 nets, routed 819 nets in one session without DRT-1231 this time, cle
 on its own extraction, with 70 slew and capacitance violations left for the later rounds.
 Round 2 (30.5 minutes, 12.2 GB) put 50 buffers on the far loads of 34 nets, routed 552 nets,
 and read +84.2 ps at SS and +9.8 ps of hold at FF, with 45 slew and capacitance violations left.
-Round 3 was routing 200 nets, after 26 changes on 14 nets over the slew limit, when this was
-written. The finished rounds keep their stamps, so the same command in the same folder resumes
+Round 3 made 26 changes on 14 nets over the slew limit, routed 200 nets clean and read +84.9 ps
+at SS and +9.3 ps of hold at FF. Round 4, the last, was running when this was written. The finished rounds keep their stamps, so the same command in the same folder resumes
 at the first round that has not ended.
 
 Release 1.1 (running)

@@ -31,7 +31,7 @@ run from a fresh clone signed off the rebuilt partition (setup +10.3 ps at SS, h
 FF), and its top's first ECO round was then stopped by the detailed router's DRT-1231 (a pin
 without an access point). A round so stopped now runs again in a new session with the nets
 around that pin routed again (branch `release-1.0.1`, commits 7007f8a and 3272482, and main).
-The run was in the top's third ECO round when this was written.
+The run was in the top's fourth and last ECO round when this was written.
 
 - **Partition** (five ECO rounds in one stage): setup +10.2 ps at SS, hold +12.2 ps at FF, no
   slew, capacitance or fanout miss, IR drop 0.69% at the worst rail.
