@@ -129,9 +129,18 @@ RELEASE_RUN ?= make signoff in build/
 RELEASE_TIMING ?= build/timing
 # The release that the tables describe
 RELEASE ?= next
-.PHONY: release-notes
+# read: the tables give make release-bars' verdicts too; none: they say that it was not run
+RELEASE_BARS ?= read
+.PHONY: release-notes release-bars
 release-notes:
-	python3 scripts/release_notes.py --run "$(RELEASE_RUN)" --timing $(RELEASE_TIMING) --out doc/generated/release_$(RELEASE)_status.rst
+	python3 scripts/release_notes.py --run "$(RELEASE_RUN)" --timing $(RELEASE_TIMING) --release-bars $(RELEASE_BARS) \
+		--out doc/generated/release_$(RELEASE)_status.rst
+
+# The release bars on the layouts that make signoff built: nothing may be open. One level at a
+# time, since the top's proofs alone take about 40 GB.
+release-bars:
+	signoff run signoff/viterbi_decoder.toml --release -j $(SIGNOFF_CORES) --out build/signoff/release_viterbi_decoder
+	signoff run signoff/hsscch_detector.toml --release -j $(SIGNOFF_CORES) --out build/signoff/release_hsscch_detector
 
 .PHONY: images
 images:

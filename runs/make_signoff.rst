@@ -312,8 +312,8 @@ drivers were swapped (3 were already SLVT), no net was routed, and the round end
 It took 6.2 minutes with a peak of 2.6 GB. Whether sign-off's own extraction then reads the
 worst pin further from the limit than release 1.0's 319.7 ps was not run.
 
-Release 1.0.1 (running)
------------------------
+Release 1.0.1
+-------------
 
 ``make signoff SIGNOFF_CORES=8 SIGNOFF_TIMING_JOBS=2 SIGNOFF_RECORD=--record`` was started on a
 fresh clone at 8a76941, with an empty ``build`` folder and an empty HOME, at 15:55 UTC on
@@ -396,8 +396,123 @@ on its own extraction, with 70 slew and capacitance violations left for the late
 Round 2 (30.5 minutes, 12.2 GB) put 50 buffers on the far loads of 34 nets, routed 552 nets,
 and read +84.2 ps at SS and +9.8 ps of hold at FF, with 45 slew and capacitance violations left.
 Round 3 made 26 changes on 14 nets over the slew limit, routed 200 nets clean and read +84.9 ps
-at SS and +9.3 ps of hold at FF. Round 4, the last, was running when this was written. The finished rounds keep their stamps, so the same command in the same folder resumes
-at the first round that has not ended.
+at SS and +9.3 ps of hold at FF. Round 4 was running when the run was stopped at the end of a
+working window.
+
+The same command in the same folder at 3272482 resumed it at 04:17 UTC on 2026-12-28 and ran to
+its end at 05:13 (``rc=2``). Every stage of both levels was built by the flow of 3272482: the
+partition's stages and the top's stages through detailed route were built at 8a76941 and kept
+on their content stamps, which hash the inputs, and the three commits after 8a76941 change only
+``flow/common/eco_route.tcl``, ``flow/hsscch_detector/eco.tcl`` and
+``flow/hsscch_detector/rules.mk``, which are inputs of the top's ECO rounds and later stages.
+The partition's sign-off ran again in this start and passed again. Round 4 moved 1 register
+clock pin to a nearer leaf buffer, made 4 changes on 2 nets over the slew limit, routed 97 nets
+clean in one session (14.0 minutes of router time) and ended::
+
+    hsscch_detector: 5_3_eco_4 at the slow corner: WNS 83.2 ps, TNS 0.0 ps
+    hsscch_detector: 5_3_eco_4 hold at the fast corner: worst 8.5 ps
+    eco: after round 4, 0 slew and 0 capacitance violations, 0 register clock pins over 60 ps
+
+The top's stages, from ``build/signoff/stage_usage.txt`` (the partition's are in the table above;
+the ``eco`` step copies round 4's database)::
+
+    started (UTC)         level            stage          wall (min)  peak (GB)  result
+    2026-12-27T22:55:38Z  hsscch_detector  synth          4.0         4.9        ok
+    2026-12-27T23:00:52Z  hsscch_detector  global_place   3.5         0.8        ok
+    2026-12-27T23:04:46Z  hsscch_detector  cts            3.0         0.5        ok
+    2026-12-27T23:07:45Z  hsscch_detector  global_route   8.0         1.0        ok
+    2026-12-27T23:15:45Z  hsscch_detector  route          33.9        10.4       ok
+    2026-12-28T01:54:47Z  hsscch_detector  eco_1          62.0        10.5       ok
+    2026-12-28T02:56:44Z  hsscch_detector  eco_2          30.5        11.6       ok
+    2026-12-28T03:27:15Z  hsscch_detector  eco_3          23.7        10.6       ok
+    2026-12-28T04:18:00Z  hsscch_detector  eco_4          20.6        10.5       ok
+    2026-12-28T04:38:36Z  hsscch_detector  eco            0.1         0.2        ok
+    2026-12-28T04:38:40Z  hsscch_detector  fill           1.8         0.5        ok
+    2026-12-28T04:40:26Z  hsscch_detector  final          2.3         0.8        ok
+    2026-12-28T04:42:48Z  hsscch_detector  gds            0.4         0.6        ok
+    2026-12-28T04:43:10Z  hsscch_detector  views          1.2         0.6        ok
+
+The stages from floorplan to scan and detailed placement took under a minute each. The 41
+stages of both levels took 562 minutes of stage time in all. ``make signoff`` ended::
+
+    pass  viterbi_decoder layout and views
+    pass  signoff viterbi_decoder
+    pass  floorplan viterbi_decoder
+    pass  scan flush viterbi_decoder
+    pass  four-state simulation viterbi_decoder
+    pass  hsscch_detector layout and views
+    pass  floorplan hsscch_detector
+    pass  scan flush hsscch_detector
+    FAIL  clock trees
+    pass  four-state simulation hsscch_detector
+    pass  flat timing
+    pass  signoff hsscch_detector
+    pass  targets
+
+    SIGNOFF PASS viterbi_decoder: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS hsscch_detector: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Both levels are signed off, and every project step passes but ``clock trees``, the one row of
+``signoff/pending``. The figures:
+
+- Partition: setup +10.3 ps at SS, hold +12.1 ps at FF and +26.7 ps at SS, worst slew 317.3 ps
+  at SS against 320, IR drop 0.69%, 35,505 placed cells.
+- Top: setup +88.9 ps at SS, hold +4.8 ps at FF and +23.0 ps at SS (estimates, with the
+  partition as its timing view), worst slew 316.5 ps at SS, IR drop 1.51%.
+- Flat timing of both netlists: setup +10.3 ps at SS, hold +6.3 ps at FF (+8.5 ps between
+  registers, +10.5 to +11.5 ps inside the three partitions). Request paths of the 24
+  decoder-bank pairs +256.7 to +489.4 ps, return paths +229.3 to +649.2 ps at SS
+  (``doc/generated/pair_slack.rst``).
+- ``make targets``: IR sums 1.935% (VDD) and 2.195% (VSS) against 3%, SLVT 6.93% of 125,557
+  cells, utilization 72.4% (partition) and 33.9% (top outside the partitions) against 75%.
+- ``make clock-tree``: whole design at SS 491.9 ps of insertion against 400 and 174.1 ps of skew
+  against 60, clock slew 273.8 ps at ``bank_clock_buffer7/A``; the partition alone 269.9 ps and
+  44.5 ps. The same bank clock buffers behind long wires as in release 1.0 (450.6 and 122.7 ps
+  there); release 1.0.1 does not change the trees.
+
+``runs/signoff.csv`` was renewed by the two sign-off runs (``SIGNOFF_RECORD=--record``).
+``lock`` and ``record`` were not applicable in this run: the clone lay in a cache folder with
+no ``../shared/lock`` beside it, and ``--record`` rewrites the record instead of comparing it.
+
+The top's sign-off ran beside its scan flush, four-state simulation and two flat-timing
+sessions, and the ``mutants`` check's equivalence proof of the survivors was stopped by the
+kernel's out-of-memory killer (Yosys at 16.8 GB, 04:52 UTC). The check passed on the bench runs
+(29 of 30, and 15 of 20 control mutants) and said so::
+
+    note: survivors were not tried for equivalence: yosys exited with -9
+
+The whole command took 55 minutes in this start, with a peak of 17.0 GB in one process (GB here
+and in the tables are 2^30 bytes). The release 1.1 run, which shared the machine, was stopped
+twice in this start, at 04:30 and 04:49, with 4 and 5 GB of memory left (its partition's ECO
+round 2 each time), and started again after the release bars below. The Yosys session was
+killed three minutes after the second stop, with no 1.1 process left.
+
+Release bars
+~~~~~~~~~~~~
+
+After the command, with the project's ``../shared/lock`` linked beside the clone (a link in the
+cache folder, not in the repository), each level was run alone with the release bars on the
+same layouts (``make release-bars`` on main runs the same two commands)::
+
+    signoff run signoff/viterbi_decoder.toml --release -j 8 --out build/signoff/release_viterbi_decoder
+    signoff run signoff/hsscch_detector.toml --release -j 8 --out build/signoff/release_hsscch_detector
+
+    SIGNOFF PASS viterbi_decoder: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS hsscch_detector: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+They took 17.2 minutes (13.7 GB in one process) and 34.2 minutes (17.9 GB in one process). The
+top's two Yosys proofs ran side by side at 16.8 and 13.5 GB and left 6 GB of the machine's 47
+free at 05:40. Both runs passed ``lock`` and ``record``. The top's survivors were tried for
+equivalence this time: 29 of 30 and 15 of 20 caught, one of each proved equivalent, the other
+survivors those argued in ``runs/mutants.rst``. The partition caught 28 of 30 (one proved
+equivalent) and 19 of 20.
+
+After them, on the same build folder: ``make bank-access-gates`` gave 4 cycles on all 24
+decoder-bank pairs (``BANK ACCESS PASS``), ``make pin-order`` wrote ``doc/pin_order.rst`` with no
+change but its header, and ``make handoff-gather`` found every hand-off file of both levels.
+``make clock-tree`` of main (which adds TT and the slew by kind of pin) on the same layouts gave
+the clock-tree table of ``doc/generated/release_1.0.1_status.rst``: at TT, 384.3 ps of insertion
+and 141.1 ps of skew for the whole design, 206.1 and 34.0 ps for the partition.
 
 Release 1.1 (running)
 ---------------------

@@ -16,39 +16,35 @@ survivor RAMs (14 SRAM macros in all).
 The top's cells by unit in the release 1.0 layout (`make signoff` at commit 053c8f0, drawn by
 `make pictures`). The clock trees and IR-drop maps of both levels are in `runs/pictures.rst`.
 
-Both levels give **SIGNOFF PASS** and meet every target of the statement of work: `make signoff`
-from an empty build folder ran to its end at commit 053c8f0 and gave SIGNOFF PASS for the
-partition `viterbi_decoder` (27 checks) and for the top level `hsscch_detector` (29 checks).
-The same command **fails on `make clock-tree`**: the whole-design clock trees miss the plan's own
-insertion and skew targets, which is the one row of `signoff/pending`. Every other project check
-in it passes. Release 1.0 is described in `doc/release.rst`, and the record of the run is
-`runs/make_signoff.rst`.
+Both levels give **SIGNOFF PASS** and meet every target of the statement of work. The newest
+release is 1.0.1 (`doc/release.rst`): `make signoff` from a fresh clone with an empty build
+folder and an empty HOME ran to its end at commit 3272482 (branch `release-1.0.1`, which main
+keeps reachable) and gave SIGNOFF PASS for the partition `viterbi_decoder` and for the top level
+`hsscch_detector`, and `signoff run --release` then passed at both levels on the same layouts
+(28 and 30 checks, `make release-bars`). The same command **fails on `make clock-tree`**: the
+whole-design clock trees miss the plan's own insertion and skew targets, which is the one row of
+`signoff/pending`. Every other project check in it passes. The record of the run, with each
+stage's time and peak memory, is `runs/make_signoff.rst`, section Release 1.0.1. The figures
+below come from that run unless they name another.
 
-A later `make signoff` on a fresh clone at 9c61018 did not rebuild the release: the partition's
-ECO rounds were nested sessions, and the out-of-memory killer stopped one of them. The rounds
-are now make steps of their own (commit 8a76941, `runs/make_signoff.rst`). The release 1.0.1
-run from a fresh clone signed off the rebuilt partition (setup +10.3 ps at SS, hold +12.1 ps at
-FF), and its top's first ECO round was then stopped by the detailed router's DRT-1231 (a pin
-without an access point). A round so stopped now runs again in a new session with the nets
-around that pin routed again (branch `release-1.0.1`, commits 7007f8a and 3272482, and main).
-The run was in the top's fourth and last ECO round when this was written.
-
-- **Partition** (five ECO rounds in one stage): setup +10.2 ps at SS, hold +12.2 ps at FF, no
-  slew, capacitance or fanout miss, IR drop 0.69% at the worst rail.
-- **Top** (built from synthesis on that partition's views, four ECO rounds): setup +85.3 ps at
-  SS and hold +3.7 ps at FF, estimates because the top is timed with the partition as its
+- **Partition** (five ECO rounds, each a make step): setup +10.3 ps at SS, hold +12.1 ps at FF,
+  no slew, capacitance or fanout miss (worst slew 317.3 ps against 320), IR drop 0.69% at the
+  worst rail.
+- **Top** (built from synthesis on that partition's views, four ECO rounds): setup +88.9 ps at
+  SS and hold +4.8 ps at FF, estimates because the top is timed with the partition as its
   timing view. IR drop 1.51% at the worst rail, no slew miss.
 - **Project checks**: floorplan, scan flush and four-state at both levels, flat timing (setup
-  +10.2 ps at SS, hold +9.0 ps at FF), and `make targets` (IR sums 1.94% and 2.20%, SLVT 6.89%)
+  +10.3 ps at SS, hold +6.3 ps at FF), and `make targets` (IR sums 1.94% and 2.20%, SLVT 6.93%)
   pass. `make bank-access-gates` on the same netlists gives 4 cycles on all 24 pairs.
-- **Clock trees** (`make clock-tree`): insertion 450.6 ps against 400 and skew 122.7 ps against
-  60 at SS for the whole design, and 44.5 ps against 20 inside the partition.
+- **Clock trees** (`make clock-tree`): insertion 491.9 ps against 400 and skew 174.1 ps against
+  60 at SS for the whole design, and 44.5 ps against 20 inside the partition (release 1.0:
+  450.6, 122.7 and 44.5 ps).
 
-The ECO rounds' detailed routes do not repeat from run to run, even at one thread count, so a
-rebuild gives layouts that differ in detail from these; the partition's round 3 has been seen
-to route clean in three runs, with its setup within 0.1 ps of each other (`runs/make_signoff.rst`). The
-layouts recorded before this run (`runs/viterbi_decoder_final.rst`,
-`runs/hsscch_detector_final.rst`) also passed sign-off and are replaced by the run's.
+The release run took 562 minutes of stage time over several starts in the same folder, each on
+content stamps. The ECO rounds' detailed routes do not repeat from run to run, even at one
+thread count, so a rebuild gives layouts that differ in detail from these: release 1.0's run
+(commit 053c8f0) gave partition +10.2 ps and top hold +3.7 ps. Release 1.1 (main) rebuilds both
+clock trees from a clock plan; its release run had not ended when this was written.
 
 The RTL was frozen at commit baae1ca. The later RTL changes are two simulation-only assertion
 guards and four copies of the path metric store's read-select register (commit ac79a91). Each
@@ -62,24 +58,24 @@ timing views, are estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 800 MHz (1.25 ns), slack >= 0 | partition +10.2 ps (sign-off); top +85.3 ps (sign-off, with the partition as its timing view, estimate); flat timing of both levels +10.2 ps, every decoder-bank path at least +287.6 ps | `make signoff` at 053c8f0, `runs/make_signoff.rst` |
-| hold at SS and FF | slack >= 0 | partition +12.2 ps at FF, +26.8 ps at SS; top +3.7 ps at FF, +24.6 ps at SS (sign-off, estimate); flat timing +9.0 ps at FF | `make signoff` at 053c8f0, `runs/make_signoff.rst` |
+| core clock, setup at SS with 5% OCV | 800 MHz (1.25 ns), slack >= 0 | partition +10.3 ps (sign-off); top +88.9 ps (sign-off, with the partition as its timing view, estimate); flat timing of both levels +10.3 ps, every decoder-bank path at least +229.3 ps | `make signoff` at 3272482 (release 1.0.1), `runs/make_signoff.rst` |
+| hold at SS and FF | slack >= 0 | partition +12.1 ps at FF, +26.7 ps at SS; top +4.8 ps at FF, +23.0 ps at SS (sign-off, estimate); flat timing +6.3 ps at FF | `make signoff` at 3272482 (release 1.0.1), `runs/make_signoff.rst` |
 | part-1 decision | at most 1,024 cycles | 808 cycles | top testbench, `+test=workload`, `runs/mutants.rst` |
-| bank access, every decoder-bank pair | at most 4 cycles | 4 cycles for all 24 pairs on the RTL and on the netlists of both levels built by `make signoff` at 053c8f0; 5 on bank 7 with one extra return stage | `make bank-access`, `make bank-access-gates`, `make bank-access-late`, `doc/bank_access.rst` |
-| request and return slack at SS, every pair | reported | request +287.6 to +497.3 ps, return +314.5 to +655.7 ps (flat timing of both levels) | `doc/bank_access.rst`, `make signoff` at 053c8f0, `runs/make_signoff.rst` |
+| bank access, every decoder-bank pair | at most 4 cycles | 4 cycles for all 24 pairs on the RTL and on the netlists of both levels built by `make signoff` at 3272482 (and at 053c8f0); 5 on bank 7 with one extra return stage | `make bank-access`, `make bank-access-gates`, `make bank-access-late`, `doc/bank_access.rst` |
+| request and return slack at SS, every pair | reported | request +256.7 to +489.4 ps, return +229.3 to +649.2 ps (flat timing of both levels) | `doc/bank_access.rst`, `make signoff` at 3272482 (release 1.0.1), `runs/make_signoff.rst` |
 | placed cells | about 52,000 | about 121,000: the corrected size is in `doc/plan.rst` | `doc/plan.rst`, section Corrected size |
 | SRAM macros | 14 | 14 (6 fakeram7_64x256, 8 fakeram7_64x21) | |
 | outline | 1.6:1, long side east-west, 56% at RTL freeze | 266.868 x 166.860 um, 44,529.6 um2, 55.98% (frozen) | `doc/plan.rst`, section RTL freeze |
 | partition placed utilization | at most 70% (floorplan check) | 68.9% (86.40 x 134.19 um, 63.9% at the floorplan) | `scripts/check_floorplan.py`, `runs/viterbi_decoder_final.rst` |
-| SLVT share | at most 32% of all cells | 6.89% of all cells (partition 2,874 of 35,504, swap budget 12%; top 0 of 18,556) | `make targets` in `make signoff` at 053c8f0 |
+| SLVT share | at most 32% of all cells | 6.93% of all cells (partition 2,901 of 35,505, swap budget 12%; top 0 of 19,042) | `make targets` in `make signoff` at 3272482 (release 1.0.1) |
 | pins | soft bits west, result east, register port and strobe north | as specified; partition ports on its north edge, clock pin in its middle | `scripts/check_floorplan.py`, `doc/pin_order.rst` |
-| routing | signals M2 to M7, M8 and M9 for power | 0 violations and 0 shorts at both levels; DRC deck 0 violations at both levels, on the windows that `signoff` draws; LVS clean at both levels (metal and vias traced, the kit has no device deck) | `make signoff` at 053c8f0, `runs/make_signoff.rst` |
-| static IR drop | 3% per rail (2% top, 1% partition) | partition 0.64% VDD, 0.69% VSS; top 1.29% VDD, 1.51% VSS (sign-off); sum 1.94% VDD, 2.20% VSS (`make targets`) | `make signoff` at 053c8f0, `runs/make_signoff.rst` |
-| scan | 16 chains, each flushes in shift | partition: 4 chains flush on its netlist; top: 16 chains flush on the netlists of both levels | `make scan-flush-viterbi_decoder`, `make scan-flush-hsscch_detector` in `make signoff` at 053c8f0, `runs/make_signoff.rst` |
-| reset | no control output unknown after reset | none unknown on the netlists of both levels | `make four-state-viterbi_decoder`, `make four-state-hsscch_detector` in `make signoff` at 053c8f0, `runs/make_signoff.rst` |
-| clock trees | insertion 400 ps, skew 60 ps (whole), partition skew 20 ps (plan) | missed: whole design at SS insertion 450.6 ps, skew 122.7 ps; partition alone 270.0 ps insertion, 44.5 ps skew (`signoff/pending`) | `make clock-tree` in `make signoff` at 053c8f0, `runs/make_signoff.rst` |
-| electrical | slew at most 320 ps, capacitance within Liberty | no slew, capacitance or fanout miss at either level (sign-off); worst partition slew 319.7 ps at SS | `make signoff` at 053c8f0, `runs/make_signoff.rst` |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (27 checks); top SIGNOFF PASS (29 checks); whole recorded runs in one `make signoff` from an empty build folder | `make signoff` at 053c8f0, `runs/make_signoff.rst`, `runs/signoff.csv` |
+| routing | signals M2 to M7, M8 and M9 for power | 0 violations and 0 shorts at both levels; DRC deck 0 violations at both levels, on the windows that `signoff` draws; LVS clean at both levels (metal and vias traced, the kit has no device deck) | `make signoff` at 3272482 (release 1.0.1), `runs/make_signoff.rst` |
+| static IR drop | 3% per rail (2% top, 1% partition) | partition 0.64% VDD, 0.69% VSS; top 1.29% VDD, 1.51% VSS (sign-off); sum 1.94% VDD, 2.20% VSS (`make targets`) | `make signoff` at 3272482 (release 1.0.1), `runs/make_signoff.rst` |
+| scan | 16 chains, each flushes in shift | partition: 4 chains flush on its netlist; top: 16 chains flush on the netlists of both levels | `make scan-flush-viterbi_decoder`, `make scan-flush-hsscch_detector` in `make signoff` at 3272482 (release 1.0.1), `runs/make_signoff.rst` |
+| reset | no control output unknown after reset | none unknown on the netlists of both levels | `make four-state-viterbi_decoder`, `make four-state-hsscch_detector` in `make signoff` at 3272482 (release 1.0.1), `runs/make_signoff.rst` |
+| clock trees | insertion 400 ps, skew 60 ps (whole), partition skew 20 ps (plan) | missed: whole design at SS insertion 491.9 ps, skew 174.1 ps, clock slew 273.8 ps at a bank RAM's clock buffer; partition alone 269.9 ps insertion, 44.5 ps skew; at TT and FF in `doc/generated/release_1.0.1_status.rst` (`signoff/pending`) | `make clock-tree` in `make signoff` at 3272482 (release 1.0.1), main's `make clock-tree` on its layouts for TT, `runs/make_signoff.rst` |
+| electrical | slew at most 320 ps, capacitance within Liberty | no slew, capacitance or fanout miss at either level (sign-off); worst slew at SS 317.3 ps in the partition, 316.5 ps at the top | `make signoff` at 3272482 (release 1.0.1), `runs/make_signoff.rst` |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (26 checks in the run, 28 with the release bars); top SIGNOFF PASS (28 in the run, 30 with the release bars); whole recorded runs in one `make signoff` from an empty build folder | `make signoff` at 3272482 (release 1.0.1) and `make release-bars` on its layouts, `runs/make_signoff.rst`, `runs/signoff.csv` |
 
 ## What is closed and what is open
 
@@ -90,25 +86,25 @@ Closed:
 - the constraints of both modes;
 - `make signoff` from an empty build folder, with SIGNOFF PASS at both levels and the
   project's floorplan, scan, four-state, flat-timing and target checks passing;
-- the pin order, the hand-off views and the integration notes, and release 1.0
-  (`doc/release.rst`).
+- the pin order, the hand-off views and the integration notes, and releases 1.0 and 1.0.1
+  (`doc/release.rst`); release 1.0.1 rebuilt from a fresh clone and passed the release bars
+  (`signoff run --release`) at both levels.
 
 Open:
-- The whole-design clock trees of release 1.0 miss the plan's insertion and skew targets
-  (`make clock-tree`). The clock plan of release 1.1 (`doc/floorplan.rst`, sections Clock tree,
-  Clocking and Clock budget, reviewed in `doc/design_review.rst`, rows C1 to C18) is built by
-  the committed flow: a placed spine at the top and a rebalanced partition tree. Judged so far
-  only at the clock tree and global route stages on estimates (`runs/hsscch_detector_clock.rst`,
-  `runs/viterbi_decoder_clock.rst`): whole-design skew 45.3 ps and insertion 366.1 ps at SS on
-  the top's global routes, partition skew 11.4 ps at its clock tree stage. No routed layout of
-  release 1.1 exists yet.
-- Release 1.0.1, the same design rebuilt from a clean checkout with the ECO rounds one session
-  at a time, was started at commit 8a76941 and resumed at 7007f8a (branch `release-1.0.1`,
-  the top's ECO around DRT-1231); it had not ended. The release 1.1 run (started at 549b424,
-  resumed at the commits of main that keep its partition's stamps) was in the partition's second
-  ECO round, after a first round that read +1.9 ps at SS and +9.9 ps of hold at FF
-  (`runs/make_signoff.rst`).
-- `signoff run --release` has not been run on the released layouts.
+- The whole-design clock trees of releases 1.0 and 1.0.1 miss the plan's insertion and skew
+  targets (`make clock-tree`). The clock plan of release 1.1 (`doc/floorplan.rst`, sections
+  Clock tree, Clocking and Clock budget, reviewed in `doc/design_review.rst`, rows C1 to C18) is
+  built by the committed flow on main: a placed spine at the top and a rebalanced partition
+  tree. Judged so far only at the clock tree and global route stages on estimates
+  (`runs/hsscch_detector_clock.rst`, `runs/viterbi_decoder_clock.rst`): whole-design skew 45.3
+  ps and insertion 366.1 ps at SS on the top's global routes, partition skew 11.4 ps at its clock
+  tree stage. No final layout of release 1.1 exists yet.
+- The release 1.1 run (`make signoff` on a fresh clone, started at 549b424 and resumed at the
+  commits of main that keep its partition's stamps) was in the partition's ECO rounds, after a
+  first round that read +1.9 ps at SS and +9.9 ps of hold at FF (`runs/make_signoff.rst`,
+  section Release 1.1).
+- The top's hold at FF is +4.8 ps in release 1.0.1's sign-off, under the +10 ps that release 1.1
+  aims at.
 
 ## Using the repository
 
@@ -128,7 +124,8 @@ Icarus Verilog, KLayout and Python 3. The project's sign-off is the installed co
 | `make views-hsscch_detector` | the top to GDS and its abstract and timing views in `build/handoff/hsscch_detector` |
 | `make handoff` | both levels to GDS and their hand-off views in `build/handoff/LEVEL` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode), checked for missing or foreign files |
 | `make pin-order` | `doc/pin_order.rst` from the top's final layout |
-| `make release-notes RELEASE=X` | `doc/generated/release_X_status.rst`: verdicts, main figures, both clock trees (insertion, skew and worst slew by kind of pin, each mode at SS, TT and FF), steps, judged layout files and pending rows of the last `make signoff` in `build/` (`RELEASE_RUN` names that run, `RELEASE_TIMING` another folder of `make clock-tree` reports) |
+| `make release-bars` | `signoff run signoff/LEVEL.toml --release` at both levels, one after the other, on the layouts in `build/` (reports in `build/signoff/release_LEVEL`); run it alone, since the top's proofs take about 40 GB |
+| `make release-notes RELEASE=X` | `doc/generated/release_X_status.rst`: verdicts (with `make release-bars`' verdicts, which must have read the same layouts, unless `RELEASE_BARS=none`), main figures, both clock trees (insertion, skew and worst slew by kind of pin, each mode at SS, TT and FF), steps, judged layout files and pending rows of the last `make signoff` in `build/` (`RELEASE_RUN` names that run, `RELEASE_TIMING` another folder of `make clock-tree` reports) |
 | `make bank-access`, `make bank-access-gates`, `make bank-access-late` | the four-cycle bank access measured on the whole design, on RTL and netlists, and shown failing on a copy with one extra return stage |
 | `make signoff` | every level to GDS, `signoff` at each level, then the project's checks: floorplan, targets, scan flush, four-state, clock trees, flat timing. Steps that share no input run side by side, and each leaves a line in `build/signoff/make_signoff.txt`; `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` |
 | `make eco-check-hsscch_detector` | the top's repaired routed database against the limits that its last ECO round enforces (slew, capacitance, register clock pins over 60 ps at SS); `ECO_CHECK_BUILD=DIR` judges another build folder, and it failed on the third round's database (`runs/hsscch_detector_final.rst`) |
