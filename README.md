@@ -77,6 +77,25 @@ timing views, are estimates.
 | electrical | slew at most 320 ps, capacitance within Liberty | no slew, capacitance or fanout miss at either level (sign-off); worst slew at SS 317.3 ps in the partition, 316.5 ps at the top | `make signoff` at 3272482 (release 1.0.1), `runs/make_signoff.rst` |
 | sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (26 checks in the run, 28 with the release bars); top SIGNOFF PASS (28 in the run, 30 with the release bars); whole recorded runs in one `make signoff` from an empty build folder | `make signoff` at 3272482 (release 1.0.1) and `make release-bars` on its layouts, `runs/make_signoff.rst`, `runs/signoff.csv` |
 
+### Clock trees
+
+`make clock-tree` on release 1.0.1's layouts (`make signoff` at 3272482; TT from main's `make
+clock-tree` on the same layouts, `doc/generated/release_1.0.1_status.rst`), in ps. Insertion is
+the latest arrival at a register or RAM clock pin, skew the spread of the arrivals, slew the
+worst at any clock pin. The targets at SS are the plan's (*Floorplan*, section Clock tree
+targets): 400 ps of insertion and 60 ps of skew for the whole design, 270 and 20 ps for the
+partition alone, clock slew 80 ps (top) and 60 ps (partition). The shift mode gives the same
+figures. These are the trees of release 1.0; release 1.1 rebuilds them.
+
+| level | corner | insertion | skew | worst clock slew | where |
+|---|---|---|---|---|---|
+| whole design (`hsscch_detector`) | SS | 491.9 | 174.1 | 273.8 | a bank RAM's clock buffer |
+| whole design | TT | 384.3 | 141.1 | 265.9 | the same |
+| whole design | FF | 322.5 | 120.2 | 265.1 | the same |
+| partition alone (`viterbi_decoder`) | SS | 269.9 | 44.5 | 56.6 | register clock pins |
+| partition alone | TT | 206.1 | 34.0 | 40.6 | register clock pins |
+| partition alone | FF | 170.9 | 28.3 | 33.5 | behind the partition's clock pin |
+
 ## What is closed and what is open
 
 Closed:
