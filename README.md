@@ -13,8 +13,8 @@ survivor RAMs (14 SRAM macros in all).
 
 ![North band of the top level with its cells coloured by unit: input units, soft-bit banks, bank crossbar and scheduler, code selector, CRC checker and result queue beside the eight bank RAMs, over the three decoder partitions](runs/hsscch_detector_units.png)
 
-The top's cells by unit in the release 1.0 layout (`make signoff` at commit 053c8f0, drawn by
-`make pictures`). The clock trees and IR-drop maps of both levels are in `runs/pictures.rst`.
+The routed top and its cells by unit in the release 1.0.1 layout (`make signoff` at commit
+3272482, drawn by `make pictures` and the flow's routed image). The clock trees and IR-drop maps of both levels are in `runs/pictures.rst`.
 
 Both levels give **SIGNOFF PASS** and meet every target of the statement of work. The newest
 release is 1.0.1 (`doc/release.rst`): `make signoff` from a fresh clone with an empty build
