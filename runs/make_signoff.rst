@@ -566,5 +566,44 @@ extraction::
 
 with 9 slew and capacitance violations left (release 1.0.1 after its round 1: -42.6 ps at SS).
 Round 2 swapped 4 cells to SLVT (+11.2 ps on its estimate), put in 1 hold buffer and had 2 nets
-to route when this was written.
+to route when the run was stopped at the end of a working window.
+
+The same command in the same folder at 43eeb97 resumed it on 2026-12-28 at 04:19 UTC, beside
+the end of the release 1.0.1 run. A watcher of the machine's free memory stopped it twice in
+round 2 (04:30 and 04:49, with 4 and 5 GB left, while the release 1.0.1 run signed off), and it
+was started again at 06:04, after release 1.0.1's release bars. Each time round 2 ran again
+from its start. The partition's stages from the last start (the earlier ones are in the table
+above)::
+
+    started (UTC)         level            stage          wall (min)  peak (GB)  result
+    2026-12-28T06:04:39Z  viterbi_decoder  eco_2          39.0        15.4       ok
+    2026-12-28T06:43:39Z  viterbi_decoder  eco_3          48.8        15.5       ok
+    2026-12-28T07:32:25Z  viterbi_decoder  eco_4          2.1         1.4        ok
+    2026-12-28T07:34:29Z  viterbi_decoder  eco_5          4.6         2.5        ok
+    2026-12-28T07:39:04Z  viterbi_decoder  fill           0.4         0.7        ok
+    2026-12-28T07:39:26Z  viterbi_decoder  final          2.4         1.5        ok
+    2026-12-28T07:41:49Z  viterbi_decoder  gds            0.2         0.6        ok
+    2026-12-28T07:42:01Z  viterbi_decoder  views_6_final  2.8         1.0        ok
+
+Round 2 routed its 2 nets clean and read +11.1 ps at SS and +11.4 ps of hold at FF, with 9 slew
+and capacitance violations left. Round 3 put 2 repeaters on 2 nets, routed 4 nets clean and read
++15.7 ps at SS and +11.4 ps at FF with none left, so round 4 changed nothing. Round 5 found 38
+items against its 300 ps selection limit, swapped 7 drivers to SLVT on 9 nets within 20 ps of
+the slew limit, routed nothing, and ended::
+
+    eco: after the last round, 0 slew and 0 capacitance violations, setup 15.7 ps, hold 11.4 ps
+
+Two rounds routed, against four in release 1.0.1, and the partition's 21 stages took 361
+minutes of stage time. Its final tree, measured by ``make clock-tree`` of main on the final
+netlist and parasitics alone (``TIMING_LEVELS=viterbi_decoder TIMING_MODES=func``, run by hand
+beside the run, 07:45 UTC)::
+
+    clock tree: viterbi_decoder func slow: insertion 227.4 ps (target 270), skew 17.7 ps (target 20), worst slew 50.6 ps (target 60), margin 188.4 ps
+    clock tree: viterbi_decoder func typical: insertion 174.8 ps (target 270), skew 15.8 ps (target 20), worst slew 35.1 ps (target 60), margin 199.8 ps
+    clock tree: viterbi_decoder func fast: insertion 146.8 ps (target 270), skew 16.0 ps (target 20), worst slew 33.4 ps (target 60), margin 205.9 ps
+    clock-tree: 0 of 3 sessions failed
+
+The partition's tree meets the plan at every corner (release 1.0.1: 269.9 ps and 44.5 ps at SS).
+The whole design's tree is judged only once the top is built on these views. The run then went
+on to the partition's sign-off and the top's synthesis.
 
