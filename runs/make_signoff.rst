@@ -605,5 +605,23 @@ beside the run, 07:45 UTC)::
 
 The partition's tree meets the plan at every corner (release 1.0.1: 269.9 ps and 44.5 ps at SS).
 The whole design's tree is judged only once the top is built on these views. The run then went
-on to the partition's sign-off and the top's synthesis.
+on to the partition's sign-off and the top's synthesis. The partition's sign-off ended::
+
+    SIGNOFF PASS viterbi_decoder: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+with setup +15.7 ps at SS, hold +10.0 ps at FF (+16.8 ps at SS), worst slew 307.3 ps at SS
+against 320, IR drop 0.67%, and 28 of 30 and 19 of 20 mutants caught; its floorplan, scan flush
+and four-state steps passed. The ECO's own timer read +11.4 ps of hold at FF, sign-off 10.0 ps.
+``lock`` passed in this run, since the cache folder now has ``../shared/lock`` linked beside the
+clone.
+
+The top's stages on these views, through global route (07:46 to 08:06 UTC), gave on the flow's
+own reports:
+
+- clock tree stage (placement estimates): top registers 305.0 to 317.0 ps, bank RAMs 299.1 to
+  306.6 ps, partition clock pins 111.8 to 113.9 ps, the partitions' sinks estimated at 299.0 to
+  328.8 ps at SS;
+- global route: top registers 320.1 to 336.2 ps, bank RAMs 312.0 to 323.6 ps, partition clock
+  pins 117.6 to 119.2 ps at SS; setup +105.0 ps at SS, hold +23.6 ps at SS and +10.0 ps at FF
+  after 81 hold buffers.
 
