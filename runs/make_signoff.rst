@@ -615,7 +615,7 @@ and four-state steps passed. The ECO's own timer read +11.4 ps of hold at FF, si
 ``lock`` passed in this run, since the cache folder now has ``../shared/lock`` linked beside the
 clone.
 
-The top's stages on these views, through global route (07:46 to 08:06 UTC), gave on the flow's
+The top's stages on these views, through global route (07:44 to 08:06 UTC), gave on the flow's
 own reports:
 
 - clock tree stage (placement estimates): top registers 305.0 to 317.0 ps, bank RAMs 299.1 to
