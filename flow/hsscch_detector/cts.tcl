@@ -90,7 +90,9 @@ proc spine_buffer {name master x y input} {
   set x [expr {int($x - [$master getWidth] / 2) / $site * $site}]
   set y [expr {[$core yMin] + int($y - [$core yMin]) / $height * $height}]
   set inst [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  # The net must not take the instance's name: a SPEF reader takes the net's nodes NAME:N for
+  # pins of the instance NAME, finds none and drops the net's parasitics
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net
