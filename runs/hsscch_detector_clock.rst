@@ -77,6 +77,52 @@ lies inside the partitions' own spread at SS, so the whole-design skew is the pa
 ``reg_clk``'s tree reached its 282 registers at 156.2 to 166.3 ps at SS. In ``shift`` (judged on
 try 5's global routes) the arrivals are the same and the worst hold is +10.0 ps at FF.
 
+Routed preview on release 1.0.1's partition views
+-------------------------------------------------
+
+The top of main (commit c44bf9c, whose top flow is release 1.1's) was built on a fresh clone,
+with release 1.0.1's partition views (``build/viterbi_decoder/views`` and
+``2_1_floorplan_cells.txt`` copied from that run), by ``make final-hsscch_detector
+HSSCCH_CORES=8`` from synthesis, beside the release 1.1 run, 06:20 to 08:48 UTC on 2026-12-28.
+It is a check of the top's flow from the clock tree to the final database, not a release: the
+partition views are not release 1.1's.
+
+========================= ========== ==============================================================
+stage                     wall (min) result
+========================= ========== ==============================================================
+clock tree                6.5
+global route              6.0
+detailed route            40.3       clean
+ECO round 1               28.3       before: +104.5 ps at SS, FF hold +7.7 ps, 35 slew and
+                                     capacitance items; 65 buffers on 48 nets, 423 nets routed;
+                                     session 1 stopped by DRT-1231 (``u_result_queue.entry[101]``
+                                     SE), session 2 routed clean: +100.1 ps, FF hold +9.7 ps
+ECO round 2               27.8       session 1 stopped by DRT-1231 on the same pin, session 2
+                                     routed clean: +99.4 ps, FF hold +10.1 ps
+ECO round 3               23.5       18 changes on 9 nets, 111 nets routed: +100.0 ps, +10.2 ps
+ECO round 4               3.0        0 slew and capacitance items, no change
+final                     2.6
+========================= ========== ==============================================================
+
+The retry of a round in a new session, with the nets around the named pin routed again, ran at
+the top here for the first time on a real failure, twice, and routed clean each time.
+
+``make clock-tree`` on that final database with release 1.0.1's partition netlist and
+parasitics failed all six sessions before measuring anything::
+
+    FAIL: 88 driven nets have no parasitics: clock_band_east0/Y clock_tap_pair2/A clock_band_east1/Y ...
+
+The spine's buffers and their output nets had the same names (``spine_buffer`` in
+``flow/hsscch_detector/cts.tcl``). SPEF names a net's inner nodes ``NET:N``, and where an
+instance ``NET`` exists OpenSTA's reader takes the node for a pin of that instance, finds none
+(``Warning 1652: ... pin clock_root_west:100 not found``) and drops the net's parasitics. Every
+session that read the top's SPEF, the ECO rounds' own timing among them, so timed the spine
+without its wires, and the ECO figures above are optimistic on the clock paths by that much.
+Commit bf4ab09 names each spine net ``NAME_net``, as the partition's tree already names its
+nets. No whole-design figure came from this preview. The release 1.1 run, which had reached the
+top's first ECO round on the same fault, was stopped and started again at bf4ab09, so its top is
+built again from the clock tree stage.
+
 Not checked
 -----------
 
