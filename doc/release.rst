@@ -48,14 +48,25 @@ yet run (``runs/make_signoff.rst``, section Release 1.1):
 - A round that the detailed router stops with DRT-1231 (a pin without an access point) runs
   again from its start in a new session, with the nets of the cells around that pin routed
   again, at both levels.
+- Each spine buffer's output net is named ``NAME_net`` (bf4ab09), so that a SPEF reader keeps
+  its parasitics.
+- ``make release-bars`` runs ``signoff run --release`` at both levels, and ``make
+  release-notes`` tables its verdicts.
 
 The release run is ``make signoff SIGNOFF_CORES=7 SIGNOFF_TIMING_JOBS=2 SIGNOFF_RECORD=--record``
 on a fresh clone, with an empty ``build`` folder and an empty HOME, started at 549b424 at 18:59
 UTC on 2026-12-27 beside the run of release 1.0.1, and moved to 275a1f9, 3d9ab97 and 43eeb97
 after the partition's detailed route, whose inputs are the same at those commits. Its routed
 partition read -1.3 ps of setup at SS and +10.4 ps of hold at FF before the ECO (release 1.0.1:
--42.6 ps after its first round). The first ECO round was stopped by DRT-1231. The run had not
-ended when this was written, so release 1.1 has no verdict, and no final layout of it exists.
+-42.6 ps after its first round); two ECO rounds routed, against four in 1.0.1. The partition
+gave SIGNOFF PASS in the run (setup +15.7 ps at SS, hold +10.0 ps at FF, IR drop 0.67%), and
+its final tree meets the plan alone: 227.4 ps of insertion and 17.7 ps of skew at SS.
+
+A routed preview of the top's flow on release 1.0.1's partition views found the spine's nets
+without parasitics wherever the SPEF was read, since each net had its driver's name; commit
+bf4ab09 renames them, and the release run was started again there, from the top's clock tree
+stage. The run had not ended when this was written, so release 1.1 has no verdict at the top and
+no whole-design clock figure (``runs/make_signoff.rst``, section Release 1.1).
 
 Release 1.0.1
 -------------

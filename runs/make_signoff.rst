@@ -625,3 +625,15 @@ own reports:
   pins 117.6 to 119.2 ps at SS; setup +105.0 ps at SS, hold +23.6 ps at SS and +10.0 ps at FF
   after 81 hold buffers.
 
+The top's detailed route (clean) and its first ECO round followed. At 09:30 the run was stopped:
+a routed preview of the same top flow (``runs/hsscch_detector_clock.rst``, section Routed
+preview on release 1.0.1's partition views) had shown that the spine's 88 nets lost their
+parasitics in every session that read the SPEF, since each net had its buffer's name. The
+figures from the clock tree stage on above rest on that top and are replaced by the next
+start's. The clone was moved to bf4ab09, which renames the nets and changes only
+``flow/hsscch_detector/cts.tcl``, and the same command was started again in the same folder at
+09:36; the top's stages through detailed placement and every partition stage are kept on their
+stamps, and the top is built again from its clock tree stage. The partition's sign-off in that
+start rewrites ``runs/signoff.csv`` of the clone again; the copy that the first sign-off wrote
+was kept aside in the cache folder.
+

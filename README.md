@@ -119,9 +119,14 @@ Open:
   ps and insertion 366.1 ps at SS on the top's global routes, partition skew 11.4 ps at its clock
   tree stage. No final layout of release 1.1 exists yet.
 - The release 1.1 run (`make signoff` on a fresh clone, started at 549b424 and resumed at the
-  commits of main that keep its partition's stamps) was in the partition's ECO rounds, after a
-  first round that read +1.9 ps at SS and +9.9 ps of hold at FF (`runs/make_signoff.rst`,
-  section Release 1.1).
+  commits of main that keep its stamps) has finished and signed off the partition: SIGNOFF PASS
+  (27 checks), setup +15.7 ps at SS, hold +10.0 ps at FF, worst slew 307.3 ps, and its final
+  tree meets the plan alone (227.4 ps of insertion, 17.7 ps of skew and 50.6 ps of clock slew
+  at SS; 146.8 ps and 16.0 ps at FF). Its top was in its first ECO round when a routed preview
+  of the same top flow showed the spine's nets without parasitics in every SPEF read (a net
+  named as its driver); the fix is commit bf4ab09, and the run was started again there, from
+  the top's clock tree stage (`runs/make_signoff.rst`, section Release 1.1;
+  `runs/hsscch_detector_clock.rst`). No whole-design figure of release 1.1 exists yet.
 - The top's hold at FF is +4.8 ps in release 1.0.1's sign-off, under the +10 ps that release 1.1
   aims at.
 
