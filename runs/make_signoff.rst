@@ -632,7 +632,7 @@ parasitics in every session that read the SPEF, since each net had its buffer's 
 figures from the clock tree stage on above rest on that top and are replaced by the next
 start's. The clone was moved to bf4ab09, which renames the nets and changes only
 ``flow/hsscch_detector/cts.tcl``, and the same command was started again in the same folder at
-09:36; the top's stages through detailed placement and every partition stage are kept on their
+09:34; the top's stages through detailed placement and every partition stage are kept on their
 stamps, and the top is built again from its clock tree stage. The partition's sign-off in that
 start rewrites ``runs/signoff.csv`` of the clone again; the copy that the first sign-off wrote
 was kept aside in the cache folder.
