@@ -636,4 +636,8 @@ start's. The clone was moved to bf4ab09, which renames the nets and changes only
 stamps, and the top is built again from its clock tree stage. The partition's sign-off in that
 start rewrites ``runs/signoff.csv`` of the clone again; the copy that the first sign-off wrote
 was kept aside in the cache folder.
+The clock tree stage at bf4ab09 ended at 09:39 with the same estimate as before (top registers
+305.0 to 317.0 ps, bank RAMs 299.1 to 306.6 ps, the partitions' sinks estimated at 299.0 to
+328.8 ps at SS), and in its database no net has an instance's name (a query of ``4_1_cts.odb``
+by hand). Global routing was running when this was written.
 
