@@ -283,6 +283,13 @@ was reviewed from the statement of work and the plan alone. The review worked ca
 the plan with figures and found eighteen faults (C1 to C18). The plan was changed where the row
 gives a fix, and the row gives the reason where none was needed.
 
+Of the runs in the last column, ``make clock-tree``, flat timing, sign-off in both modes, the
+scan flushes, the floorplan check and ``make pictures`` ran on release 1.1's final layouts
+(``make signoff`` at bf4ab09, ``runs/make_signoff.rst``, section Release 1.1) and passed. The
+stage reports are those recorded in ``runs/hsscch_detector_clock.rst`` and
+``runs/viterbi_decoder_clock.rst``. C13's run on a bad input and C15's comparison of the spine
+cells were not made again on those layouts.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 8 30 24

@@ -362,6 +362,22 @@ the top's standard-cell area without macros.
      - n/a
      - 0
      - n/a
+   * - make_signoff.rst, release 1.1 at bf4ab09, partition
+     - final GDS, sign-off in make signoff (recorded), SIGNOFF PASS; release bar PASS
+     - +15.7 (sign-off)
+     - 0
+     - +10.0 (FF, sign-off)
+     - 0
+     - 0 (sign-off deck)
+     - 4,910.3
+   * - make_signoff.rst, release 1.1 at bf4ab09, top
+     - final GDS, sign-off in make signoff (recorded), SIGNOFF PASS; make clock-tree passes (whole-design skew 28.4 ps)
+     - +89.8 (sign-off, estimate)
+     - 0
+     - +8.1 (FF, sign-off, estimate)
+     - 0
+     - 0 (sign-off deck)
+     - 2,484.3
    * - viterbi_decoder_clock.rst, round 2
      - partition global route (clock tree 222.7 ps, 11.1 ps skew)
      - +29.0

@@ -123,6 +123,44 @@ nets. No whole-design figure came from this preview. The release 1.1 run, which 
 top's first ECO round on the same fault, was stopped and started again at bf4ab09, so its top is
 built again from the clock tree stage.
 
+Release 1.1's final layouts
+---------------------------
+
+The release 1.1 run built the top from its clock tree stage at bf4ab09 on the release's own
+partition views, through detailed route, four ECO rounds and the final stage
+(``runs/make_signoff.rst``, section Release 1.1). Its ``make clock-tree`` read both levels'
+final netlists and SPEF and passed all twelve sessions; at SS in ``func`` (excerpt)::
+
+    group                             sinks  first ps   last ps   mean ps   skew ps
+    banks                                 8     313.3     320.5     317.3       7.1
+    top registers                      2455     324.1     340.4     333.1      16.3
+    u_decoder0 gated registers         4402     315.2     332.9     324.8      17.7
+    u_decoder1 gated registers         4402     315.7     333.4     325.3      17.7
+    u_decoder2 gated registers         4402     324.0     341.7     333.6      17.7
+    all sinks                         15753     313.3     341.7     328.7      28.4
+    difference of the means                5.2 ps (top registers 333.1, partitions' sinks 327.9)
+
+    decoder      top leaf driver              arrival ps     driver to sinks ps
+    u_decoder0   clock_spine_west0/Y               100.5      214.7 to   232.5
+    u_decoder1   clock_spine_west1/Y               101.3      214.4 to   232.2
+    u_decoder2   clock_spine_east0/Y               107.9      216.1 to   233.8
+
+    kind of pin                pins  worst ps  at
+    partition clock pin           6      45.8  u_decoder2/clkbuf_port/A
+    buffers and inverters      5509      65.1  clock_banks0/Y
+    clock gates                   6      33.2  u_decoder2/u_clock_gate/u_icg/CLK
+    RAM clock pins               14      52.9  g_bank[1].u_soft_bank.u_bank_ram.u_ram/clk
+    register clock pins       15739      44.1  u_decoder1/u_path_metric_store/metric[100][11]$_DFF_P_/CLK
+
+Against the global-route estimate of the same run (registers 320.1 to 336.2 ps, banks 312.0 to
+323.6 ps), the routed top moved the registers by 4 ps and the banks by 1 to 3 ps.
+``u_decoder2``'s pin is 6.6 to 7.4 ps later than the other two, which the spine's east branch
+carries from the global routes (119.2 against 117.6 ps there); it stays within the skew target.
+The worst clock slew, 65.1 ps at the spine buffers that drive the bank pairs, is within the
+plan's 80 ps. This closes the items of the list below for release 1.1's layouts, except the
+bank RAMs' exclusion from the ECO's far-sink move, which changed nothing in this run (0 register
+clock pins over 60 ps in round 4).
+
 Not checked
 -----------
 

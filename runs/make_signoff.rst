@@ -472,7 +472,7 @@ Both levels are signed off, and every project step passes but ``clock trees``, t
 
 ``runs/signoff.csv`` was renewed by the two sign-off runs (``SIGNOFF_RECORD=--record``).
 ``lock`` and ``record`` were not applicable in this run: the clone lay in a cache folder with
-no ``../shared/lock`` beside it, and ``--record`` rewrites the record instead of comparing it.
+no lock folder of the limits beside it, and ``--record`` rewrites the record instead of comparing it.
 
 The top's sign-off ran beside its scan flush, four-state simulation and two flat-timing
 sessions, and the ``mutants`` check's equivalence proof of the survivors was stopped by the
@@ -490,7 +490,7 @@ killed three minutes after the second stop, with no 1.1 process left.
 Release bars
 ~~~~~~~~~~~~
 
-After the command, with the project's ``../shared/lock`` linked beside the clone (a link in the
+After the command, with the lock folder of the limits linked beside the clone (a link in the
 cache folder, not in the repository), each level was run alone with the release bars on the
 same layouts (``make release-bars`` on main runs the same two commands)::
 
@@ -612,7 +612,7 @@ on to the partition's sign-off and the top's synthesis. The partition's sign-off
 with setup +15.7 ps at SS, hold +10.0 ps at FF (+16.8 ps at SS), worst slew 307.3 ps at SS
 against 320, IR drop 0.67%, and 28 of 30 and 19 of 20 mutants caught; its floorplan, scan flush
 and four-state steps passed. The ECO's own timer read +11.4 ps of hold at FF, sign-off 10.0 ps.
-``lock`` passed in this run, since the cache folder now has ``../shared/lock`` linked beside the
+``lock`` passed in this run, since the cache folder now has the lock folder of the limits linked beside the
 clone.
 
 The top's stages on these views, through global route (07:44 to 08:06 UTC), gave on the flow's
@@ -639,5 +639,99 @@ was kept aside in the cache folder.
 The clock tree stage at bf4ab09 ended at 09:39 with the same estimate as before (top registers
 305.0 to 317.0 ps, bank RAMs 299.1 to 306.6 ps, the partitions' sinks estimated at 299.0 to
 328.8 ps at SS), and in its database no net has an instance's name (a query of ``4_1_cts.odb``
-by hand). Global routing was running when this was written.
+by hand). Global routing was running when the run was stopped at the end of a working window.
+
+The same command in the same folder at bf4ab09 resumed at 10:50 UTC and ran to its end at
+14:33 UTC with exit status 0. The top's stages from the clock tree stage at bf4ab09 (the stamps
+of the partition and of the top through detailed placement held)::
+
+    started (UTC)         level            stage         wall (min)  peak (GB)  result
+    2026-12-28T09:34:16Z  hsscch_detector  cts           4.9         0.5        ok
+    2026-12-28T09:39:09Z  hsscch_detector  global_route  5.7         1.1        ok
+    2026-12-28T10:54:46Z  hsscch_detector  route         48.6        10.3       ok
+    2026-12-28T11:43:22Z  hsscch_detector  eco_1         71.3        10.0       ok
+    2026-12-28T12:54:41Z  hsscch_detector  eco_2         20.7        11.0       ok
+    2026-12-28T13:15:21Z  hsscch_detector  eco_3         18.8        10.3       ok
+    2026-12-28T13:34:11Z  hsscch_detector  eco_4         12.1        10.1       ok
+    2026-12-28T13:46:20Z  hsscch_detector  fill          1.8         0.5        ok
+    2026-12-28T13:48:09Z  hsscch_detector  final         3.0         0.8        ok
+    2026-12-28T13:51:10Z  hsscch_detector  gds           0.3         0.6        ok
+    2026-12-28T13:51:31Z  hsscch_detector  views         1.6         0.5        ok
+    stage_usage: 41 stages, 559 min of stage time in all
+
+Global routing at bf4ab09 gave the same figures as before the stop (setup +105.0 ps at SS, hold
++10.0 ps at FF after 81 hold buffers, no overflow). The detailed route was clean. ECO round 1
+read the routed top at SS setup +94.7 ps and FF hold +4.0 ps, with 48 slew and capacitance
+violations; it put 85 buffers on the far loads of 54 nets, 31 repair buffers and 40 hold
+buffers in, and its first session stopped on DRT-1231::
+
+    [ERROR DRT-1231] Pin u_register_block.reg_rdata\[12\]$_SDFF_PN0_/SE does not have access point
+    eco: 92 nets of the cells within 1.5 um of 1 pins without access points in earlier sessions routed again
+
+The second session routed clean and read +91.2 ps at SS and +9.8 ps of hold at FF. Rounds 2 to 4
+took the slew and capacitance violations from 29 to 10 to 0 with 5 buffers, 14 changes on 7
+nets and 4 hold buffers, and the final stage read::
+
+    hsscch_detector: 6_final at the slow corner: WNS 89.8 ps, TNS 0.0 ps
+    hsscch_detector: 6_final hold at the slow corner: worst 32.4 ps
+    hsscch_detector: 6_final hold at the fast corner: worst 10.0 ps
+
+The partition's sign-off ran again in this start beside the top's detailed route and gave the
+same verdict as before (``SIGNOFF PASS viterbi_decoder: 27 passed``, same figures). The steps of
+``make signoff`` (``build/signoff/make_signoff.txt``)::
+
+    pass  viterbi_decoder layout and views
+    pass  signoff viterbi_decoder
+    pass  floorplan viterbi_decoder
+    pass  scan flush viterbi_decoder
+    pass  four-state simulation viterbi_decoder
+    pass  hsscch_detector layout and views
+    pass  floorplan hsscch_detector
+    pass  scan flush hsscch_detector
+    pass  four-state simulation hsscch_detector
+    pass  clock trees
+    pass  flat timing
+    pass  signoff hsscch_detector
+    pass  targets
+
+The top's sign-off::
+
+    SIGNOFF PASS hsscch_detector: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+with setup +89.8 ps at SS, hold +8.1 ps at FF and +32.4 ps at SS (estimates on the partition's
+timing view), worst slew 318.0 ps at SS against 320, IR drop 1.51%. The flow's own timer read
++10.0 ps of hold at FF, sign-off 8.1 ps (release 1.0.1: +8.5 and +4.8 ps). ``make clock-tree``::
+
+    clock tree: hsscch_detector func slow: insertion 341.7 ps (target 400), skew 28.4 ps (target 60), worst slew 65.1 ps (target 80), margin 174.1 ps
+    clock tree: hsscch_detector func typical: insertion 262.9 ps (target 400), skew 24.1 ps (target 60), worst slew 61.4 ps (target 80), margin 187.6 ps
+    clock tree: hsscch_detector func fast: insertion 218.9 ps (target 400), skew 22.3 ps (target 60), worst slew 61.0 ps (target 80), margin 194.5 ps
+    clock-tree: 0 of 12 sessions failed
+
+(the shift mode gives the same figures, and the partition's lines are those above). At SS the
+top's registers are clocked at 324.1 to 340.4 ps, the bank RAMs at 313.3 to 320.5 ps and the
+partitions' sinks at 315.2 to 341.7 ps; the means of the two levels differ by 5.2 ps. Flat
+timing gave setup +15.7 ps at SS and hold +5.0 ps at FF (at ``soft2_data[1]``, an input port;
++10.0 ps between registers, +11.4 ps inside each partition). ``make targets``::
+
+    PASS  slvt/all_levels: 7.53% (9420 of 125160 cells: top 0 of 17979, 3 x decoder 3140 of 35727), target at most 32%
+    PASS  ir/VDD: top 1.293% + decoder 0.579% = 1.872%, target at most 3%
+    PASS  ir/VSS: top 1.510% + decoder 0.671% = 2.181%, target at most 3%
+
+Beside and after the command, on the same build folder (the partition's release run once its
+final layout had been built, the top's alone on the machine after the command):
+
+- ``signoff run signoff/viterbi_decoder.toml --release -j 7 --out
+  build/signoff/release_viterbi_decoder`` (11:37 to 11:55, beside the top's detailed route and
+  ECO round 1): ``SIGNOFF PASS viterbi_decoder: 28 passed``.
+- the same at the top, alone on the machine (14:42 to 15:17, 18.8 GB at most): ``SIGNOFF PASS
+  hsscch_detector: 30 passed``; its mutants check tried the survivors for equivalence, and the
+  survivors are those argued in ``runs/mutants.rst``. ``make release-notes`` checked that both
+  release runs read the layouts of the command (``doc/generated/release_1.1_status.rst``).
+- ``make bank-access-gates``: 4 cycles on all 24 decoder-bank pairs (``BANK ACCESS PASS``);
+  ``make pin-order`` wrote ``doc/pin_order.rst`` with no change but its header; ``make
+  handoff-gather`` found every hand-off file of both levels; ``make pictures`` and ``make images``
+  drew the pictures under ``runs/``.
+
+The partition's sign-off and the top's release run passed ``lock`` and ``record``, since the
+cache folder has the lock folder of the limits linked beside the clone.
 

@@ -13,38 +13,40 @@ survivor RAMs (14 SRAM macros in all).
 
 ![North band of the top level with its cells coloured by unit: input units, soft-bit banks, bank crossbar and scheduler, code selector, CRC checker and result queue beside the eight bank RAMs, over the three decoder partitions](runs/hsscch_detector_units.png)
 
-The routed top and its cells by unit in the release 1.0.1 layout (`make signoff` at commit
-3272482, drawn by `make pictures` and the flow's routed image). The clock trees and IR-drop maps of both levels are in `runs/pictures.rst`.
+The routed top and its cells by unit in the release 1.1 layout (`make signoff` at commit
+bf4ab09, drawn by `make pictures` and the flow's routed image). The clock trees and IR-drop maps
+of both levels are in `runs/pictures.rst`.
 
 Both levels give **SIGNOFF PASS** and meet every target of the statement of work. The newest
-release is 1.0.1 (`doc/release.rst`): `make signoff` from a fresh clone with an empty build
-folder and an empty HOME ran to its end at commit 3272482 (branch `release-1.0.1`, which main
-keeps reachable) and gave SIGNOFF PASS for the partition `viterbi_decoder` and for the top level
-`hsscch_detector`, and `signoff run --release` then passed at both levels on the same layouts
-(28 and 30 checks, `make release-bars`). The same command **fails on `make clock-tree`**: the
-whole-design clock trees miss the plan's own insertion and skew targets, which is the one row of
-`signoff/pending`. Every other project check in it passes. The record of the run, with each
-stage's time and peak memory, is `runs/make_signoff.rst`, section Release 1.0.1. The figures
-below come from that run unless they name another.
+release is 1.1 (`doc/release.rst`): `make signoff` from a fresh clone with an empty build folder
+and an empty HOME ran to its end at commit bf4ab09 (branch `release-1.1`, which main keeps
+reachable) with every step passing, `make clock-tree` included: SIGNOFF PASS for the partition
+`viterbi_decoder` and for the top level `hsscch_detector`, and both clock trees within the plan's
+insertion, skew and clock-slew targets at SS, TT and FF. `signoff run --release` then passed at
+both levels on the same layouts (28 and 30 checks, run as `make release-bars` does). The record
+of the run, with each stage's time and peak memory, is `runs/make_signoff.rst`, section Release
+1.1. The figures below come from that run unless they name another.
 
-- **Partition** (five ECO rounds, each a make step): setup +10.3 ps at SS, hold +12.1 ps at FF,
-  no slew, capacitance or fanout miss (worst slew 317.3 ps against 320), IR drop 0.69% at the
-  worst rail.
-- **Top** (built from synthesis on that partition's views, four ECO rounds): setup +88.9 ps at
-  SS and hold +4.8 ps at FF, estimates because the top is timed with the partition as its
-  timing view. IR drop 1.51% at the worst rail, no slew miss.
+- **Partition** (five ECO rounds, each a make step; two routed): setup +15.7 ps at SS, hold
+  +10.0 ps at FF, no slew, capacitance or fanout miss (worst slew 307.3 ps against 320), IR drop
+  0.67% at the worst rail.
+- **Top** (built from synthesis on that partition's views, four ECO rounds): setup +89.8 ps at
+  SS and hold +8.1 ps at FF, estimates because the top is timed with the partition as its
+  timing view. IR drop 1.51% at the worst rail, no slew miss (worst slew 318.0 ps against 320).
 - **Project checks**: floorplan, scan flush and four-state at both levels, flat timing (setup
-  +10.3 ps at SS, hold +6.3 ps at FF), and `make targets` (IR sums 1.94% and 2.20%, SLVT 6.93%)
-  pass. `make bank-access-gates` on the same netlists gives 4 cycles on all 24 pairs.
-- **Clock trees** (`make clock-tree`): insertion 491.9 ps against 400 and skew 174.1 ps against
-  60 at SS for the whole design, and 44.5 ps against 20 inside the partition (release 1.0:
-  450.6, 122.7 and 44.5 ps).
+  +15.7 ps at SS, hold +5.0 ps at FF, at a soft-bit input port), and `make targets` (IR sums
+  1.87% and 2.18%, SLVT 7.53%) pass. `make bank-access-gates` on the same netlists gives 4
+  cycles on all 24 pairs.
+- **Clock trees** (`make clock-tree`): the whole design at SS has 341.7 ps of insertion against
+  400 and 28.4 ps of skew against 60, and the partition alone 227.4 ps against 270 and 17.7 ps
+  against 20 (release 1.0.1: 491.9, 174.1, 269.9 and 44.5 ps).
 
-The release run took 562 minutes of stage time over several starts in the same folder, each on
+The release run took 559 minutes of stage time over several starts in the same folder, each on
 content stamps. The ECO rounds' detailed routes do not repeat from run to run, even at one
-thread count, so a rebuild gives layouts that differ in detail from these: release 1.0's run
-(commit 053c8f0) gave partition +10.2 ps and top hold +3.7 ps. Release 1.1 (main) rebuilds both
-clock trees from a clock plan; its release run had not ended when this was written.
+thread count, so a rebuild gives layouts that differ in detail from these. Release 1.1 aimed at
+300 ps of worst slew at SS and +10 ps of hold at FF at both levels: the partition reached the
+hold aim, neither level the slew aim, and the top's hold at FF is +8.1 ps (release 1.0.1: +4.8
+ps). Release 1.0.1 (commit 3272482) stays buildable; its figures are in `doc/release.rst`.
 
 The RTL was frozen at commit baae1ca. The later RTL changes are two simulation-only assertion
 guards and four copies of the path metric store's read-select register (commit ac79a91). Each
@@ -58,43 +60,46 @@ timing views, are estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 800 MHz (1.25 ns), slack >= 0 | partition +10.3 ps (sign-off); top +88.9 ps (sign-off, with the partition as its timing view, estimate); flat timing of both levels +10.3 ps, every decoder-bank path at least +229.3 ps | `make signoff` at 3272482 (release 1.0.1), `runs/make_signoff.rst` |
-| hold at SS and FF | slack >= 0 | partition +12.1 ps at FF, +26.7 ps at SS; top +4.8 ps at FF, +23.0 ps at SS (sign-off, estimate); flat timing +6.3 ps at FF | `make signoff` at 3272482 (release 1.0.1), `runs/make_signoff.rst` |
+| core clock, setup at SS with 5% OCV | 800 MHz (1.25 ns), slack >= 0 | partition +15.7 ps (sign-off); top +89.8 ps (sign-off, with the partition as its timing view, estimate); flat timing of both levels +15.7 ps, every decoder-bank path at least +251.4 ps | `make signoff` at bf4ab09 (release 1.1), `runs/make_signoff.rst` |
+| hold at SS and FF | slack >= 0 | partition +10.0 ps at FF, +16.8 ps at SS; top +8.1 ps at FF, +32.4 ps at SS (sign-off, estimate); flat timing +5.0 ps at FF (a soft-bit input port; +10.0 ps between registers) | `make signoff` at bf4ab09 (release 1.1), `runs/make_signoff.rst` |
 | part-1 decision | at most 1,024 cycles | 808 cycles | top testbench, `+test=workload`, `runs/mutants.rst` |
-| bank access, every decoder-bank pair | at most 4 cycles | 4 cycles for all 24 pairs on the RTL and on the netlists of both levels built by `make signoff` at 3272482 (and at 053c8f0); 5 on bank 7 with one extra return stage | `make bank-access`, `make bank-access-gates`, `make bank-access-late`, `doc/bank_access.rst` |
-| request and return slack at SS, every pair | reported | request +256.7 to +489.4 ps, return +229.3 to +649.2 ps (flat timing of both levels) | `doc/bank_access.rst`, `make signoff` at 3272482 (release 1.0.1), `runs/make_signoff.rst` |
+| bank access, every decoder-bank pair | at most 4 cycles | 4 cycles for all 24 pairs on the RTL and on the netlists of both levels built by `make signoff` at bf4ab09 (and at 3272482 and 053c8f0); 5 on bank 7 with one extra return stage | `make bank-access`, `make bank-access-gates`, `make bank-access-late`, `doc/bank_access.rst` |
+| request and return slack at SS, every pair | reported | request +251.4 to +463.4 ps, return +355.6 to +638.3 ps (flat timing of both levels) | `doc/bank_access.rst`, `make signoff` at bf4ab09 (release 1.1), `runs/make_signoff.rst` |
 | placed cells | about 52,000 | about 121,000: the corrected size is in `doc/plan.rst` | `doc/plan.rst`, section Corrected size |
 | SRAM macros | 14 | 14 (6 fakeram7_64x256, 8 fakeram7_64x21) | |
 | outline | 1.6:1, long side east-west, 56% at RTL freeze | 266.868 x 166.860 um, 44,529.6 um2, 55.98% (frozen) | `doc/plan.rst`, section RTL freeze |
 | partition placed utilization | at most 70% (floorplan check) | 68.9% (86.40 x 134.19 um, 63.9% at the floorplan) | `scripts/check_floorplan.py`, `runs/viterbi_decoder_final.rst` |
-| SLVT share | at most 32% of all cells | 6.93% of all cells (partition 2,901 of 35,505, swap budget 12%; top 0 of 19,042) | `make targets` in `make signoff` at 3272482 (release 1.0.1) |
+| SLVT share | at most 32% of all cells | 7.53% of all cells (partition 3,140 of 35,727, swap budget 12%; top 0 of 17,979) | `make targets` in `make signoff` at bf4ab09 (release 1.1) |
 | pins | soft bits west, result east, register port and strobe north | as specified; partition ports on its north edge, clock pin in its middle | `scripts/check_floorplan.py`, `doc/pin_order.rst` |
-| routing | signals M2 to M7, M8 and M9 for power | 0 violations and 0 shorts at both levels; DRC deck 0 violations at both levels, on the windows that `signoff` draws; LVS clean at both levels (metal and vias traced, the kit has no device deck) | `make signoff` at 3272482 (release 1.0.1), `runs/make_signoff.rst` |
-| static IR drop | 3% per rail (2% top, 1% partition) | partition 0.64% VDD, 0.69% VSS; top 1.29% VDD, 1.51% VSS (sign-off); sum 1.94% VDD, 2.20% VSS (`make targets`) | `make signoff` at 3272482 (release 1.0.1), `runs/make_signoff.rst` |
-| scan | 16 chains, each flushes in shift | partition: 4 chains flush on its netlist; top: 16 chains flush on the netlists of both levels | `make scan-flush-viterbi_decoder`, `make scan-flush-hsscch_detector` in `make signoff` at 3272482 (release 1.0.1), `runs/make_signoff.rst` |
-| reset | no control output unknown after reset | none unknown on the netlists of both levels | `make four-state-viterbi_decoder`, `make four-state-hsscch_detector` in `make signoff` at 3272482 (release 1.0.1), `runs/make_signoff.rst` |
-| clock trees | insertion 400 ps, skew 60 ps (whole), partition skew 20 ps (plan) | missed: whole design at SS insertion 491.9 ps, skew 174.1 ps, clock slew 273.8 ps at a bank RAM's clock buffer; partition alone 269.9 ps insertion, 44.5 ps skew; at TT and FF in `doc/generated/release_1.0.1_status.rst` (`signoff/pending`) | `make clock-tree` in `make signoff` at 3272482 (release 1.0.1), main's `make clock-tree` on its layouts for TT, `runs/make_signoff.rst` |
-| electrical | slew at most 320 ps, capacitance within Liberty | no slew, capacitance or fanout miss at either level (sign-off); worst slew at SS 317.3 ps in the partition, 316.5 ps at the top | `make signoff` at 3272482 (release 1.0.1), `runs/make_signoff.rst` |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (26 checks in the run, 28 with the release bars); top SIGNOFF PASS (28 in the run, 30 with the release bars); whole recorded runs in one `make signoff` from an empty build folder | `make signoff` at 3272482 (release 1.0.1) and `make release-bars` on its layouts, `runs/make_signoff.rst`, `runs/signoff.csv` |
+| routing | signals M2 to M7, M8 and M9 for power | 0 violations and 0 shorts at both levels; DRC deck 0 violations at both levels, on the windows that `signoff` draws; LVS clean at both levels (metal and vias traced, the kit has no device deck) | `make signoff` at bf4ab09 (release 1.1), `runs/make_signoff.rst` |
+| static IR drop | 3% per rail (2% top, 1% partition) | partition 0.58% VDD, 0.67% VSS; top 1.29% VDD, 1.51% VSS (sign-off); sum 1.87% VDD, 2.18% VSS (`make targets`) | `make signoff` at bf4ab09 (release 1.1), `runs/make_signoff.rst` |
+| scan | 16 chains, each flushes in shift | partition: 4 chains flush on its netlist; top: 16 chains flush on the netlists of both levels | `make scan-flush-viterbi_decoder`, `make scan-flush-hsscch_detector` in `make signoff` at bf4ab09 (release 1.1), `runs/make_signoff.rst` |
+| reset | no control output unknown after reset | none unknown on the netlists of both levels | `make four-state-viterbi_decoder`, `make four-state-hsscch_detector` in `make signoff` at bf4ab09 (release 1.1), `runs/make_signoff.rst` |
+| clock trees | insertion 400 ps, skew 60 ps (whole), partition 270 ps and 20 ps, clock slew 80 ps and 60 ps (plan) | met: whole design at SS insertion 341.7 ps, skew 28.4 ps, clock slew 65.1 ps at a spine buffer; partition alone 227.4 ps, 17.7 ps and 50.6 ps; TT and FF in the table below | `make clock-tree` in `make signoff` at bf4ab09 (release 1.1), `runs/make_signoff.rst` |
+| electrical | slew at most 320 ps, capacitance within Liberty | no slew, capacitance or fanout miss at either level (sign-off); worst slew at SS 307.3 ps in the partition, 318.0 ps at the top | `make signoff` at bf4ab09 (release 1.1), `runs/make_signoff.rst` |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (27 checks in the run, 28 with the release bars); top SIGNOFF PASS (29 in the run, 30 with the release bars); whole recorded runs in one `make signoff` from an empty build folder | `make signoff` at bf4ab09 (release 1.1) and `signoff run --release` at both levels on its layouts, `runs/make_signoff.rst`, `runs/signoff.csv` |
 
 ### Clock trees
 
-`make clock-tree` on release 1.0.1's layouts (`make signoff` at 3272482; TT from main's `make
-clock-tree` on the same layouts, `doc/generated/release_1.0.1_status.rst`), in ps. Insertion is
-the latest arrival at a register or RAM clock pin, skew the spread of the arrivals, slew the
-worst at any clock pin. The targets at SS are the plan's (*Floorplan*, section Clock tree
-targets): 400 ps of insertion and 60 ps of skew for the whole design, 270 and 20 ps for the
+`make clock-tree` on release 1.1's layouts (`make signoff` at bf4ab09), in ps. Insertion is the
+latest arrival at a register or RAM clock pin, skew the spread of the arrivals, slew the worst at
+any pin of the clock path. The targets are the plan's (*Floorplan*, sections Clock tree and Clock
+budget): 400 ps of insertion and 60 ps of skew for the whole design, 270 and 20 ps for the
 partition alone, clock slew 80 ps (top) and 60 ps (partition). The shift mode gives the same
-figures. These are the trees of release 1.0; release 1.1 rebuilds them.
+figures. Release 1.0.1's trees, which missed, are in `doc/release.rst`.
 
 | level | corner | insertion | skew | worst clock slew | where |
 |---|---|---|---|---|---|
-| whole design (`hsscch_detector`) | SS | 491.9 | 174.1 | 273.8 | a bank RAM's clock buffer |
-| whole design | TT | 384.3 | 141.1 | 265.9 | the same |
-| whole design | FF | 322.5 | 120.2 | 265.1 | the same |
-| partition alone (`viterbi_decoder`) | SS | 269.9 | 44.5 | 56.6 | register clock pins |
-| partition alone | TT | 206.1 | 34.0 | 40.6 | register clock pins |
-| partition alone | FF | 170.9 | 28.3 | 33.5 | behind the partition's clock pin |
+| whole design (`hsscch_detector`) | SS | 341.7 | 28.4 | 65.1 | a spine buffer to the bank pairs |
+| whole design | TT | 262.9 | 24.1 | 61.4 | a spine buffer's input in the band |
+| whole design | FF | 218.9 | 22.3 | 61.0 | the same |
+| partition alone (`viterbi_decoder`) | SS | 227.4 | 17.7 | 50.6 | a survivor RAM's clock buffer |
+| partition alone | TT | 174.8 | 15.8 | 35.1 | the same |
+| partition alone | FF | 146.8 | 16.0 | 33.4 | a leaf buffer behind the clock gate |
+
+At SS the top's registers are clocked at 324.1 to 340.4 ps (mean 333.1), the bank RAMs at 313.3
+to 320.5 ps, and the partitions' sinks at 315.2 to 341.7 ps (mean 327.9); the difference of the
+two levels' means is 5.2 ps.
 
 ## What is closed and what is open
 
@@ -105,30 +110,23 @@ Closed:
 - the constraints of both modes;
 - `make signoff` from an empty build folder, with SIGNOFF PASS at both levels and the
   project's floorplan, scan, four-state, flat-timing and target checks passing;
-- the pin order, the hand-off views and the integration notes, and releases 1.0 and 1.0.1
-  (`doc/release.rst`); release 1.0.1 rebuilt from a fresh clone and passed the release bars
-  (`signoff run --release`) at both levels.
+- the pin order, the hand-off views and the integration notes, and releases 1.0, 1.0.1 and 1.1
+  (`doc/release.rst`); releases 1.0.1 and 1.1 rebuilt from a fresh clone and passed the release
+  bars (`signoff run --release`) at both levels;
+- the clock trees of both levels, rebuilt in release 1.1 from the clock plan (`doc/floorplan.rst`,
+  sections Clock tree, Clocking and Clock budget, reviewed in `doc/design_review.rst`, rows C1 to
+  C18): `make clock-tree` passes at SS, TT and FF in both modes on release 1.1's layouts.
 
 Open:
-- The whole-design clock trees of releases 1.0 and 1.0.1 miss the plan's insertion and skew
-  targets (`make clock-tree`). The clock plan of release 1.1 (`doc/floorplan.rst`, sections
-  Clock tree, Clocking and Clock budget, reviewed in `doc/design_review.rst`, rows C1 to C18) is
-  built by the committed flow on main: a placed spine at the top and a rebalanced partition
-  tree. Judged so far only at the clock tree and global route stages on estimates
-  (`runs/hsscch_detector_clock.rst`, `runs/viterbi_decoder_clock.rst`): whole-design skew 45.3
-  ps and insertion 366.1 ps at SS on the top's global routes, partition skew 11.4 ps at its clock
-  tree stage. No final layout of release 1.1 exists yet.
-- The release 1.1 run (`make signoff` on a fresh clone, started at 549b424 and resumed at the
-  commits of main that keep its stamps) has finished and signed off the partition: SIGNOFF PASS
-  (27 checks), setup +15.7 ps at SS, hold +10.0 ps at FF, worst slew 307.3 ps, and its final
-  tree meets the plan alone (227.4 ps of insertion, 17.7 ps of skew and 50.6 ps of clock slew
-  at SS; 146.8 ps and 16.0 ps at FF). Its top was in its first ECO round when a routed preview
-  of the same top flow showed the spine's nets without parasitics in every SPEF read (a net
-  named as its driver); the fix is commit bf4ab09, and the run was started again there, from
-  the top's clock tree stage (`runs/make_signoff.rst`, section Release 1.1;
-  `runs/hsscch_detector_clock.rst`). No whole-design figure of release 1.1 exists yet.
-- The top's hold at FF is +4.8 ps in release 1.0.1's sign-off, under the +10 ps that release 1.1
-  aims at.
+- Margins that release 1.1 aimed at and did not reach: worst slew at SS 318.0 ps at the top and
+  307.3 ps in the partition, against an aim of 300 ps (limit 320); the top's hold at FF +8.1 ps
+  in sign-off, against an aim of +10 ps. The flow's own timer read +10.0 ps at the top's final
+  stage. At the same endpoint (``g_carrier[2].u_input_unit.held_data[1]``, from the input port
+  ``soft2_data[1]``) both give the same required time (227.2 ps), and sign-off's data arrival is
+  2.1 ps earlier, so the gap lies in the data path's delays on the two extractions; it was read
+  from the two reports, not traced wire by wire.
+- Flat timing's hold at FF is +5.0 ps, at a soft-bit input port of the top whose hold rests on
+  the input delay in the constraints.
 
 ## Using the repository
 
