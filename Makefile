@@ -36,9 +36,9 @@ ci-flow:
 	signoff run signoff/hsscch_detector.toml --early build/hsscch_detector/1_synth.v \
 		--out build/signoff/early_synth_hsscch_detector
 
-# The placed partition's constraints, macros and supplies
-gate-viterbi_decoder: global_place-viterbi_decoder
-	$(call viterbi_run,../common/check_placed.tcl,3_1_check) CHECK_STAGE=3_1_global_place
+# The placed partition's constraints, macros and supplies, with its spare cells
+gate-viterbi_decoder: spares-viterbi_decoder
+	$(call viterbi_run,../common/check_placed.tcl,3_1_check) CHECK_STAGE=3_1_spares
 
 ci-function:
 	$(MAKE) ci-function-viterbi_decoder
@@ -82,8 +82,8 @@ clean:
 # fails at once, so that no step builds again what a failed one left. The list of failures ends
 # the run. Steps that share no input run side by side: the partition's sign-off and netlist
 # checks beside the top's layout (8 + 8 threads), then the top's sign-off beside the top's
-# netlist checks and the static timing sessions, four at a time. The status lines may come in
-# any order. Each layout stage's wall time and peak memory go to build/signoff/stage_usage.txt.
+# netlist checks, the spare check and the static timing sessions, four at a time. The status
+# lines may come in any order. Each layout stage's wall time and peak memory go to build/signoff/stage_usage.txt.
 SIGNOFF_CORES ?= 8
 SIGNOFF_TIMING_JOBS ?= 4
 # --record renews runs/signoff.csv from both levels' whole runs
@@ -110,7 +110,8 @@ signoff:
 	@$(call signoff_after,signoff run signoff/hsscch_detector.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD),signoff hsscch_detector,$(signoff_needs_both)) & \
 	{ $(call signoff_after,openroad -threads 1 -python -exit scripts/check_floorplan.py hsscch_detector $(HSSCCH_BUILD)/results/3_3_detail_place.odb $(HSSCCH_BUILD)/reports/2_1_floorplan_area.txt,floorplan hsscch_detector,$(signoff_needs_both)); \
 	  $(call signoff_after,$(MAKE) scan-flush-hsscch_detector,scan flush hsscch_detector,$(signoff_needs_both)); \
-	  $(call signoff_after,$(MAKE) four-state-hsscch_detector,four-state simulation hsscch_detector,$(signoff_needs_both)); } & \
+	  $(call signoff_after,$(MAKE) four-state-hsscch_detector,four-state simulation hsscch_detector,$(signoff_needs_both)); \
+	  $(call signoff_after,$(MAKE) spares spares-fault,spare cells,$(signoff_needs_both)); } & \
 	{ $(call signoff_after,$(MAKE) -j $(SIGNOFF_TIMING_JOBS) clock-tree,clock trees,$(signoff_needs_both)); \
 	  $(call signoff_after,$(MAKE) -j $(SIGNOFF_TIMING_JOBS) flat-timing,flat timing,$(signoff_needs_both)); } & \
 	wait
@@ -118,6 +119,27 @@ signoff:
 	@$(PYTHON) scripts/stage_usage.py $(VITERBI_BUILD)/stamps $(HSSCCH_BUILD)/stamps | tee build/signoff/stage_usage.txt
 	@cat $(SIGNOFF_STATUS)
 	@! grep -q '^FAIL' $(SIGNOFF_STATUS)
+
+# Spare cells of both final databases against the plan (doc/floorplan.rst, section Spare cells)
+SPARES_OUT = build/signoff/spares
+.PHONY: spares spares-fault
+spares:
+	mkdir -p $(SPARES_OUT)
+	openroad -python -exit scripts/check_spares.py viterbi_decoder $(VITERBI_BUILD)/results/6_final.odb \
+		$(SPARES_OUT)/viterbi_decoder.txt
+	openroad -python -exit scripts/check_spares.py hsscch_detector $(HSSCCH_BUILD)/results/6_final.odb \
+		$(SPARES_OUT)/hsscch_detector.txt
+
+# The same check on a copy of the partition's final database without one cluster: it must fail
+# on the cluster's counts
+SPARES_FAULT_CLUSTER ?= spare_traceback_1
+spares-fault:
+	mkdir -p $(SPARES_OUT)
+	openroad -python -exit scripts/spare_fault.py $(VITERBI_BUILD)/results/6_final.odb $(SPARES_OUT)/fault.odb \
+		$(SPARES_FAULT_CLUSTER)
+	! openroad -python -exit scripts/check_spares.py viterbi_decoder $(SPARES_OUT)/fault.odb $(SPARES_OUT)/fault.txt
+	grep -q '^FAIL  count/' $(SPARES_OUT)/fault.txt
+	@echo "spares-fault: the check failed on the copy without $(SPARES_FAULT_CLUSTER), as it must"
 
 # Pictures of the routed levels
 routed_image = QT_QPA_PLATFORM=offscreen IMAGE_DB=$(1) IMAGE_PNG=$(2) IMAGE_WIDTH=$(3) \

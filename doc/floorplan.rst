@@ -22,6 +22,7 @@ pins-            ``2_3_pins.odb``                ports on the north edge
 pdn-             ``2_4_pdn.odb``                 taps, end caps and the power grid
 scan-            ``2_5_scan.odb``                scan flop replacement
 global_place-    ``3_1_global_place.odb``        timing-driven global placement, chains
+spares-          ``3_1_spares.odb``              spare cells, legalization
 place-           ``3_place.odb``                 repair, detailed placement, placed timing
 cts-             ``4_cts.odb``                   clock tree, setup and hold repair
 global_route-    ``5_1_grt.odb``                 global route, repair on its parasitics
@@ -459,6 +460,7 @@ pins-            ``2_3_pin_place.odb``           ports on the west, north and ea
 pdn-             ``2_4_pdn.odb``                 power grid up to M9
 scan-            ``2_5_scan.odb``                scan flop replacement
 global_place-    ``3_2_resized.odb``             global placement, chains, port buffers, repair
+spares-          ``3_2_spares.odb``              spare cells, legalization
 place-           ``3_3_detail_place.odb``        detailed placement, placed timing
 cts-             ``4_1_cts.odb``                 clock trees, setup and hold repair
 global_route-    ``5_1_global_route.odb``        global routing, timing on the routes
@@ -943,3 +945,205 @@ targets). The README gives the figures of both levels and the flat timing.
 The earlier run in ``runs/hsscch_detector_route.rst``, with the banks in one row on the 68%
 partition's 39.42 um band, reached zero router violations in seven passes, with +90.5 ps of
 setup at SS and +12.7 and +0.3 ps of hold at SS and FF on the extracted wires.
+
+Spare cells
+===========
+
+Both levels carry spare cells in their base layers, so that a functional change after the base
+masks are frozen can be made in the metal and via layers alone. The plan is
+``flow/common/spares.json``. The ``spares-`` stage of each level reads it after global
+placement, ``scripts/check_spares.py`` measures the final databases against it in ``make
+signoff``, and doc/integration.rst (section Spare cells) tells the chip team how to find and use
+them.
+
+Kinds and counts
+----------------
+
+A control change of the kind that this design is likely to see (a status bit, a reset value, a
+decode term, an enable) needs a few gates and at most one or two registers. The spares come in
+clusters of 15 cells, each cluster the same:
+
+=========== ======================== ======= ================================================
+kind        cell                     count   use
+=========== ======================== ======= ================================================
+inverter    INVx1_ASAP7_75t_L        3       inversions, a buffer from two
+buffer      BUFx2_ASAP7_75t_L        1       a delay or a split load
+nand2       NAND2x1_ASAP7_75t_L      3       AND and OR terms, any function from several
+nor2        NOR2x1_ASAP7_75t_L       2       AND and OR terms
+aoi21       AOI21x1_ASAP7_75t_L      1       an enable or a clear on a held value
+oai21       OAI21x1_ASAP7_75t_L      1       the same, inverted
+xor2        XOR2x2_ASAP7_75t_L       1       a parity or compare term; XNOR with an inverter
+mux2        AO22x1_ASAP7_75t_L       1       a 2:1 multiplexer, with an inverter on the select
+flop        SDFHx1_ASAP7_75t_L       2       a register, as every register of both levels
+=========== ======================== ======= ================================================
+
+The kit has no 2:1 multiplexer cell, so the multiplexer is an AO22 whose select is inverted by
+an inverter of the same cluster. Every register of both levels is an SDFH scan flop (SDFHx1 in
+most places), so the spare flop is the same cell. Each spare has a TIELOx1 of its own beside it
+that holds all of its inputs low, so 30 cells make a cluster.
+
+============================ ================ ==================
+                             viterbi_decoder  hsscch_detector
+============================ ================ ==================
+clusters                     10               40
+spares                       150              600
+tie cells                    150              600
+spare flops                  20               80
+cell area, spares and ties   25.5 um2         102.1 um2
+============================ ================ ==================
+
+Where they are placed
+---------------------
+
+The clusters go where changes are likeliest. At the top these are the code selector, the CRC
+checker, the result queue, the register block and the configuration (``u_config_sync`` and
+``u_config_store``), the scheduler and the four input units. In the partition they are the
+decoder control, the traceback, the fetch unit and the job intake. The datapaths (the path
+metric array, the ACS butterflies, the branch metrics and the banks) get none of their own.
+
+Each unit is found by a query of the data flow. Its registers are found by name, and its
+combinational cells are those in the fan-in cones of these registers, back to the next
+register, macro or port. In the partition a cone also stops at a cell whose name places it in
+another unit. The top's synthesis names only registers, which is why the query follows the
+wires. The stage splits each unit's cells into the planned number of parts. It seeds the
+parts at the farthest cells and then moves each centre to the point that is nearest, in
+Manhattan distance, to the farthest cell of its part. A cluster is laid at each centre, moved
+3 um clear of any macro, and the whole level is legalized with it.
+
+================= ============================================= ==========
+level             region                                        clusters
+================= ============================================= ==========
+viterbi_decoder   decoder control                               3
+viterbi_decoder   traceback                                     4
+viterbi_decoder   fetch unit                                    2
+viterbi_decoder   job intake                                    1
+hsscch_detector   code selector                                 5
+hsscch_detector   CRC checker                                   3
+hsscch_detector   result queue                                  4
+hsscch_detector   register block                                2
+hsscch_detector   configuration                                 4
+hsscch_detector   scheduler                                     2
+hsscch_detector   input unit, each of four                      5
+================= ============================================= ==========
+
+The plan holds every cell of the named units within 35 um (Manhattan) of a spare of each kind.
+The input units and the code selector spread over most of the top's band, from the soft-bit
+pins in the west to the banks in the east, so they need the most clusters. The figures
+follow from the query on the global placement of release 1.1 (``spares.py`` and
+``check_spares.py`` run on that run's placement databases, commit bf4ab09, with this plan). The
+greatest distance to the nearest spare of any kind was 27.6 um in the partition (traceback) and
+28.9 um at the top (code selector). A cluster with one unit's cells reaching 35 um would be
+about one cluster short in that region. The 6 to 7 um between these figures and the limit
+cover the cells that the repairs add to the cones after placement.
+
+Ties, protection and clocking
+-----------------------------
+
+Every input of a spare, and a spare flop's D, SE and SI, is on the net of its own tie cell
+(``<spare>_tie_net``). A metal edit frees an input by cutting it from that net, and the tie cell
+is left with whatever inputs remain. Spare outputs are left unconnected.
+
+The stage makes every spare and tie cell FIRM after legalization. The detailed placer, the
+clock tree builder and the ECO rounds then treat them as fixed. The combinational spares, their
+tie cells and the tie nets are ``dont_touch``, so the repairs neither resize, buffer nor remove
+them. The database itself then refuses to disconnect or destroy them (ODB-0372 and ODB-0362),
+so an ECO must lift ``dont_touch`` from the spare and its tie net before it rewires them.
+
+Spare flops are not ``dont_touch``, since the tree builder stops on a ``dont_touch`` sink
+(ODB-0370). Each one takes the clock net of most of its region's registers before the tree is
+built (``gated_clk`` in the partition, ``core_clk`` in the job intake, ``reg_clk`` in the
+register block and ``core_clk`` elsewhere at the top). The tree then balances them as ordinary
+sinks. Their D input is a constant and their output has no load, so they start and end no
+timed path, and no repair has a reason to touch them. The trees gain 20 sinks in each
+partition (18 on ``gated_clk`` and 2 on the free-running branch, against 4,428 flops) and 80 at
+the top (76 on ``core_clk`` and 4 on ``reg_clk``, against 2,733 registers). ``make clock-tree`` counts
+them among the registers in its insertion and skew figures. An unclocked spare flop would have
+cost nothing in the tree now, but using it would hang a new load on a leaf net after the tree
+is frozen, and an unclocked register fails the flow's ``check_setup``.
+
+Scan
+----
+
+The chains are stitched in the global placement stage, before the spares exist, so no spare
+flop is on a chain. The floorplan check counts the spare flops apart from the design's flops
+and fails if one of them is on a chain. The chains, their lengths and the scan flush are as in
+release 1.1. Scan coverage of the design's logic does not change. The spares' own faults cannot
+be tested by scan, since every spare input is tied and no output is observed, and the test
+flow must leave them out of the fault list. A spare flop that an ECO puts into use becomes a
+register outside the chains, and the logic that it closes is then tested only through the
+functional path. Stitching it in as well would change a chain's order and length.
+
+Area
+----
+
+The partition's placed database stood at 68.9% against the placed check's 70%, and its final
+database at 72.4% against 75% (section Utilization after placement). The spares and their ties
+add 25.5 um2, or 0.23% of the partition's 11,122 um2 core, which leaves about 0.9 points at
+placement and 2.4 at the final stage. A second set of the same size would still fit at
+placement, but the cells that the repairs add grow with the placed density, so the plan keeps
+to one. The top's band is near 33%, and its 102.1 um2 of spares move it by about 0.3 points.
+
+The spares draw only leakage and, for the spare flops, clock power. Against the top's 2,733
+registers the 80 spare flops add about 3% to the register clock load, and the partition's 20
+about 0.5%. The static IR drop is judged on the release run.
+
+The change set on paper
+-----------------------
+
+The plan was sized against two changes, worked here onto the final netlist of release 1.1,
+whose top logic synthesis gives again from the same RTL. The mapping onto the final layouts of
+this release, with the spare taken for each gate and its distance, is in doc/release.rst
+(section Release 1.2).
+
+The first change makes Part-1 result bit [16] equal to 1 when the carrier's decision used the
+ratio rule (two or more complete candidates). The code selector enters its MULTIPLY state only
+for such a decision, and leaves it before the result is offered, so a flag that is set in
+MULTIPLY and cleared in IDLE carries the bit:
+
+============================== =================================== ===========================
+new logic                      spares (region)                     nets it joins
+============================== =================================== ===========================
+flag register                  1 flop (code selector)              its clock from the spare's
+                                                                   own clock net
+next flag =                    1 oai21, 1 inverter (code           the state decodes of MULTIPLY
+MULTIPLY or (flag and not      selector)                           and IDLE, and the flop's QN
+IDLE)
+flag out                       1 inverter (code selector)          the flop's QN
+bit [16] of the queue's push   1 mux2, 1 inverter (result queue)   ``take_part2``, part-2 bit
+data                                                               [16] and the flag, in place
+                                                                   of the AND2 that forms it
+============================== =================================== ===========================
+
+In release 1.1 the queue's push data bit [16] is one net, the output of an AND2 of the part-2
+select and part-2 bit [16], which feeds all eight entries. The entries already hold bit [16],
+since part-2 results use it.
+
+The second change sets THRESHOLD's reset value to 0x20 instead of 0x18. Only two registers have
+a reset: the shadow register in the register block and the snapshot in ``u_config_sync``. The
+core's copies (snapshot capture, latest and carrier copies) load from the snapshot and have
+none. Bits 3 and 4 change their reset from 1 to 0, and bit 5 from 0 to 1:
+
+======== =========================================== ==========================================
+bit      release 1.1 next state                      new next state, from spares
+======== =========================================== ==========================================
+3, 4     AO21: (A1 and A2) or reset                  NOR2(NAND2(A1, A2), reset), 1 nand2 and
+                                                     1 nor2 each
+5        OA211: (A1 or A2) and B and not reset        NAND2(OAI21(A1, A2, B), not reset),
+                                                     1 oai21 and 1 nand2
+======== =========================================== ==========================================
+
+Each register thus needs 3 nand2, 2 nor2 and 1 oai21, which the register block's two clusters
+and the configuration's four hold twice over. The old gates stay in place without a load. If
+the nearest oai21 is taken or too far, two inverters and two nand2 of one cluster do the same.
+Any gate can be built from the nand2 and inverters of a single cluster, at the cost of delay.
+
+Checks
+------
+
+``make spares`` runs ``scripts/check_spares.py`` on both final databases. For each region it
+compares the count of every kind with the plan, and checks each spare's cell, FIRM status,
+supplies, tie net, ``dont_touch`` and clock. For every cell that the query finds in the named
+units, it takes the Manhattan distance to the nearest spare of each kind and fails above 35 um.
+``make spares-fault`` removes one cluster (``spare_traceback_1``) from a copy of the partition's
+final database and passes only if the check then fails on that cluster's counts. Both run in
+``make signoff`` as the step ``spare cells``.

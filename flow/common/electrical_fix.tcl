@@ -31,6 +31,11 @@ proc fix_electrical {nets reach report} {
   set index 0
   foreach net $nets {
     set name [$net getName]
+    # Spare tie nets are dont_touch, and the database refuses to rewire them
+    if {[$net isDoNotTouch]} {
+      puts $report "$name: dont_touch, left"
+      continue
+    }
     set driver [net_driver $net]
     if {$driver eq "NULL"} {
       puts $report "$name: driven by a port, left"

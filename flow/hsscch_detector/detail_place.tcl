@@ -1,7 +1,7 @@
 # hsscch_detector detailed placement
 
 source [file dirname [info script]]/setup.tcl
-load_stage 3_2_resized
+load_stage 3_2_spares
 
 detailed_placement
 optimize_mirroring

@@ -54,7 +54,7 @@ hsscch_run = sh -c 'mkdir -p $(HSSCCH_BUILD)/logs && \
 hsscch_run_final = $(subst DECODER_VIEWS=$(abspath $(HSSCCH_DECODER)),DECODER_VIEWS=$(abspath $(HSSCCH_FINAL_DECODER)),$(call hsscch_run,$(1)))
 
 .PHONY: synth-hsscch_detector floorplan-hsscch_detector macros-hsscch_detector pins-hsscch_detector \
-	pdn-hsscch_detector scan-hsscch_detector global_place-hsscch_detector place-hsscch_detector \
+	pdn-hsscch_detector scan-hsscch_detector global_place-hsscch_detector spares-hsscch_detector place-hsscch_detector \
 	early-hsscch_detector image-hsscch_detector check-hsscch_detector cts-hsscch_detector \
 	global_route-hsscch_detector
 
@@ -98,8 +98,16 @@ global_place-hsscch_detector: scan-hsscch_detector
 	$(HSSCCH_STAMP) $(HSSCCH_STAMPS)/global_place $(HSSCCH_STAMPS)/scan $(HSSCCH_COMMON) flow/common/scan.tcl $(HSSCCH_FLOW)/global_place.tcl -- \
 		$(call hsscch_run,global_place)
 
-place-hsscch_detector: global_place-hsscch_detector
-	$(HSSCCH_STAMP) $(HSSCCH_STAMPS)/detail_place $(HSSCCH_STAMPS)/global_place $(HSSCCH_COMMON) $(HSSCCH_FLOW)/detail_place.tcl -- \
+# Spare cells at the planned places, after global placement and its repair (doc/floorplan.rst,
+# section Spare cells); the whole level is legalized with them, and they are held FIRM from here on
+HSSCCH_SPARES = flow/common/spares.py flow/common/spares.json
+spares-hsscch_detector: global_place-hsscch_detector
+	$(HSSCCH_STAMP) $(HSSCCH_STAMPS)/spares $(HSSCCH_STAMPS)/global_place $(HSSCCH_SPARES) -- \
+		openroad -python -exit flow/common/spares.py insert hsscch_detector $(HSSCCH_BUILD)/results/3_2_resized.odb \
+		$(HSSCCH_BUILD)/results/3_2_spares.odb $(HSSCCH_BUILD)/reports/3_2_spares.txt
+
+place-hsscch_detector: spares-hsscch_detector
+	$(HSSCCH_STAMP) $(HSSCCH_STAMPS)/detail_place $(HSSCCH_STAMPS)/spares $(HSSCCH_COMMON) $(HSSCCH_FLOW)/detail_place.tcl -- \
 		$(call hsscch_run,detail_place)
 
 # Clock tree, with setup and hold repair

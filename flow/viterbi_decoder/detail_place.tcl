@@ -1,7 +1,7 @@
 # Repair and detailed placement
 
 source $::env(PROJECT_ROOT)/flow/common/open_level.tcl
-open_level $::env(RESULTS_DIR)/3_1_global_place.odb $::env(SDC_FILE)
+open_level $::env(RESULTS_DIR)/3_1_spares.odb $::env(SDC_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 

@@ -34,7 +34,7 @@ viterbi_run = $(VITERBI_ORFS) run RUN_SCRIPT=$(abspath $(VITERBI_FLOW)/$(1)) RUN
 	'DONT_USE_CELLS=$(VITERBI_DONT_USE)'
 
 .PHONY: synth-viterbi_decoder floorplan-viterbi_decoder macros-viterbi_decoder pins-viterbi_decoder \
-	pdn-viterbi_decoder scan-viterbi_decoder global_place-viterbi_decoder place-viterbi_decoder \
+	pdn-viterbi_decoder scan-viterbi_decoder global_place-viterbi_decoder spares-viterbi_decoder place-viterbi_decoder \
 	check-viterbi_decoder early-viterbi_decoder image-viterbi_decoder
 
 # Synthesis at the slow corner; SLVT is left to timing repair
@@ -66,8 +66,16 @@ global_place-viterbi_decoder: scan-viterbi_decoder
 	$(VITERBI_STAMP) $(VITERBI_STAMPS)/global_place $(VITERBI_STAMPS)/scan $(VITERBI_COMMON) flow/common/scan.tcl $(VITERBI_FLOW)/global_place.tcl -- \
 		$(call viterbi_run,global_place.tcl,3_1_global_place)
 
-place-viterbi_decoder: global_place-viterbi_decoder
-	$(VITERBI_STAMP) $(VITERBI_STAMPS)/detail_place $(VITERBI_STAMPS)/global_place $(VITERBI_COMMON) $(VITERBI_FLOW)/detail_place.tcl -- \
+# Spare cells at the planned places, after global placement (doc/floorplan.rst, section Spare
+# cells); the whole level is legalized with them, and they are held FIRM from here on
+VITERBI_SPARES = flow/common/spares.py flow/common/spares.json
+spares-viterbi_decoder: global_place-viterbi_decoder
+	$(VITERBI_STAMP) $(VITERBI_STAMPS)/spares $(VITERBI_STAMPS)/global_place $(VITERBI_SPARES) -- \
+		openroad -python -exit flow/common/spares.py insert viterbi_decoder $(VITERBI_BUILD)/results/3_1_global_place.odb \
+		$(VITERBI_BUILD)/results/3_1_spares.odb $(VITERBI_BUILD)/reports/3_1_spares.txt
+
+place-viterbi_decoder: spares-viterbi_decoder
+	$(VITERBI_STAMP) $(VITERBI_STAMPS)/detail_place $(VITERBI_STAMPS)/spares $(VITERBI_COMMON) $(VITERBI_FLOW)/detail_place.tcl -- \
 		$(call viterbi_run,detail_place.tcl,3_2_detail_place)
 
 # Floorplan and scan targets on the placed database
