@@ -274,6 +274,78 @@ buffer tree that no mode times. Change it only while the clocks are stopped, or 
 the previous layout's netlists (``make scan-flush-hsscch_detector``). In functional operation tie
 ``scan_en`` and ``scan_in`` low.
 
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers, so that a later functional change can be
+made in the metal and via layers alone. They are placed in clusters of 15 beside the units where
+changes are likeliest, and every spare has a TIELOx1_ASAP7_75t_L of its own that holds all of
+its inputs low. The plan, the regions and the reasons for them are given in *Floorplan*,
+section Spare cells.
+
+You find them by name. A spare is called ``spare_<region>_<cluster>_<kind>_<n>``, for example
+``spare_traceback_2_nand2_0``, the first NAND2 of cluster 2 of the traceback region. Its tie
+cell is the same name with ``_tie`` appended, and the net from the tie cell to the spare's
+inputs is the tie cell's name with ``_net`` appended (``spare_traceback_2_nand2_0_tie_net``). The
+regions are ``decoder_control``, ``traceback``, ``fetch_unit`` and ``job_intake`` in the
+partition, and ``code_selector``, ``crc_checker``, ``result_queue``, ``register_block``,
+``config``, ``scheduler`` and ``input_unit0`` to ``input_unit3`` at the top. Inside the block
+the partition's spares appear once in each copy, as ``u_decoderN/spare_...``. In the layout
+pictures of both levels the spares and their tie cells are drawn in magenta.
+
+Every cluster holds the same cells, so a level's count of each kind is its number of clusters
+times the count per cluster:
+
+=========== ====================== ======== ===================== =====================
+kind        cell                   per      ``viterbi_decoder``   ``hsscch_detector``
+                                   cluster  (10 clusters)         top (40 clusters)
+=========== ====================== ======== ===================== =====================
+inverter    INVx1_ASAP7_75t_L      3        30                    120
+buffer      BUFx2_ASAP7_75t_L      1        10                    40
+nand2       NAND2x1_ASAP7_75t_L    3        30                    120
+nor2        NOR2x1_ASAP7_75t_L     2        20                    80
+aoi21       AOI21x1_ASAP7_75t_L    1        10                    40
+oai21       OAI21x1_ASAP7_75t_L    1        10                    40
+xor2        XOR2x2_ASAP7_75t_L     1        10                    40
+mux2        AO22x1_ASAP7_75t_L     1        10                    40
+flop        SDFHx1_ASAP7_75t_L     2        20                    80
+all spares                         15       150                   600
+tie cells   TIELOx1_ASAP7_75t_L    15       150                   600
+=========== ====================== ======== ===================== =====================
+
+With three partitions the block holds 1,050 spares and 1,050 tie cells. The kit has no 2:1
+multiplexer cell, so ``mux2`` is an AO22 whose select you invert with an inverter of the same
+cluster.
+
+Every spare and tie cell is FIRM, so the detailed placer, the clock tree builder and the ECO
+rounds leave it where it was legalized. The combinational spares, the tie cells and the tie nets
+are also ``dont_touch``, so no repair resizes, buffers or removes them. The spare flops are not
+``dont_touch``, because the tree builder must connect their clock pins.
+
+Each spare flop's CLK is on the clock net of most of its region's registers: ``gated_clk``, or
+``core_clk`` in the job intake, in the partition, and ``core_clk``, or ``reg_clk`` in the
+register block, at the top. The tree builder balances them as ordinary sinks, so in the final
+layout each one hangs on a leaf of that tree. Their D, SE and SI are on their tie net and QN has
+no load, so they start and end no timed path. They are on none of the scan chains, which are
+stitched before the spares are placed, and the chain lengths in section Scan do not count them.
+The combinational spares' outputs are unconnected.
+
+To use a spare in a metal-only ECO:
+
+#. Pick the nearest spare of the kind that you need in the region of the change. Cells of one
+   cluster share the name up to the cluster number.
+#. Lift ``dont_touch`` from the spare and its tie net (``unset_dont_touch`` in OpenROAD). The
+   database refuses to disconnect a pin from a ``dont_touch`` net (ODB-0372).
+#. Cut each input that the change uses from the tie net, connect it to its new net, and connect
+   the output to its loads. Inputs that the change does not use stay on the tie net.
+#. For a spare flop, connect D and QN only. Keep SE and SI on the tie net, so that the flop
+   stays in functional mode and off the chains, and keep CLK on its leaf of the tree.
+#. Leave every unused spare and its tie cell as it is. A tie cell whose inputs have all been cut
+   stays in place without a load.
+
+Note that a spare flop taken into use is not covered by scan, so the logic that it closes is
+tested only through its functional path.
+
 Decoder count
 -------------
 

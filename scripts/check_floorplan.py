@@ -1,5 +1,6 @@
 # Floorplan and scan check of a placed level
 
+import json
 import os
 import re
 import sys
@@ -306,13 +307,35 @@ for name in target.get("centre_pins", []):
     report(offset is not None and offset <= 1.0, f"pins/centre/{name}",
            "no pin" if offset is None else f"{offset:.2f} um from the middle of the edge, limit 1 um")
 
+# Read the spare cell plan for its name prefix and the level's count of spare flops
+spare_plan = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "common", "spares.json")
+try:
+    with open(spare_plan) as handle:
+        plan_data = json.load(handle)
+    spare_prefix = plan_data["prefix"]
+    planned_spare_flops = sum(region["clusters"] for region in plan_data["levels"][level]["regions"]) * \
+        sum(entry["count"] for entry in plan_data["cluster"] if entry["kind"] == "flop")
+except (OSError, ValueError, KeyError) as error:
+    print(f"FAIL  scan/spares: the spare cell plan {spare_plan} can't be read ({error})")
+    sys.exit(1)
+
+
+def is_spare(inst):
+    return inst.getName().replace("\\", "").startswith(spare_prefix)
+
+
 # Scan flops, their share and their enable
-flops = [inst for inst in instances if re.match(r"(DFF|SDF|DHL|DLL)", inst.getMaster().getName())]
+# Spare flops stay off the chains with SE and SI on their own tie cell, so they are left out of
+# the scan items here and judged in scan/spares.
+all_flops = [inst for inst in instances if re.match(r"(DFF|SDF|DHL|DLL)", inst.getMaster().getName())]
+spare_flops = [inst for inst in all_flops if is_spare(inst)]
+flops = [inst for inst in all_flops if not is_spare(inst)]
 plain = [inst for inst in flops if not inst.getMaster().getName().startswith("SDF")
          and not any(re.match(pattern, inst.getName()) for pattern in target["unscanned_flops"])]
 scan = [inst for inst in flops if inst.getMaster().getName().startswith("SDF")]
 report(not plain, "scan/share", f"{len(scan)} of {len(flops)} flops are scan flops, "
-       f"{len(plain)} plain outside the allowed list {[inst.getName() for inst in plain[:3]]}")
+       f"{len(plain)} plain outside the allowed list {[inst.getName() for inst in plain[:3]]}, "
+       f"{len(spare_flops)} spare flops left out")
 async_scan = [inst.getName() for inst in scan if inst.getMaster().findMTerm("RESETN") or inst.getMaster().findMTerm("SETN")]
 report(not async_scan, "scan/no_async", f"{len(async_scan)} scan flops with an asynchronous pin")
 
@@ -380,7 +403,7 @@ def trace(start_net):
     members = []
     crossed = []
     net = start_net
-    for _ in range(len(scan) + len(partitions) * 8 + 1):
+    for _ in range(len(all_flops) + len(partitions) * 8 + 1):
         hops = next_hop(net) if net is not None else []
         if len(hops) != 1:
             return members, crossed, None
@@ -402,10 +425,10 @@ plan = [("partition", f"{inst.getName()}/scan_in[{bit}]") for inst in partitions
         for bit in range(target.get("chains_per_partition", 0))]
 plan += [("clock", clock) for clock in target["chain_clocks"]]
 stitched = [inst for inst in scan if inst.findITerm("SI").getNet() is not None]
+visited = set()
 if not stitched:
     report(False, "scan/chains", "no chain is stitched")
 else:
-    visited = set()
     lengths = {}
     for chain, (kind, expected) in enumerate(plan):
         port = block.findBTerm(f"scan_in[{chain}]")
@@ -425,13 +448,36 @@ else:
         visited.update(inst.getName() for inst in members)
     extra = block.findBTerm(f"scan_in[{len(plan)}]")
     report(extra is None, "scan/chain_count", f"{len(plan)} chains expected")
-    report(len(visited) == len(scan), "scan/chains",
-           f"{len(visited)} of {len(scan)} scan flops on the level's chains")
+    chained = [inst for inst in scan if inst.getName() in visited]
+    report(len(chained) == len(scan), "scan/chains",
+           f"{len(chained)} of {len(scan)} scan flops on the level's chains")
     by_clock = {}
     for chain, length in lengths.items():
         by_clock.setdefault(plan[chain][1], []).append(length)
     for clock, group in sorted(by_clock.items()):
         report(max(group) - min(group) <= 1, f"scan/balance/{clock}", f"lengths {min(group)} to {max(group)}")
+
+
+def own_tie_net(inst, pin):
+    """True when the pin's net is driven by the spare's own tie cell alone."""
+    net = inst.findITerm(pin).getNet() if inst.findITerm(pin) else None
+    if net is None:
+        return False
+    drivers = [iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()]
+    return (len(drivers) == 1 and drivers[0].getName().replace("\\", "") == inst.getName().replace("\\", "") + "_tie"
+            and drivers[0].getMaster().getName() == plan_data["tie"] and not list(net.getBTerms()))
+
+
+# Judge the spare flops: off the chains, SE and SI on their own tie cell, every other flop scanned
+on_chain = [inst.getName() for inst in spare_flops if inst.getName() in visited]
+loose_spares = [inst.getName() for inst in spare_flops if not (own_tie_net(inst, "SE") and own_tie_net(inst, "SI"))]
+enabled = {inst.getName() for inst in scan} - set(loose)
+unscanned = [inst.getName() for inst in plain] + [inst.getName() for inst in scan
+                                                   if inst.getName() not in visited or inst.getName() not in enabled]
+report(not on_chain and not loose_spares and not unscanned and len(spare_flops) == planned_spare_flops, "scan/spares",
+       f"{len(spare_flops)} spare flops named {spare_prefix}* (the plan has {planned_spare_flops}), "
+       f"{len(on_chain)} on a chain {on_chain[:3]}, {len(loose_spares)} with SE or SI off their own tie net "
+       f"{loose_spares[:3]}, {len(unscanned)} other flops unscanned {unscanned[:3]}")
 
 # Routing layers in the flow's settings
 settings = {}

@@ -14,6 +14,18 @@ set targets [dict create \
   viterbi_decoder {skew 20 insertion 270 slew 60} \
   hsscch_detector {skew 60 insertion 400 slew 80}]
 
+# Read the spare cell prefix from the plan
+# Spare flops are sinks like any register, balanced with their region's registers, and are
+# counted apart in the report only.
+set plan [file join [file dirname [info script]] .. flow common spares.json]
+need_file $plan
+set file [open $plan]
+set text [read $file]
+close $file
+if {![regexp {"prefix"\s*:\s*"([^"]+)"} $text -> spare_prefix]} {
+  fail "no spare cell prefix in $plan"
+}
+
 # Register clock pins, macros included
 set sink_pins [dict create]
 foreach pin [all_registers -clock_pins] {
@@ -67,7 +79,13 @@ while {[llength $frontier]} {
     }
   }
 }
-puts "clock tree: [llength $sinks] sinks, [llength $tree_pins] pins on the tree"
+set spare_sinks {}
+foreach pin $sinks {
+  if {[string first $spare_prefix [get_name [get_cells -of_objects $pin]]] == 0} {
+    lappend spare_sinks $pin
+  }
+}
+puts "clock tree: [llength $sinks] sinks ([llength $spare_sinks] of them spare flops), [llength $tree_pins] pins on the tree"
 if {![llength $sinks]} {
   fail "core_clk reaches no register"
 }
@@ -106,12 +124,16 @@ proc sink_group {pin} {
 
 # Read the arrival at every sink
 set arrivals [dict create]
+set spare_arrivals {}
 foreach pin $sinks {
   set arrival [get_property $pin arrival_max_rise]
   if {$arrival eq "" || ![string is double $arrival] || abs($arrival) > 1e6} {
     fail "no clock arrival at [get_full_name $pin]"
   }
   dict lappend arrivals [sink_group $pin] $arrival
+  if {$pin in $spare_sinks} {
+    lappend spare_arrivals $arrival
+  }
 }
 
 # Count, first, last and mean of a list of arrivals
@@ -142,6 +164,11 @@ lassign [summary $all] count first last mean
 set skew [expr {$last - $first}]
 set insertion $last
 puts $report [format "%-32s %6d %9.1f %9.1f %9.1f %9.1f" "all sinks" $count $first $last $mean $skew]
+if {[llength $spare_arrivals]} {
+  lassign [summary $spare_arrivals] spare_count spare_first spare_last spare_mean
+  puts $report [format "%-32s %6d %9.1f %9.1f %9.1f %9.1f" "spare flops, counted above" $spare_count \
+    $spare_first $spare_last $spare_mean [expr {$spare_last - $spare_first}]]
+}
 
 # Compare the means that the port budgets of the two levels count from
 if {[llength $decoders]} {

@@ -22,8 +22,9 @@ partitions = [macro for macro in macros if macro["master"] == "viterbi_decoder"]
 rams = [macro for macro in macros if macro not in partitions]
 print(f"{picture} picture of {level}: {len(cells)} instances from {data}", flush=True)
 
-# Unit colours, in legend order
+# Unit colours, in legend order, and the spare cells' own colour, which no unit takes
 PALETTE = [0x4e79a7, 0xf28e2b, 0xe15759, 0x76b7b2, 0x59a14f, 0xedc948, 0xb07aa1, 0x9c755f]
+SPARE = 0xff00ff
 TEXT_PX = 15
 
 
@@ -169,6 +170,12 @@ def count(number):
     return f"{number:,}"
 
 
+def spare_entry(layer):
+    ties = sum(1 for cell in cells if cell[6] == "spare" and cell[0].endswith("_tie"))
+    spares = sum(1 for cell in cells if cell[6] == "spare") - ties
+    return layer, f"spare cells ({count(spares)}, with {count(ties)} tie cells)"
+
+
 def new_canvas(panels, panel_axis, rows, columns, legend_side, frame=die):
     width_px = int(globals().get("width", 960))
     extent, body, line, origin = layout_extent(frame, panels, panel_axis, rows, columns, legend_side, width_px)
@@ -213,13 +220,14 @@ columns = 1 if tall else 2
 if picture == "units":
     groups = level_data["groups"]
     if partitions:
-        canvas, body, line, origin, legend_width = band_canvas(len(groups) + 4)
+        canvas, body, line, origin, legend_width = band_canvas(len(groups) + 5)
     else:
-        canvas, body, line, origin, legend_width = new_canvas(1, "x", len(groups) + 4, columns, legend_side)
+        canvas, body, line, origin, legend_width = new_canvas(1, "x", len(groups) + 5, columns, legend_side)
     outline = canvas.style(0xffffff, 0x000000, 1, 1)
     unit_layers = [canvas.style(PALETTE[index]) for index in range(len(groups))]
     other = canvas.style(0xb4b4b4)
     clock = canvas.style(0x202020)
+    spare = canvas.style(SPARE)
     partition_fill = canvas.style(0xc8c8c8, 0x000000, 5, 2)
     ram_fill = canvas.style(0xe4e4e4, 0x000000, 0, 2)
     back = canvas.style(0xffffff, 0x606060, 0, 1)
@@ -239,6 +247,8 @@ if picture == "units":
         elif role.startswith("clock_"):
             canvas.box(clock, (left, bottom, right, top))
             clock_count += 1
+        elif role == "spare":
+            canvas.box(spare, (left, bottom, right, top))
 
     # Outline and name the partitions and RAMs
     for macro in partitions:
@@ -256,6 +266,7 @@ if picture == "units":
     entries = [(unit_layers[index], f"{group} ({count(tally[index])})") for index, group in enumerate(groups)]
     entries.append((clock, f"clock buffers, gates and loads ({count(clock_count)})"))
     entries.append((other, f"not traced to a unit ({count(other_count)})"))
+    entries.append(spare_entry(spare))
     if level == "hsscch_detector":
         entries.append((ram_fill, "bank RAMs 0 to 7 (fakeram7_64x21)"))
         entries.append((partition_fill, "decoder partitions (abstract views)"))
@@ -268,7 +279,8 @@ if picture == "units":
           ink)
     for index, group in enumerate(groups):
         print(f"  {group}: {tally[index]} cells")
-    print(f"  clock tree: {clock_count} cells, not traced: {other_count} cells")
+    print(f"  clock tree: {clock_count} cells, not traced: {other_count} cells, "
+          f"spare and tie cells: {sum(1 for cell in cells if cell[6] == 'spare')}")
     canvas.save(png_file)
 
 # Clock tree: nets by level, buffers, gates and the clock pins they drive
@@ -277,11 +289,12 @@ elif picture == "clock":
 
     # The top's tree ends at the partitions' clock pins
     if partitions:
-        canvas, body, line, origin, legend_width = band_canvas(10)
+        canvas, body, line, origin, legend_width = band_canvas(11)
     else:
-        canvas, body, line, origin, legend_width = new_canvas(1, "x", 10, columns, legend_side)
+        canvas, body, line, origin, legend_width = new_canvas(1, "x", 11, columns, legend_side)
     outline = canvas.style(0xffffff, 0x000000, 1, 1)
     logic = canvas.style(0xe6e6e6)
+    spare = canvas.style(SPARE)
     macro_fill = canvas.style(0xf6f6f6, 0x707070, 0, 2)
     wire_styles = {
         "leaf": canvas.style(0x8cb8e6),
@@ -301,6 +314,8 @@ elif picture == "clock":
     for name, left, bottom, right, top, unit, role in cells:
         if role == "logic":
             canvas.box(logic, (left, bottom, right, top))
+        elif role == "spare":
+            canvas.box(spare, (left, bottom, right, top))
     for macro in macros:
         box = pya.DBox(*macro["box"])
         canvas.box(macro_fill, box)
@@ -321,10 +336,10 @@ elif picture == "clock":
         wire_count[kind] += 1
 
     # Mark the clock pins, then the tree's own cells over them
-    pins = {"register": 0, "ram": 0, "partition": 0, "load": 0}
+    pins = {"register": 0, "spare": 0, "ram": 0, "partition": 0, "load": 0}
     for inst, pin, x, y, kind in clock_data["sinks"]:
         pins[kind] += 1
-        if kind == "register":
+        if kind in ("register", "spare"):
             canvas.marker(register, x, y, 2)
         elif kind == "load":
             canvas.marker(load, x, y, 4)
@@ -359,12 +374,13 @@ elif picture == "clock":
         (load, f"dummy loads ({count(roles['clock_load'])})"),
         (load, f"clock inverters ({count(roles['clock_inverter'])})"),
         (gate, f"clock gates ({count(roles['clock_gate'])})"),
-        (register, f"register clock pins ({count(pins['register'])})"),
+        (register, f"register clock pins ({count(pins['register'] + pins['spare'])}, {pins['spare']} spare)"),
         (pin_ring, f"RAM clock pins ({pins['ram']})"),
         (pin_ring, f"partition clock pins ({pins['partition']})"),
         (logic, "other cells"),
     ]
     entries = [entry for entry in entries if "(0)" not in entry[1]]
+    entries.append(spare_entry(spare))
     legend(canvas, origin, legend_width, entries, columns, ink, line)
     title(canvas, body, f"{level}: routed clock tree" + (" in the north band" if partitions else ""), ink)
     print(f"  {roles}, {pins}, wire shapes {wire_count}")

@@ -37,6 +37,8 @@ GROUPS = {
 # Nets wider than this carry scan enable, resets and the like, which tie every unit together
 PROPAGATION_FANOUT = 24
 
+SPARE_PLAN = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "common", "spares.json")
+
 if len(sys.argv) != 3:
     print("usage: picture_data.py DATABASE JSON")
     sys.exit(2)
@@ -57,6 +59,12 @@ if level not in GROUPS:
     sys.exit(1)
 dbu = block.getDbUnitsPerMicron()
 print(f"picture_data: read {level} from {database}", flush=True)
+try:
+    with open(SPARE_PLAN) as handle:
+        spare_prefix = json.load(handle)["prefix"]
+except (OSError, ValueError, KeyError) as error:
+    print(f"picture_data: no spare cell prefix in {SPARE_PLAN} ({error})")
+    sys.exit(1)
 
 
 def microns(box):
@@ -72,17 +80,20 @@ def plain(name):
     return name.replace("\\", "")
 
 
-# Sort instances into physical cells, macros and logic
+# Sort instances into physical cells, spare cells with their tie cells, macros and logic
 group_names = [name for name, _ in GROUPS[level]]
 group_of_prefix = {prefix: index for index, (_, prefixes) in enumerate(GROUPS[level]) for prefix in prefixes}
 instances = list(block.getInsts())
 physical = set()
+spares = set()
 macros = []
 logic = []
 for inst in instances:
     master = inst.getMaster()
     if master.getType() in ("CORE_SPACER", "CORE_WELLTAP") or master.isFiller() or master.isEndCap():
         physical.add(inst.getName())
+    elif plain(inst.getName()).startswith(spare_prefix):
+        spares.add(inst.getName())
     elif master.isBlock():
         macros.append(inst)
     else:
@@ -134,7 +145,8 @@ for inst in logic + macros:
         unit[inst.getName()] = group
 logic_cells = [inst for inst in logic if inst.getName() not in clock_cells]
 named = sum(1 for inst in logic_cells if inst.getName() in unit)
-print(f"picture_data: {named} of {len(logic_cells)} cells outside the clock tree named by unit", flush=True)
+print(f"picture_data: {named} of {len(logic_cells)} cells outside the clock tree named by unit, "
+      f"{len(spares)} spare and tie cells ({spare_prefix}*) apart", flush=True)
 
 
 # Gather the signal connections used to spread units to unnamed cells
@@ -162,7 +174,7 @@ def spread(frontier, backward):
                     name = other.getName()
                     if iterm.isOutputSignal() != backward or name in unit or name in clock_cells:
                         continue
-                    if name in physical or other.getMaster().isBlock():
+                    if name in physical or name in spares or other.getMaster().isBlock():
                         continue
                     votes[name][unit[inst.getName()]] += 1
         frontier = []
@@ -186,6 +198,8 @@ for inst in instances:
     name = inst.getName()
     if name in physical:
         role = "physical"
+    elif name in spares:
+        role = "spare"
     elif inst.getMaster().isBlock():
         role = "macro"
     elif name in clock_cells:
@@ -219,7 +233,8 @@ for net in clock_nets:
     for iterm in register_loads:
         inst = iterm.getInst()
         kind = "partition" if inst.getMaster().isBlock() and inst.getMaster().getName() in GROUPS else \
-            "ram" if inst.getMaster().isBlock() else "register" if inst.getMaster().isSequential() else "load"
+            "ram" if inst.getMaster().isBlock() else "spare" if inst.getName() in spares else \
+            "register" if inst.getMaster().isSequential() else "load"
         sinks.append([plain(inst.getName()), iterm.getMTerm().getName(), *centre(iterm.getBBox()), kind])
 
 for port in block.getBTerms():

@@ -2,6 +2,8 @@
 """Scan chains of a gate-level netlist"""
 
 import argparse
+import json
+import os
 import re
 import sys
 
@@ -10,6 +12,7 @@ INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDFH")
 CLOCK_GATE = re.compile(r"^ICG")
 AND_GATE = re.compile(r"^AND2x")
+TIE_LOW = re.compile(r"^TIELO")
 CONSTANT = re.compile(r"^\d*'[bB][01xXzZ]$")
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*(?:\s*\[\s*\d+\s*\])?|\d*'[bBhHdD][0-9a-fA-FxXzZ_]+|[{},]")
@@ -254,14 +257,20 @@ class Design:
         return flops, inversions, clocks
 
     def scan_flops(self, module, prefix=""):
-        names = []
+        """Every scan flop below a module as (hierarchical name, module, instance)."""
+        found = []
         for instance in module.instances:
             name = f"{prefix}{instance.name}"
             if instance.cell in self.modules:
-                names.extend(self.scan_flops(self.modules[instance.cell], f"{name}."))
+                found.extend(self.scan_flops(self.modules[instance.cell], f"{name}."))
             elif SCAN_FLOP.match(instance.cell):
-                names.append(name)
-        return names
+                found.append((name, module, instance))
+        return found
+
+    def tied_low(self, module, net):
+        """True when a net inside one module is driven by a tie-low cell."""
+        driver = module.drivers.get(module.resolve(net))
+        return driver is not None and bool(TIE_LOW.match(driver[0].cell))
 
 
 def main():
@@ -269,13 +278,18 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--models", nargs="+", required=True, help="cell and macro models, for pin directions")
     parser.add_argument("--table", required=True, help="chain table for the testbench")
+    parser.add_argument("--spares", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow",
+                                                         "common", "spares.json"),
+                        help="spare cell plan, for the name prefix of the spare flops")
     parser.add_argument("netlists", nargs="+")
     arguments = parser.parse_args()
 
-    # Read the netlists and the models
+    # Read the netlists, the models and the spare cell prefix
     modules = {}
     outputs = {}
     try:
+        with open(arguments.spares) as handle:
+            spare_prefix = json.load(handle)["prefix"]
         for path in arguments.netlists:
             parse_netlist(path, modules)
         for path in arguments.models:
@@ -283,7 +297,7 @@ def main():
         if arguments.top not in modules:
             raise ChainError(f"module {arguments.top} is not in the netlists")
         design = Design(modules, outputs, arguments.top)
-    except (ChainError, OSError) as error:
+    except (ChainError, OSError, ValueError, KeyError) as error:
         print(f"scan chains: cannot read the design: {error}")
         return 2
 
@@ -317,13 +331,29 @@ def main():
                 print(f"scan chains: chain {index}: BROKEN, {error}")
                 table.write(f"{index} 0 0 0\n")
 
-    # Every scan flop must sit on a chain
+    # Every scan flop but the spares must sit on a chain
     all_flops = design.scan_flops(design.top)
-    missing = [name for name in all_flops if name not in chained]
-    print(f"scan chains: {len(all_flops)} scan flops, {len(chained)} on the chains")
+    spares = [(name, module, instance) for name, module, instance in all_flops if instance.name.startswith(spare_prefix)]
+    flops = [name for name, _, instance in all_flops if not instance.name.startswith(spare_prefix)]
+    missing = [name for name in flops if name not in chained]
+    print(f"scan chains: {len(flops)} scan flops, {len(chained.intersection(flops))} on the chains, "
+          f"{len(spares)} spare flops ({spare_prefix}*) left out")
     for name in missing[:10]:
         print(f"scan chains: reaches no scan_out: {name}")
     if missing:
+        failed += 1
+
+    # Check that the spare flops stay off the chains, with SE and SI on a tie-low cell
+    misplaced = []
+    for name, module, instance in spares:
+        if name in chained:
+            misplaced.append(f"{name} is on a chain")
+        for pin in ("SE", "SI"):
+            if pin not in instance.pins or not design.tied_low(module, instance.pins[pin]):
+                misplaced.append(f"{name}/{pin} is not on a tie-low cell")
+    for text in misplaced[:10]:
+        print(f"scan chains: spare flop: {text}")
+    if misplaced:
         failed += 1
     return 1 if failed else 0
 

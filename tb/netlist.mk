@@ -2,6 +2,7 @@
 
 VITERBI_NETLIST ?= build/viterbi_decoder/results/6_final.v
 HSSCCH_NETLIST ?= build/hsscch_detector/results/6_final.v
+# open-link, closed-gate or spare-on-chain
 SCAN_FLUSH_FAULT ?= open-link
 
 .PHONY: scan-flush-viterbi_decoder scan-flush-hsscch_detector \
