@@ -123,23 +123,29 @@ signoff:
 # Spare cells of both final databases against the plan (doc/floorplan.rst, section Spare cells)
 SPARES_OUT = build/signoff/spares
 .PHONY: spares spares-fault
+# SPARES_USED names a file of the spares that a later change uses, a name a line
+SPARES_USED ?=
 spares:
 	mkdir -p $(SPARES_OUT)
-	openroad -python -exit scripts/check_spares.py viterbi_decoder $(VITERBI_BUILD)/results/6_final.odb \
-		$(SPARES_OUT)/viterbi_decoder.txt
-	openroad -python -exit scripts/check_spares.py hsscch_detector $(HSSCCH_BUILD)/results/6_final.odb \
-		$(SPARES_OUT)/hsscch_detector.txt
+	openroad -python -exit scripts/check_spares.py $(if $(SPARES_USED),--used $(SPARES_USED)) viterbi_decoder \
+		$(VITERBI_BUILD)/results/6_final.odb $(SPARES_OUT)/viterbi_decoder.txt
+	openroad -python -exit scripts/check_spares.py $(if $(SPARES_USED),--used $(SPARES_USED)) hsscch_detector \
+		$(HSSCCH_BUILD)/results/6_final.odb $(SPARES_OUT)/hsscch_detector.txt
 
-# The same check on a copy of the partition's final database without one cluster: it must fail
-# on the cluster's counts
-SPARES_FAULT_CLUSTER ?= spare_traceback_1
+# The same check on a copy of the partition's final database with one cluster removed, the four
+# in the north-west corner removed, and dont_touch lifted from one spare: it must fail on the
+# counts, the distances and the cells
+SPARES_FAULT = spare_traceback_1 spare_fetch_unit_0 spare_fetch_unit_1 spare_job_intake_0 spare_decoder_control_1 \
+	--untouch spare_traceback_0_nand2_0
 spares-fault:
 	mkdir -p $(SPARES_OUT)
 	openroad -python -exit scripts/spare_fault.py $(VITERBI_BUILD)/results/6_final.odb $(SPARES_OUT)/fault.odb \
-		$(SPARES_FAULT_CLUSTER)
+		$(SPARES_FAULT)
 	! openroad -python -exit scripts/check_spares.py viterbi_decoder $(SPARES_OUT)/fault.odb $(SPARES_OUT)/fault.txt
-	grep -q '^FAIL  count/' $(SPARES_OUT)/fault.txt
-	@echo "spares-fault: the check failed on the copy without $(SPARES_FAULT_CLUSTER), as it must"
+	grep -q '^FAIL  count/traceback/' $(SPARES_OUT)/fault.txt
+	grep -q '^FAIL  distance/fetch_unit' $(SPARES_OUT)/fault.txt
+	grep -q '^FAIL  cells: .*spare_traceback_0_nand2_0' $(SPARES_OUT)/fault.txt
+	@echo "spares-fault: the check failed on the counts, distances and cells of the copy, as it must"
 
 # Pictures of the routed levels
 routed_image = QT_QPA_PLATFORM=offscreen IMAGE_DB=$(1) IMAGE_PNG=$(2) IMAGE_WIDTH=$(3) \

@@ -463,3 +463,168 @@ current RTL: the twelve runs of the top-level testbench, the seven of the decode
 crossbar unit bench. The gate-level runs of both levels, the scan shift simulation through all
 16 chains and the four-state simulation after reset pass on the final netlists, and the
 crossing check of sign-off passes at both levels.
+
+Spare cell review
+-----------------
+
+The spare cell plan (*Floorplan*, section Spare cells) was reviewed from the statement of work
+and the plan alone, by working concrete cases through it. Small OpenROAD, eqy and Yosys sessions
+on a seven-cell netlist settled how the tools treat tied, unloaded cells; the project's flow and
+release databases were not run for the review. It found 24 faults (SC1 to SC24). The cases that
+showed none were the area and cell counts, every row of the change set by truth table, a spare
+flop's effect on a leaf's insertion (about 1.7 ps at SS and 0.8 ps at FF before the tree is
+balanced), the scan flush and four-state simulation, the equivalence and structure checks on
+tied, unloaded cells, the survival of combinational spares under the repair commands, the IR
+drop (about 3.6 uW a cluster) and routing over the RAMs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - SC1
+     - On the final database the cone query also takes in repair buffers on reset, enable and
+       long nets, which lie far beyond 35 um, so the check fails on cells that no change uses.
+     - high
+     - Cones pass through the cells that the flow adds but count only registers and synthesized
+       gates, so the placed and final databases give the same cells.
+     - ``make spares`` on the release 1.2 final databases
+   * - SC2
+     - After a change that uses spares, their ties, loads and ``dont_touch`` no longer match the
+       plan, so the ``spare cells`` step fails.
+     - high
+     - ``SPARES_USED`` lists the used spares, which the check leaves out of the cell checks and
+       distances.
+     - the next change's ``make signoff``
+   * - SC3
+     - Nothing in this release stops a later change from resizing or moving base cells.
+     - high
+     - None here: the next change's sign-off configuration holds a ``[frozen]`` table against
+       this release's final databases, whose ``base_layers`` item fails on any moved, resized or
+       added base cell.
+     - the next change's sign-off
+   * - SC4
+     - Spare flops are not ``dont_touch``, so a repair command that removes unloaded logic or
+       rebuilds tie fanout could take them.
+     - medium
+     - The clock tree stage makes every spare flop ``dont_touch`` once the tree has connected it,
+       and the ECO's clock pin move lifts and restores it. Tie cells and nets are ``dont_touch``
+       from insertion. The check fails on any spare without it.
+     - ``make spares`` (cells) on the final databases
+   * - SC5
+     - The figure quoted was to a spare of any kind, while the check is per kind.
+     - medium
+     - The plan quotes the greatest distance over all kinds, per kind, and the check prints each.
+     - ``make spares``
+   * - SC6
+     - Logic that feeds only a RAM input or an output port is in no region.
+     - medium
+     - None: such logic is stated as outside the regions. The named units' own registers cover
+       the likely changes.
+     - document
+   * - SC7
+     - Unit names with brackets are stored escaped, so a plain match finds nothing and an empty
+       region passes.
+     - medium
+     - The stage and the check match unescaped names, and both fail on a region without
+       registers.
+     - ``make spares`` (a region per unit, each with registers)
+   * - SC8
+     - If two decisions followed without IDLE, the flag of change 1 would carry over.
+     - medium
+     - None: the code selector's engine returns to IDLE for a cycle after every result, which
+       the plan now states.
+     - the RTL of the code selector (OUTPUT to IDLE)
+   * - SC9
+     - The wire from the code selector's flag to the result queue has no stated length, and the
+       tapped nets' extra load is unchecked.
+     - medium
+     - The mapping onto the final layouts gives each distance; the change's own sign-off times
+       the patched database.
+     - *Releases*, section Release 1.2, and the next change's sign-off
+   * - SC10
+     - The plan gives no clock per region, and a region with two clocks gets spare flops on one.
+     - medium
+     - Where a second clock drives a fifth of a region's registers, the second flop of each
+       cluster takes it (the configuration: ``core_clk`` and ``reg_clk``). The check traces
+       each spare flop's clock to its source and compares it with the region's.
+     - ``make spares`` (clock items)
+   * - SC11
+     - The partition's spare flops were given as 22 (0.5%); the plan's own table gives 20.
+     - medium
+     - Corrected to 20.
+     - document
+   * - SC12
+     - The spares and ties, about 4% of the cells, lower the SLVT share.
+     - medium
+     - None to the measure, which is the specification's; the release notes give the share
+       without spares and ties as well.
+     - *Releases*, section Release 1.2
+   * - SC13
+     - A spare flop that a change uses is a register outside the chains.
+     - medium
+     - None here: stated in the plan; the change decides whether to stitch it.
+     - document
+   * - SC14
+     - The utilization step depends on the definition, which was not stated.
+     - low
+     - Stated: cells, taps and RAMs over the core.
+     - document
+   * - SC15
+     - The clock tree figures count spare flops, which end no timed path.
+     - low
+     - None: counting them is the stricter reading, as stated.
+     - ``make clock-tree``
+   * - SC16
+     - "Any gate from one cluster's nand2 and inverters" is wrong for XOR and wider gates.
+     - low
+     - Reworded.
+     - document
+   * - SC17
+     - The error numbers cited for ``dont_touch`` were partly wrong.
+     - low
+     - Cited as seen: ODB-0372 for a pin on a ``dont_touch`` net, ODB-0362 for destroying a
+       ``dont_touch`` cell, ODB-0370 for the tree builder.
+     - ``scripts/spare_fault.py``, which lifts ``dont_touch`` first
+   * - SC18
+     - The fault target tested only the counts.
+     - low
+     - It now removes five clusters and lifts ``dont_touch`` from one spare, and passes only if
+       counts, distances and cells all fail.
+     - ``make spares-fault``
+   * - SC19
+     - New cells have no supplies until the global connection runs.
+     - low
+     - The stage runs it, and the check fails on an unconnected supply pin.
+     - ``make spares`` (cells)
+   * - SC20
+     - The hand-off views carry neither ``dont_touch`` nor placement status.
+     - low
+     - *Integration*, section Spare cells, gives the name pattern and the rule, and the check's
+       report lists every figure.
+     - document
+   * - SC21
+     - The centre step was misworded, and the "one cluster short" remark had no support.
+     - low
+     - Reworded, and the remark removed.
+     - document
+   * - SC22
+     - Documents were cited by file name.
+     - low
+     - Cited by title and section.
+     - document
+   * - SC23
+     - CI was thought to stop before the spare stage.
+     - low
+     - None: CI's flow step builds the partition through the spare stage and checks that
+       database.
+     - CI (``gate-viterbi_decoder``)
+   * - SC24
+     - The 35 um hold only for the first gate of a kind stocked once per cluster.
+     - low
+     - Stated in the plan.
+     - document

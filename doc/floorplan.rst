@@ -953,7 +953,7 @@ Both levels carry spare cells in their base layers, so that a functional change 
 masks are frozen can be made in the metal and via layers alone. The plan is
 ``flow/common/spares.json``. The ``spares-`` stage of each level reads it after global
 placement, ``scripts/check_spares.py`` measures the final databases against it in ``make
-signoff``, and doc/integration.rst (section Spare cells) tells the chip team how to find and use
+signoff``, and *Integration*, section Spare cells, tells the chip team how to find and use
 them.
 
 Kinds and counts
@@ -1002,13 +1002,18 @@ decoder control, the traceback, the fetch unit and the job intake. The datapaths
 metric array, the ACS butterflies, the branch metrics and the banks) get none of their own.
 
 Each unit is found by a query of the data flow. Its registers are found by name, and its
-combinational cells are those in the fan-in cones of these registers, back to the next
-register, macro or port. In the partition a cone also stops at a cell whose name places it in
-another unit. The top's synthesis names only registers, which is why the query follows the
-wires. The stage splits each unit's cells into the planned number of parts. It seeds the
-parts at the farthest cells and then moves each centre to the point that is nearest, in
-Manhattan distance, to the farthest cell of its part. A cluster is laid at each centre, moved
-3 um clear of any macro, and the whole level is legalized with it.
+gates are the synthesized gates in the fan-in cones of their data pins (not clock, scan enable
+or scan input), back to the next register, macro or port. In the partition a cone also stops
+at a cell whose name places it in another unit. The top's synthesis names only registers, which
+is why the query follows the wires. A cone passes through the buffers that the flow adds
+(repair, hold and tree cells) without counting them, so the placed and the final database give
+the same cells. Logic that feeds only a macro or an output port, and no register of a named
+unit, belongs to no region.
+
+The stage splits each unit's cells into the planned number of parts. It seeds the parts at the
+farthest cells, then moves each part's centre to the point whose Manhattan distance to the
+part's farthest cell is smallest, and repeats. A cluster is laid at each centre, moved 3 um
+clear of any macro, and the whole level is legalized with it.
 
 ================= ============================================= ==========
 level             region                                        clusters
@@ -1026,38 +1031,46 @@ hsscch_detector   scheduler                                     2
 hsscch_detector   input unit, each of four                      5
 ================= ============================================= ==========
 
-The plan holds every cell of the named units within 35 um (Manhattan) of a spare of each kind.
-The input units and the code selector spread over most of the top's band, from the soft-bit
-pins in the west to the banks in the east, so they need the most clusters. The figures
-follow from the query on the global placement of release 1.1 (``spares.py`` and
-``check_spares.py`` run on that run's placement databases, commit bf4ab09, with this plan). The
-greatest distance to the nearest spare of any kind was 27.6 um in the partition (traceback) and
-28.9 um at the top (code selector). A cluster with one unit's cells reaching 35 um would be
-about one cluster short in that region. The 6 to 7 um between these figures and the limit
-cover the cells that the repairs add to the cones after placement.
+The plan holds every cell of the named units within 35 um (Manhattan) of the nearest spare of
+each kind. The input units and the code selector spread over most of the top's band, from the
+soft-bit pins in the west to the banks in the east, so they need the most clusters. The
+figures follow from the query on the global placement of release 1.1 (``spares.py`` and
+``check_spares.py`` run on that run's placement databases at commit bf4ab09, with this plan).
+The greatest distance to the nearest spare of a kind, over all kinds, was 20.1 um in the
+partition (traceback, to a mux2) and 27.4 um at the top (input unit 3, to an inverter). The
+margin to 35 um covers the cells that legalization and the repairs move after placement. The
+35 um hold for the first gate of a kind. A cluster stocks one xor2, mux2, aoi21 and oai21, so a
+change that needs several of one kind in one place takes the next ones from farther clusters.
 
 Ties, protection and clocking
 -----------------------------
 
 Every input of a spare, and a spare flop's D, SE and SI, is on the net of its own tie cell
 (``<spare>_tie_net``). A metal edit frees an input by cutting it from that net, and the tie cell
-is left with whatever inputs remain. Spare outputs are left unconnected.
+is left with whatever inputs remain. Spare outputs are left unconnected. The kit's TIEHI is not
+placed, since every spare input is held low and a change that needs a constant 1 takes an
+inverter on a tie net.
 
 The stage makes every spare and tie cell FIRM after legalization. The detailed placer, the
-clock tree builder and the ECO rounds then treat them as fixed. The combinational spares, their
-tie cells and the tie nets are ``dont_touch``, so the repairs neither resize, buffer nor remove
-them. The database itself then refuses to disconnect or destroy them (ODB-0372 and ODB-0362),
-so an ECO must lift ``dont_touch`` from the spare and its tie net before it rewires them.
+clock tree builder and the ECO rounds then treat them as fixed. The combinational spares, every
+tie cell and every tie net are ``dont_touch``, so the repairs neither resize, buffer nor remove
+them. The database itself then refuses to rewire them (ODB-0372 for a pin on a ``dont_touch``
+net) or to destroy them (ODB-0362), so an ECO must lift ``dont_touch`` from the spare and its
+tie net before it rewires them.
 
-Spare flops are not ``dont_touch``, since the tree builder stops on a ``dont_touch`` sink
-(ODB-0370). Each one takes the clock net of most of its region's registers before the tree is
-built (``gated_clk`` in the partition, ``core_clk`` in the job intake, ``reg_clk`` in the
-register block and ``core_clk`` elsewhere at the top). The tree then balances them as ordinary
-sinks. Their D input is a constant and their output has no load, so they start and end no
+A spare flop becomes ``dont_touch`` only at the end of the clock tree stage, since the tree
+builder must connect its clock pin and stops on a ``dont_touch`` sink (ODB-0370). The ECO's move
+of a clock pin to a nearer leaf buffer lifts and restores it. Before the tree is built, each
+spare flop takes the clock net of most of its region's registers (``gated_clk`` in the
+partition, ``core_clk`` in the job intake, ``reg_clk`` in the register block and ``core_clk``
+elsewhere at the top). Where a second clock drives at least a fifth of the region's registers,
+as ``reg_clk`` does for 169 of the configuration's 520, the second flop of each cluster takes
+that clock. The tree then balances them as ordinary sinks. Their D input is a constant and their output has no load, so they start and end no
 timed path, and no repair has a reason to touch them. The trees gain 20 sinks in each
 partition (18 on ``gated_clk`` and 2 on the free-running branch, against 4,428 flops) and 80 at
-the top (76 on ``core_clk`` and 4 on ``reg_clk``, against 2,733 registers). ``make clock-tree`` counts
-them among the registers in its insertion and skew figures. An unclocked spare flop would have
+the top (72 on ``core_clk`` and 8 on ``reg_clk``, against 2,733 registers). ``make clock-tree``
+counts them among the registers in its insertion and skew figures, which is the stricter
+reading, since they end no timed path. An unclocked spare flop would have
 cost nothing in the tree now, but using it would hang a new load on a leaf net after the tree
 is frozen, and an unclocked register fails the flow's ``check_setup``.
 
@@ -1077,8 +1090,9 @@ Area
 ----
 
 The partition's placed database stood at 68.9% against the placed check's 70%, and its final
-database at 72.4% against 75% (section Utilization after placement). The spares and their ties
-add 25.5 um2, or 0.23% of the partition's 11,122 um2 core, which leaves about 0.9 points at
+database at 72.4% against 75% (section Utilization after placement). Both checks divide the
+area of the cells, taps and RAMs by the core's area. The spares and their ties add 25.5 um2, or
+0.23% of the partition's 11,122 um2 core, which leaves about 0.9 points at
 placement and 2.4 at the final stage. A second set of the same size would still fit at
 placement, but the cells that the repairs add grow with the placed density, so the plan keeps
 to one. The top's band is near 33%, and its 102.1 um2 of spares move it by about 0.3 points.
@@ -1090,15 +1104,16 @@ about 0.5%. The static IR drop is judged on the release run.
 The change set on paper
 -----------------------
 
-The plan was sized against two changes, worked here onto the final netlist of release 1.1,
-whose top logic synthesis gives again from the same RTL. The mapping onto the final layouts of
-this release, with the spare taken for each gate and its distance, is in doc/release.rst
-(section Release 1.2).
+The plan was sized against two changes, worked here onto the final netlist of release 1.1. The
+top's synthesis gives the same netlist again from the same RTL. The mapping onto the final
+layouts of this release, with the spare taken for each gate and its distance, is in *Releases*,
+section Release 1.2.
 
 The first change makes Part-1 result bit [16] equal to 1 when the carrier's decision used the
 ratio rule (two or more complete candidates). The code selector enters its MULTIPLY state only
-for such a decision, and leaves it before the result is offered, so a flag that is set in
-MULTIPLY and cleared in IDLE carries the bit:
+for such a decision, and leaves it before the result is offered. Its engine returns to IDLE for
+at least one cycle after each result, and a decision without the ratio rule passes from IDLE
+straight to COMPARE. A flag that is set in MULTIPLY and cleared in IDLE thus carries the bit:
 
 ============================== =================================== ===========================
 new logic                      spares (region)                     nets it joins
@@ -1135,15 +1150,22 @@ bit      release 1.1 next state                      new next state, from spares
 Each register thus needs 3 nand2, 2 nor2 and 1 oai21, which the register block's two clusters
 and the configuration's four hold twice over. The old gates stay in place without a load. If
 the nearest oai21 is taken or too far, two inverters and two nand2 of one cluster do the same.
-Any gate can be built from the nand2 and inverters of a single cluster, at the cost of delay.
+Most two- and three-input gates can be built from one cluster's three nand2 and three
+inverters, at the cost of delay; an XOR or a wider gate takes cells of a second cluster.
 
 Checks
 ------
 
 ``make spares`` runs ``scripts/check_spares.py`` on both final databases. For each region it
 compares the count of every kind with the plan, and checks each spare's cell, FIRM status,
-supplies, tie net, ``dont_touch`` and clock. For every cell that the query finds in the named
-units, it takes the Manhattan distance to the nearest spare of each kind and fails above 35 um.
-``make spares-fault`` removes one cluster (``spare_traceback_1``) from a copy of the partition's
-final database and passes only if the check then fails on that cluster's counts. Both run in
-``make signoff`` as the step ``spare cells``.
+supplies, tie net, load and ``dont_touch``. It traces each spare flop's clock to its source (a
+port or the partition's clock gate) and fails unless that source clocks at least a fifth of the
+region's registers. For every cell that the query finds in the named units, it takes the
+Manhattan distance to the nearest spare of each kind and fails above 35 um. After a change that
+uses spares, ``SPARES_USED`` names a file that lists them, and the check leaves them out of the
+cell checks and the distances.
+
+``make spares-fault`` writes a copy of the partition's final database without the cluster
+``spare_traceback_1`` and the four clusters in the north-west corner, and with ``dont_touch``
+lifted from one spare. It passes only if the check fails on the counts, on the distances of the
+fetch unit and on that spare. Both targets run in ``make signoff`` as the step ``spare cells``.

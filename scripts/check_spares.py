@@ -1,17 +1,10 @@
-# Spare cells of a level's database against the plan (doc/floorplan.rst, section Spare cells)
+# Spare cell check
 #
-# usage: openroad -python -exit scripts/check_spares.py LEVEL DATABASE [REPORT]
+# usage: openroad -python -exit scripts/check_spares.py [--used FILE] LEVEL DATABASE [REPORT]
 #
-# Measures, on the database given (the final one in make signoff):
-# - the count of each kind by region against flow/common/spares.json, and one tie cell a spare;
-# - that each spare has its planned master, is FIRM, has its supply pins connected, has every
-#   input but a flop's clock on its own tie cell's net and no load, that combinational spares
-#   and their tie cells are dont_touch, and that each spare flop's clock pin is on a driven net;
-# - for every cell of the named units (the plan's query: the units' registers and the fan-in
-#   cones of their registers) the Manhattan distance to the nearest spare of each kind, against
-#   the plan's greatest distance.
-# Prints a line for each figure and ends with "spares: PASS" or "spares: FAIL"; exits 1 on any
-# miss, and on a database that can't be read.
+# FILE lists the spares that a later change has used, a name a line. They must exist, and are
+# left out of the cell checks and the distances. The check fails on any miss, and on a database
+# that can't be read.
 
 import collections
 import os
@@ -25,11 +18,34 @@ import odb  # noqa: F401  (the spares module's database calls)
 import spares
 
 
+def clock_root(net):
+    """The source of a clock net through buffers and inverters: a port, or a gate's output."""
+    for _ in range(64):
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if not drivers:
+            ports = list(net.getBTerms())
+            return ports[0].getName() if ports else None
+        inst = drivers[0].getInst()
+        if not inst.getMaster().getName().startswith(("BUF", "INV", "CKINV", "HB")):
+            return f"{spares.plain_name(inst)}/{drivers[0].getMTerm().getName()}"
+        inputs = [iterm.getNet() for iterm in inst.getITerms() if iterm.isInputSignal() and iterm.getNet() is not None]
+        if not inputs:
+            return None
+        net = inputs[0]
+    return None
+
+
 def main():
-    if len(sys.argv) not in (3, 4):
-        raise SystemExit("usage: check_spares.py LEVEL DATABASE [REPORT]")
-    level, path = sys.argv[1], sys.argv[2]
-    report_path = sys.argv[3] if len(sys.argv) == 4 else None
+    arguments = sys.argv[1:]
+    used = set()
+    if len(arguments) >= 2 and arguments[0] == "--used":
+        with open(arguments[1]) as handle:
+            used = {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
+        arguments = arguments[2:]
+    if len(arguments) not in (2, 3):
+        raise SystemExit("usage: check_spares.py [--used FILE] LEVEL DATABASE [REPORT]")
+    level, path = arguments[0], arguments[1]
+    report_path = arguments[2] if len(arguments) == 3 else None
     lines = []
     failures = []
 
@@ -86,10 +102,15 @@ def main():
 
     # Each spare as planned: master, status, tie, dont_touch, clock
     faults = []
-    flop_clocks = collections.Counter()
+    flop_roots = collections.defaultdict(collections.Counter)
+    missing_used = sorted(used - {spares.plain_name(inst) for inst in all_spares})
+    report(not missing_used, "used", f"{len(used)} spares listed as used, {len(missing_used)} of them "
+           f"not found {missing_used[:3]}")
     for (region, kind), insts in sorted(found.items()):
         for inst in insts:
             name = spares.plain_name(inst)
+            if name in used:
+                continue
             if inst.getMaster().getName() != kinds[kind]["master"]:
                 faults.append(f"{name} is a {inst.getMaster().getName()}")
             if inst.getPlacementStatus() != "FIRM":
@@ -102,7 +123,7 @@ def main():
                 faults.append(f"{name}_tie is a {tie.getMaster().getName()}, {tie.getPlacementStatus()}")
             tie_nets = {iterm.getNet().getId() for iterm in tie.getITerms()
                         if iterm.isOutputSignal() and iterm.getNet() is not None}
-            if kind != "flop" and not (inst.isDoNotTouch() and tie.isDoNotTouch()):
+            if not (inst.isDoNotTouch() and tie.isDoNotTouch()):
                 faults.append(f"{name} or its tie cell is not dont_touch")
             for iterm in inst.getITerms():
                 if not iterm.isInputSignal():
@@ -114,7 +135,7 @@ def main():
                     if net is None or (not drivers and not list(net.getBTerms())):
                         faults.append(f"{name}/CLK has no driven clock net")
                     else:
-                        flop_clocks[net.getName()] += 1
+                        flop_roots[region][clock_root(net)] += 1
                 elif net is None or net.getId() not in tie_nets:
                     faults.append(f"{name}/{pin} is not on its tie cell's net")
             for cell in (inst, tie):
@@ -126,18 +147,25 @@ def main():
                     loads = [load for load in iterm.getNet().getITerms() if load.isInputSignal()]
                     if loads:
                         faults.append(f"{name}/{iterm.getMTerm().getName()} drives {len(loads)} pins")
-    report(not faults, "cells", f"{len(all_spares)} spares checked, {len(faults)} faults {faults[:4]}")
-    lines.append(f"      spare flops on {len(flop_clocks)} clock nets")
+    report(not faults, "cells", f"{len(all_spares) - len(used & {spares.plain_name(i) for i in all_spares})} "
+           f"unused spares checked, {len(faults)} faults {faults[:4]}")
 
     # Distance from every cell of the named units to the nearest spare of each kind
     places = {kind: [spares.centre(inst, dbu) for (region, k), insts in found.items() if k == kind
-                     for inst in insts] for kind in kinds}
+                     for inst in insts if spares.plain_name(inst) not in used] for kind in kinds}
     limit = level_plan["max_distance_um"]
     for region in level_plan["regions"]:
         registers, cells = spares.region_cells(block, region["units"], prefix)
         if not registers:
             report(False, f"distance/{region['name']}", "the query finds no registers")
             continue
+        roots = collections.Counter(clock_root(inst.findITerm("CLK").getNet()) for inst in registers
+                                    if inst.findITerm("CLK") is not None and inst.findITerm("CLK").getNet() is not None)
+        wanted = [root for root, count in roots.most_common(2) if count >= 0.2 * len(registers)]
+        have = flop_roots.get(region["name"], collections.Counter())
+        report(bool(wanted) and set(have) <= set(wanted) and all(have[root] for root in wanted),
+               f"clock/{region['name']}", f"spare flops by clock source {dict(have)}, the region's registers "
+               f"{dict(roots.most_common(3))}")
         points = [spares.centre(inst, dbu) for inst in cells]
         figures = []
         worst = 0.0

@@ -190,8 +190,13 @@ proc reassign_far_clock_sinks {limit_ps radius window_ps report} {
       continue
     }
     set target [[$best findITerm Y] getNet]
+    # A spare flop is dont_touch, which the database enforces on its pins: lift it for the move
+    set sink [$iterm getInst]
+    set held [$sink isDoNotTouch]
+    $sink setDoNotTouch 0
     $iterm disconnect
     $iterm connect $target
+    $sink setDoNotTouch $held
     puts $report [format "%s: %.1f ps on %s from %s, moved to %s (%.1f um away, output arrival %+.1f ps)" \
       [get_full_name $pin] $slew [$net getName] [[$driver getInst] getName] [$best getName] \
       [expr {double($best_distance) / [$block getDbUnitsPerMicron]}] \

@@ -1,19 +1,8 @@
-# Spare cells of a level: the plan's query of the named units, and their placement
+# Spare cells
 #
 # usage: openroad -python -exit flow/common/spares.py insert LEVEL IN.odb OUT.odb REPORT
 #
-# The plan is flow/common/spares.json (doc/floorplan.rst, section Spare cells). After global
-# placement, each region of the plan (one or more named units) is found by query from the data
-# flow: the unit's registers by name, and the combinational cells of their fan-in cones up to the
-# next register, macro or port, or to a cell that the partition's names place in another unit. The region's cells are split into the planned number of clusters
-# by a k-centre split in Manhattan distance, and a cluster of spares, each with a tie cell of its
-# own on every input, is put at the middle of each part. Spare flip-flops take the clock net of
-# most of the region's registers, and stay out of the scan chains, which are stitched before this
-# stage. The whole level is then legalized, every spare and tie cell is made FIRM (the detailed
-# placer, the clock tree and the ECO rounds then leave it where it is), and the combinational
-# spares, their tie cells and the tie nets are made dont_touch, so that no repair resizes,
-# buffers or removes them. Spare flip-flops stay free of dont_touch, since the tree builder has
-# to connect their clock pins (ODB-0370).
+# The plan is spares.json beside this file (Floorplan, section Spare cells).
 
 import collections
 import json
@@ -31,6 +20,7 @@ NOT_LOGIC = re.compile(r"^(TIE|TAPCELL|FILLER|DECAP)")
 # Cells that the flow adds on ports and scan paths, which belong to no unit
 PORT_CELLS = re.compile(r"^(input|output)\d+$|^scan_(in|out)_(buffer|gate)\d+$")
 CONTROL_PINS = {"CLK", "SE", "SI"}
+SYNTHESIS_GATE = re.compile(r"^_\d+_$")
 
 
 def load_plan(level, path=PLAN_FILE):
@@ -66,8 +56,14 @@ def centre(inst, dbu):
     return ((box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu)
 
 
+def made_by_synthesis(inst):
+    """Synthesis names its gates _N_; the flow's repairs, trees and port cells have names of
+    their own, and a cone passes through them without counting them."""
+    return SYNTHESIS_GATE.match(plain_name(inst).split("/")[-1]) is not None
+
+
 def region_cells(block, units, prefix):
-    """The region's registers by name and the combinational cells of their fan-in cones."""
+    """The region's registers by name and the synthesized gates of their fan-in cones."""
     registers = []
     for inst in block.getInsts():
         master = inst.getMaster()
@@ -96,7 +92,8 @@ def region_cells(block, units, prefix):
                     continue
                 cells[source.getId()] = source
                 pending.append(source)
-    return registers, list(cells.values())
+    return registers, [inst for inst in cells.values()
+                       if SEQUENTIAL.match(inst.getMaster().getName()) or made_by_synthesis(inst)]
 
 
 def manhattan(a, b):
@@ -130,8 +127,9 @@ def split(points, count):
     return centres
 
 
-def clock_net(registers):
-    """The net on the clock pins of most of the region's registers."""
+def clock_nets(registers):
+    """The nets on the clock pins of the region's registers: the most common, and a second one
+    when it clocks at least a fifth of them. Returns the nets and the count of each."""
     counts = collections.Counter()
     nets = {}
     for inst in registers:
@@ -141,7 +139,11 @@ def clock_net(registers):
             nets[iterm.getNet().getId()] = iterm.getNet()
     if not counts:
         raise SystemExit("spares: the region's registers have no clock net")
-    return nets[counts.most_common(1)[0][0]], counts
+    ranked = counts.most_common(2)
+    chosen = [nets[ranked[0][0]]]
+    if len(ranked) > 1 and ranked[1][1] >= 0.2 * len(registers):
+        chosen.append(nets[ranked[1][0]])
+    return chosen, {nets[key].getName(): count for key, count in counts.items()}
 
 
 def clear_of_macros(block, x, y, dbu, margin_um=3.0):
@@ -190,10 +192,11 @@ def insert(level, source, target, report_path):
         if not registers:
             raise SystemExit(f"spares: region {region['name']} has no registers")
         points = [centre(inst, dbu) for inst in cells]
-        clock, clock_counts = clock_net(registers)
+        clocks, clock_counts = clock_nets(registers)
         lines.append(f"region {region['name']}: {len(registers)} registers, {len(cells)} cells, "
-                     f"{region['clusters']} clusters, spare flops on {clock.getName()} "
-                     f"({clock_counts[clock.getId()]} of {len(registers)} registers)")
+                     f"{region['clusters']} clusters, spare flops on "
+                     f"{' and '.join(net.getName() for net in clocks)} (registers by clock net: "
+                     f"{', '.join(f'{name} {count}' for name, count in sorted(clock_counts.items()))})")
         for index, (cx, cy) in enumerate(split(points, region["clusters"])):
             cx, cy = clear_of_macros(block, cx, cy, dbu)
             members = []
@@ -229,13 +232,14 @@ def insert(level, source, target, report_path):
                     if not iterm.isInputSignal():
                         continue
                     if iterm.getMTerm().getName() == "CLK":
-                        iterm.connect(clock)
+                        iterm.connect(clocks[number % len(clocks)])
                     else:
                         iterm.connect(net)
                 created.append((region["name"], index, kind, spare, tie, net))
             lines.append(f"  cluster {cluster_name}: target ({cx:.1f}, {cy:.1f}) um, {len(members)} spares")
 
-    # Legalize the level with the spares in it, then hold the spares where they are
+    # Legalize the level with the spares in it, then hold the spares where they are. Spare flops
+    # stay free of dont_touch until the clock tree stage has connected them (ODB-0370).
     design.evalTclString("detailed_placement")
     design.evalTclString("check_placement -verbose")
     design.evalTclString("global_connect")

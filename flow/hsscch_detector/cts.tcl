@@ -439,4 +439,8 @@ report_design_area
 # Tie the tree and repair buffers to the supplies
 connect_supplies
 
+# Hold the spare flops, now that the tree has connected them
+source flow/common/spare_flops.tcl
+mark_spare_flops
+
 save_stage 4_1_cts

@@ -112,7 +112,8 @@ place-hsscch_detector: spares-hsscch_detector
 
 # Clock tree, with setup and hold repair
 cts-hsscch_detector: place-hsscch_detector
-	$(HSSCCH_STAMP) $(HSSCCH_STAMPS)/cts $(HSSCCH_STAMPS)/detail_place $(HSSCCH_SDC) $(HSSCCH_COMMON) $(HSSCCH_FLOW)/cts.tcl -- \
+	$(HSSCCH_STAMP) $(HSSCCH_STAMPS)/cts $(HSSCCH_STAMPS)/detail_place $(HSSCCH_SDC) $(HSSCCH_COMMON) $(HSSCCH_FLOW)/cts.tcl \
+		flow/common/spare_flops.tcl flow/common/spares.json -- \
 		$(call hsscch_run,cts)
 
 global_route-hsscch_detector: cts-hsscch_detector

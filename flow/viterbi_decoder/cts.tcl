@@ -396,4 +396,8 @@ report_design_area
 # Tie the tree, repair and hold buffers to the supplies
 global_connect
 
+# Hold the spare flops, now that the tree has connected them
+source $::env(PROJECT_ROOT)/flow/common/spare_flops.tcl
+mark_spare_flops
+
 write_db $::env(RESULTS_DIR)/4_cts.odb

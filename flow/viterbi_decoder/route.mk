@@ -51,7 +51,8 @@ viterbi_route_run = $(call viterbi_run,$(1),$(2)) \
 	final-viterbi_decoder gds-viterbi_decoder views-viterbi_decoder
 
 cts-viterbi_decoder: place-viterbi_decoder
-	$(VITERBI_STAMP) $(VITERBI_STAMPS)/cts $(VITERBI_STAMPS)/detail_place $(VITERBI_ROUTE_COMMON) $(VITERBI_FLOW)/cts.tcl -- \
+	$(VITERBI_STAMP) $(VITERBI_STAMPS)/cts $(VITERBI_STAMPS)/detail_place $(VITERBI_ROUTE_COMMON) $(VITERBI_FLOW)/cts.tcl \
+		flow/common/spare_flops.tcl flow/common/spares.json -- \
 		$(call viterbi_route_run,cts.tcl,4_cts)
 
 global_route-viterbi_decoder: cts-viterbi_decoder
