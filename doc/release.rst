@@ -7,6 +7,38 @@ RTL, the testbenches, the constraints, the flow and the sign-off configurations 
 macros), and ``make signoff`` builds both layouts to GDS and their hand-off views from a clean
 checkout and signs them off. The newest release comes first.
 
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells to the base layers of both levels, so that a later functional
+change can be made in the metal and via layers alone. Its RTL, constraints, outlines and
+sign-off configurations are those of 1.1. What changed in the flow and the checks:
+
+- A ``spares-`` stage at each level, after global placement (the partition's) or after global
+  placement and its repair (the top's), places the planned clusters by a query of the named
+  units' data flow, ties every spare input to a tie cell of its own, legalizes the level and
+  holds the spares FIRM and ``dont_touch`` (*Floorplan*, section Spare cells).
+- The clock tree stage of each level makes the spare flops ``dont_touch`` once the tree has
+  connected them. The top's ECO lifts and restores it when it moves a clock pin to a nearer leaf
+  buffer, and its slew repair leaves ``dont_touch`` nets alone.
+- ``make spares`` measures the spares on both final databases, and ``make spares-fault`` shows
+  the check failing on a damaged copy. Both run in ``make signoff`` as the step ``spare cells``.
+- The floorplan check, the scan chain trace and the scan flush leave the spare flops out of the
+  chains' counts and fail if one is on a chain. ``make clock-tree`` counts them as sinks.
+- The pictures draw the spares in magenta, and *Integration*, section Spare cells, tells the
+  chip team how to find and use them.
+
+The plan was reviewed from the statement of work and the plan alone, and its 24 faults stand with
+their fixes in *Design review*, section Spare cell review. Before the release run the spare
+placement was judged at global route on builds of 7 threads, with the plan as first written
+(``runs/spares_global_route.rst``).
+
+The release run is ``make signoff SIGNOFF_CORES=7 SIGNOFF_TIMING_JOBS=2 SIGNOFF_RECORD=--record``
+on a fresh clone at commit a296160, with an empty ``build`` folder and an empty HOME, started at
+18:23 UTC on 2026-12-28. It had not ended when this section was written, so release 1.2 has no
+verdict, no figures and no change-set mapping on its final layouts yet. The run resumes in the
+same folder at the same commit.
+
 Release 1.1
 -----------
 

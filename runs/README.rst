@@ -402,6 +402,22 @@ the top's standard-cell area without macros.
      - 0
      - n/a
      - 8,061
+   * - spares_global_route.rst, partition with spares (d2285a9)
+     - global route
+     - -33.1
+     - -428.9
+     - +11.0
+     - 0
+     - not routed
+     - 8,090
+   * - spares_global_route.rst, top with spares (a296160), release 1.1's partition views
+     - global route
+     - +108.0
+     - 0
+     - +8.0
+     - 0
+     - not routed
+     - not recorded
    * - mutants.rst
      - bench and mutants
      - n/a

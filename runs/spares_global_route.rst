@@ -1,0 +1,67 @@
+Spare cells judged at global route
+==================================
+
+Before the release 1.2 run, the spare placement was built to global route at both levels and
+compared with release 1.1's run (``make signoff`` at bf4ab09). The partition was built from an
+empty folder with the plan as first written (commit d2285a9, 7 threads). The top was built
+twice on release 1.1's partition views, once with that plan (7 threads) and once with the plan
+after its review (commit a296160, 4 threads), which counts only synthesized gates in the units'
+cones, moves the clusters accordingly and puts the configuration's second spare flops on
+``reg_clk``. Slacks are the flow's own, at SS for setup and FF for hold.
+
+Partition
+---------
+
+Global placement is the same as release 1.1's, since the spares come after it. The spare stage
+took 5 s and legalized the level with a greatest move of 2.7 um.
+
+============================== ==================== ====================
+figure                         release 1.1          spares (d2285a9)
+============================== ==================== ====================
+placed cells                   31,324               31,624
+placed utilization             68.9%                69.1% (limit 70%)
+setup after placement          +22.7 ps             +22.7 ps
+clock tree stage, setup / hold +34.6 / +12.6 ps     +34.6 / +14.1 ps
+setup skew (report)            224.35 ps            224.62 ps
+global route, setup            -24.7 ps             -33.1 ps
+global route, hold at FF       +11.0 ps             +11.0 ps
+design area after global route 8,061 um2 (72%)      8,090 um2 (73%)
+overflow                       0                    0
+============================== ==================== ====================
+
+The worst setup path on the global routes is in the path metric store in both builds
+(``read_b`` of a read select into ``metric``), away from every spare cluster. Release 1.1's
+route and ECO took the same paths from -24.7 ps to +15.7 ps in sign-off, so the 8 ps between
+the builds lies in what the repairs recover.
+
+Top
+---
+
+=============================== ==================== ==================== ====================
+figure                          release 1.1          spares (first plan)  spares (a296160)
+=============================== ==================== ==================== ====================
+setup after placement           +180.5 ps            +180.5 ps            +180.5 ps
+clock tree stage, hold at FF    +8.8 ps              +7.8 ps              +9.4 ps
+global route, setup             +105.0 ps            +109.4 ps            +108.0 ps
+global route, hold at FF / SS   +10.0 / +23.6 ps     +7.0 / +26.3 ps      +8.0 / +20.7 ps
+top registers on ``core_clk``   2,455                2,531                2,527
+their arrival at SS             320.1 to 336.2 ps    316.1 to 335.6 ps    314.2 to 336.8 ps
+overflow                        0                    0                    0
+=============================== ==================== ==================== ====================
+
+The spare flops join the register groups under the spine (76 and then 72 on ``core_clk``), and
+the register arrivals spread by 22.6 ps against 16.1 ps before. The hold repair on the global
+routes ended with RSZ-0064 in both spare builds. With ``-verbose`` (the second build's stage run
+again) it inserted about 55 buffers and took the worst endpoint from -0.2 ps to +8.0 ps, where
+one scan shift endpoint (``g_bank[4].u_soft_bank.request_data[15]/SI``) stayed. The ECO rounds
+repair hold to 10 ps of margin on the extracted wires, as they did in release 1.1. The check of
+the spares on the first top's global route database passed counts, cells and distances, apart
+from the spare flops' ``dont_touch`` and the configuration's clocks that the review then added.
+
+Decision
+--------
+
+Setup, utilization and the trees were near release 1.1's figures at both levels, so the
+release run was started at a296160 without a detailed route of these builds. Not run: a
+detailed route or ECO of the judge builds, and the partition with the plan after review (its
+clusters moved, and the release run builds it).

@@ -27,6 +27,14 @@ both levels on the same layouts (28 and 30 checks, run as `make release-bars` do
 of the run, with each stage's time and peak memory, is `runs/make_signoff.rst`, section Release
 1.1. The figures below come from that run unless they name another.
 
+Release 1.2 adds spare cells to the base layers of both levels, for metal-only functional
+changes: 10 clusters of 15 spares in the partition and 40 at the top, each spare with a tie cell
+of its own, placed after global placement by a query of the named units' data flow
+(`doc/floorplan.rst`, section Spare cells, reviewed in `doc/design_review.rst`, rows SC1 to
+SC24). Its release run, `make signoff` from a fresh clone at commit a296160, is not finished;
+what it has built so far is in `doc/release.rst`, section Release 1.2. No figure in this README
+comes from release 1.2 yet.
+
 - **Partition** (five ECO rounds, each a make step; two routed): setup +15.7 ps at SS, hold
   +10.0 ps at FF, no slew, capacitance or fanout miss (worst slew 307.3 ps against 320), IR drop
   0.67% at the worst rail.
@@ -118,6 +126,9 @@ Closed:
   C18): `make clock-tree` passes at SS, TT and FF in both modes on release 1.1's layouts.
 
 Open:
+- Release 1.2 (spare cells): its release run at a296160 has not ended, so neither level is
+  signed off with spares yet, and `make spares`, the release bars and the change-set mapping
+  onto its final layouts have not run (`doc/release.rst`, section Release 1.2).
 - Margins that release 1.1 aimed at and did not reach: worst slew at SS 318.0 ps at the top and
   307.3 ps in the partition, against an aim of 300 ps (limit 320); the top's hold at FF +8.1 ps
   in sign-off, against an aim of +10 ps. The flow's own timer read +10.0 ps at the top's final
@@ -146,6 +157,8 @@ Icarus Verilog, KLayout and Python 3. The project's sign-off is the installed co
 | `make views-hsscch_detector` | the top to GDS and its abstract and timing views in `build/handoff/hsscch_detector` |
 | `make handoff` | both levels to GDS and their hand-off views in `build/handoff/LEVEL` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode), checked for missing or foreign files |
 | `make pin-order` | `doc/pin_order.rst` from the top's final layout |
+| `make spares` | the spare cells of both final databases against the plan: counts by region and kind, each spare's cell, FIRM status, supplies, tie net and `dont_touch`, each spare flop's clock source, and the distance from every cell of the named units to the nearest spare of each kind (35 um at most); `SPARES_USED=FILE` leaves out the spares that a later change uses |
+| `make spares-fault` | the spare check on a copy of the partition's final database with five clusters removed and one spare's `dont_touch` lifted; passes only if the check fails on the counts, the distances and the cells |
 | `make release-bars` | `signoff run signoff/LEVEL.toml --release` at both levels, one after the other, on the layouts in `build/` (reports in `build/signoff/release_LEVEL`); run it alone, since the top's proofs take about 40 GB |
 | `make release-notes RELEASE=X` | `doc/generated/release_X_status.rst`: verdicts (with `make release-bars`' verdicts, which must have read the same layouts, unless `RELEASE_BARS=none`), main figures, both clock trees (insertion, skew and worst slew by kind of pin, each mode at SS, TT and FF), steps, judged layout files and pending rows of the last `make signoff` in `build/` (`RELEASE_RUN` names that run, `RELEASE_TIMING` another folder of `make clock-tree` reports) |
 | `make bank-access`, `make bank-access-gates`, `make bank-access-late` | the four-cycle bank access measured on the whole design, on RTL and netlists, and shown failing on a copy with one extra return stage |
