@@ -35,6 +35,14 @@ Pictures
 
    Decoder partition, static IR drop per instance on VDD and VSS from the sign-off IR run (release 1.1, make signoff at commit bf4ab09, ``scripts/level_pictures.py``).
 
+.. figure:: viterbi_decoder_spares_placed.png
+
+   Decoder partition at detailed placement in the release 1.2 run, with its 150 spare cells and their tie cells in magenta (make signoff at commit a296160, ``scripts/layout_image.py``; ``runs/spares_global_route.rst``).
+
+.. figure:: hsscch_detector_spares_placed.png
+
+   Top level at detailed placement with its 600 spare cells and their tie cells in magenta, on release 1.1's partition views (commit a296160, the flow's ``layout_image.tcl``; ``runs/spares_global_route.rst``).
+
 Units
 -----
 

@@ -65,3 +65,18 @@ Setup, utilization and the trees were near release 1.1's figures at both levels,
 release run was started at a296160 without a detailed route of these builds. Not run: a
 detailed route or ECO of the judge builds, and the partition with the plan after review (its
 clusters moved, and the release run builds it).
+
+Pictures and the release run's placement
+----------------------------------------
+
+``viterbi_decoder_spares_placed.png`` is the release run's placed partition (3_place.odb at
+a296160), and ``hsscch_detector_spares_placed.png`` the top of the second top build above at
+detailed placement, both with the spares and their tie cells in magenta (the partition by
+``scripts/layout_image.py``, the top by the flow's ``layout_image.tcl``).
+
+On the release run's placed partition, ``check_floorplan.py`` passed with 69.1% placed and
+``scan/spares`` (20 spare flops, none on a chain). ``check_spares.py`` on the same database gave
+these greatest distances to the nearest spare of each kind: decoder control 14.2 um, traceback
+20.1 um, fetch unit 9.0 um and job intake 8.0 um, each spare flop on its region's clock. Its
+cells item failed, as it must before the clock tree stage, on the 20 spare flops, which are not
+yet ``dont_touch``.
