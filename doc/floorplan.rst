@@ -24,7 +24,8 @@ scan-            ``2_5_scan.odb``                scan flop replacement
 global_place-    ``3_1_global_place.odb``        timing-driven global placement, chains
 spares-          ``3_1_spares.odb``              spare cells, legalization
 place-           ``3_place.odb``                 repair, detailed placement, placed timing
-cts-             ``4_cts.odb``                   clock tree, setup and hold repair
+cts-             ``4_cts.odb``                   clock tree (``4_1_tree.odb``), then setup
+                                                 and hold repair in a session of their own
 global_route-    ``5_1_grt.odb``                 global route, repair on its parasitics
 route-           ``5_2_route.odb``               detailed route, antenna check
 eco-             ``5_3_eco.odb``                 repair on the extracted wires, five rounds

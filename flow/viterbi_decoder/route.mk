@@ -47,13 +47,18 @@ viterbi_route_run = $(call viterbi_run,$(1),$(2)) \
 	VITERBI_ECO_HOLD_MARGIN=$(VITERBI_ECO_HOLD_MARGIN) VITERBI_ECO_SLEW_MARGIN=$(VITERBI_ECO_SLEW_MARGIN) \
 	'DONT_USE_CELLS=$(VITERBI_ROUTE_DONT_USE)'
 
-.PHONY: cts-viterbi_decoder global_route-viterbi_decoder route-viterbi_decoder eco-viterbi_decoder fill-viterbi_decoder \
+.PHONY: cts_tree-viterbi_decoder cts-viterbi_decoder global_route-viterbi_decoder route-viterbi_decoder eco-viterbi_decoder fill-viterbi_decoder \
 	final-viterbi_decoder gds-viterbi_decoder views-viterbi_decoder
 
-cts-viterbi_decoder: place-viterbi_decoder
-	$(VITERBI_STAMP) $(VITERBI_STAMPS)/cts $(VITERBI_STAMPS)/detail_place $(VITERBI_ROUTE_COMMON) $(VITERBI_FLOW)/cts.tcl \
+# The tree, then the repairs in a session of their own (cts_repair.tcl says why)
+cts_tree-viterbi_decoder: place-viterbi_decoder
+	$(VITERBI_STAMP) $(VITERBI_STAMPS)/cts_tree $(VITERBI_STAMPS)/detail_place $(VITERBI_ROUTE_COMMON) $(VITERBI_FLOW)/cts.tcl -- \
+		$(call viterbi_route_run,cts.tcl,4_1_cts_tree)
+
+cts-viterbi_decoder: cts_tree-viterbi_decoder
+	$(VITERBI_STAMP) $(VITERBI_STAMPS)/cts $(VITERBI_STAMPS)/cts_tree $(VITERBI_ROUTE_COMMON) $(VITERBI_FLOW)/cts_repair.tcl \
 		flow/common/spare_flops.tcl flow/common/spares.json -- \
-		$(call viterbi_route_run,cts.tcl,4_cts)
+		$(call viterbi_route_run,cts_repair.tcl,4_cts)
 
 global_route-viterbi_decoder: cts-viterbi_decoder
 	$(VITERBI_STAMP) $(VITERBI_STAMPS)/global_route $(VITERBI_STAMPS)/cts $(VITERBI_ROUTE_COMMON) \
