@@ -34,10 +34,14 @@ placement was judged at global route on builds of 7 threads, with the plan as fi
 (``runs/spares_global_route.rst``).
 
 The release run is ``make signoff SIGNOFF_CORES=7 SIGNOFF_TIMING_JOBS=2 SIGNOFF_RECORD=--record``
-on a fresh clone at commit a296160, with an empty ``build`` folder and an empty HOME, started at
-18:23 UTC on 2026-12-28. It had not ended when this section was written, so release 1.2 has no
-verdict, no figures and no change-set mapping on its final layouts yet. The run resumes in the
-same folder at the same commit.
+on a fresh clone with an empty ``build`` folder and an empty HOME. Its first start, at commit
+a296160 at 18:23 UTC on 2026-12-28, stopped in the partition's clock tree stage, where
+``repair_design`` failed on a stale pin (ORD-2018) after the stage's own edits of the tree. The
+stage now builds the tree and repairs in two sessions (commit 8a497bf), and the run was started
+again from an empty folder at 8a497bf at 19:38 UTC (``runs/make_signoff.rst``, section Release
+1.2). It had not ended when this section was written, so release 1.2 has no verdict, no figures
+and no change-set mapping on its final layouts yet. The run resumes in the same folder at the
+same commit.
 
 Release 1.1
 -----------

@@ -735,3 +735,37 @@ final layout had been built, the top's alone on the machine after the command):
 The partition's sign-off and the top's release run passed ``lock`` and ``record``, since the
 cache folder has the lock folder of the limits linked beside the clone.
 
+
+Release 1.2 (running)
+---------------------
+
+The release run of release 1.2 is ``make signoff SIGNOFF_CORES=7 SIGNOFF_TIMING_JOBS=2
+SIGNOFF_RECORD=--record`` on a fresh clone with an empty ``build`` folder and an empty HOME.
+
+The first start, at a296160 at 18:23 UTC on 2026-12-28, stopped in the partition's clock tree
+stage after 12.4 minutes::
+
+    started (UTC)         level            stage         wall (min)  peak (GB)  result
+    2026-12-28T18:23:05Z  viterbi_decoder  synth         2.7         0.4        ok
+    2026-12-28T18:27:00Z  viterbi_decoder  global_place  3.7         0.8        ok
+    2026-12-28T18:30:42Z  viterbi_decoder  spares        0.1         0.2        ok
+    2026-12-28T18:30:48Z  viterbi_decoder  detail_place  0.9         0.6        ok
+    2026-12-28T18:31:44Z  viterbi_decoder  cts           12.4        1.2        failed
+
+    [ERROR ORD-2018] Pin is not ITerm or BTerm or modITerm.
+    Error: cts.tcl, 376 ORD-2018
+
+Line 376 is the stage's ``repair_design``, after its own edits of the tree (the wake-up
+branch's buffers destroyed, register and RAM clock pins moved, leaf buffers resized by database
+calls). The judged partition with the plan before its review had passed the same stage, so the
+failure follows the netlist, not the command. A copy of the stage, stopped just before
+``repair_design`` with every net's pins read through the timer without error, failed the same
+way, and its database, written at that point and read in a new session with the same corners
+and constraints, repaired without error (``PROBE repair_design ok``, setup +22.0 ps). The
+resizer keeps an order of driver pins from before the edits, as an OpenROAD issue on module
+swaps with the same error describes. The partition's stage is now two sessions, the tree
+(``cts.tcl``, writing ``4_1_tree.odb``) and the repairs (``cts_repair.tcl``), at commit 8a497bf.
+The top's clock tree stage edits its tree in the same way before ``repair_timing`` and passed
+in both judged top builds; it was left as it is.
+
+The run was started again from an empty folder at 8a497bf at 19:38 UTC.

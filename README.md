@@ -31,7 +31,7 @@ Release 1.2 adds spare cells to the base layers of both levels, for metal-only f
 changes: 10 clusters of 15 spares in the partition and 40 at the top, each spare with a tie cell
 of its own, placed after global placement by a query of the named units' data flow
 (`doc/floorplan.rst`, section Spare cells, reviewed in `doc/design_review.rst`, rows SC1 to
-SC24). Its release run, `make signoff` from a fresh clone at commit a296160, is not finished;
+SC24). Its release run, `make signoff` from a fresh clone at commit 8a497bf, is not finished;
 what it has built so far is in `doc/release.rst`, section Release 1.2. No figure in this README
 comes from release 1.2 yet.
 
@@ -126,7 +126,7 @@ Closed:
   C18): `make clock-tree` passes at SS, TT and FF in both modes on release 1.1's layouts.
 
 Open:
-- Release 1.2 (spare cells): its release run at a296160 has not ended, so neither level is
+- Release 1.2 (spare cells): its release run at 8a497bf has not ended, so neither level is
   signed off with spares yet, and `make spares`, the release bars and the change-set mapping
   onto its final layouts have not run (`doc/release.rst`, section Release 1.2).
 - Margins that release 1.1 aimed at and did not reach: worst slew at SS 318.0 ps at the top and
@@ -148,7 +148,7 @@ Icarus Verilog, KLayout and Python 3. The project's sign-off is the installed co
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test and case replay, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the crossbar unit bench, the decoder flow through detailed placement with its placed-database gate (constraints that match nothing, unconstrained endpoints, illegal macros, unconnected supply pins), its floorplan check and early sign-off, and the top's synthesis with its early sign-off. Each step leaves its result, and the closing line counts them. At commit 45a9074 it ended `ci: 6 passed, 0 failed` after about 23 minutes on this machine, from a clean checkout with an empty HOME. At ff6352e, on a clean clone with an empty HOME, five steps passed (model check, case replay, crossbar, the partition's function checks and the flow, `ci: 1 passed` for the flow lane run alone); the top's function checks were stopped, since their two 12 GB proofs would have run the machine out of memory beside a routing run, and their inputs (RTL, testbenches, sign-off configuration) are those of 45a9074. At 2498690 (release 1.1's records), `.ci/run` on a clean clone with an empty HOME ended `ci: 6 passed, 0 failed` after 22.4 minutes, alone on the machine |
+| `make ci` | the test command: model self-test and case replay, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the crossbar unit bench, the decoder flow through detailed placement with its placed-database gate (constraints that match nothing, unconstrained endpoints, illegal macros, unconnected supply pins), its floorplan check and early sign-off, and the top's synthesis with its early sign-off. Each step leaves its result, and the closing line counts them. At commit 45a9074 it ended `ci: 6 passed, 0 failed` after about 23 minutes on this machine, from a clean checkout with an empty HOME. At ff6352e, on a clean clone with an empty HOME, five steps passed (model check, case replay, crossbar, the partition's function checks and the flow, `ci: 1 passed` for the flow lane run alone); the top's function checks were stopped, since their two 12 GB proofs would have run the machine out of memory beside a routing run, and their inputs (RTL, testbenches, sign-off configuration) are those of 45a9074. At 2498690 (release 1.1's records), `.ci/run` on a clean clone with an empty HOME ended `ci: 6 passed, 0 failed` after 22.4 minutes, alone on the machine. At 79dbebb (spare cells in the partition's placement and its checks), the same ended `ci: 6 passed, 0 failed` after 28.2 minutes, beside a release run of 7 threads |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make bench` | both levels' testbenches through `signoff`, and the crossbar unit bench |
 | `make place-viterbi_decoder` | the partition from RTL through detailed placement |
