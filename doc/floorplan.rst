@@ -463,7 +463,8 @@ scan-            ``2_5_scan.odb``                scan flop replacement
 global_place-    ``3_2_resized.odb``             global placement, chains, port buffers, repair
 spares-          ``3_2_spares.odb``              spare cells, legalization
 place-           ``3_3_detail_place.odb``        detailed placement, placed timing
-cts-             ``4_1_cts.odb``                 clock trees, setup and hold repair
+cts-             ``4_1_cts.odb``                 clock trees (``4_1_cts_tree.odb``), then setup
+                                                 and hold repair in a session of their own
 global_route-    ``5_1_global_route.odb``        global routing, timing on the routes
 route-           ``5_2_detail_route.odb``        detailed route, antenna check
 eco-             ``5_3_eco.odb``                 repair on the extracted wires, four rounds

@@ -55,7 +55,7 @@ hsscch_run_final = $(subst DECODER_VIEWS=$(abspath $(HSSCCH_DECODER)),DECODER_VI
 
 .PHONY: synth-hsscch_detector floorplan-hsscch_detector macros-hsscch_detector pins-hsscch_detector \
 	pdn-hsscch_detector scan-hsscch_detector global_place-hsscch_detector spares-hsscch_detector place-hsscch_detector \
-	early-hsscch_detector image-hsscch_detector check-hsscch_detector cts-hsscch_detector \
+	early-hsscch_detector image-hsscch_detector check-hsscch_detector cts_tree-hsscch_detector cts-hsscch_detector \
 	global_route-hsscch_detector
 
 # Build the partition and its views first when none exist, as on a clean checkout
@@ -111,10 +111,16 @@ place-hsscch_detector: spares-hsscch_detector
 		$(call hsscch_run,detail_place)
 
 # Clock tree, with setup and hold repair
-cts-hsscch_detector: place-hsscch_detector
-	$(HSSCCH_STAMP) $(HSSCCH_STAMPS)/cts $(HSSCCH_STAMPS)/detail_place $(HSSCCH_SDC) $(HSSCCH_COMMON) $(HSSCCH_FLOW)/cts.tcl \
-		flow/common/spare_flops.tcl flow/common/spares.json -- \
+cts_tree-hsscch_detector: place-hsscch_detector
+	$(HSSCCH_STAMP) $(HSSCCH_STAMPS)/cts_tree $(HSSCCH_STAMPS)/detail_place $(HSSCCH_SDC) $(HSSCCH_COMMON) $(HSSCCH_FLOW)/cts.tcl \
+		$(HSSCCH_FLOW)/clock_report.tcl -- \
 		$(call hsscch_run,cts)
+
+# The repairs in a session of their own (cts_repair.tcl says why)
+cts-hsscch_detector: cts_tree-hsscch_detector
+	$(HSSCCH_STAMP) $(HSSCCH_STAMPS)/cts $(HSSCCH_STAMPS)/cts_tree $(HSSCCH_SDC) $(HSSCCH_COMMON) $(HSSCCH_FLOW)/cts_repair.tcl \
+		$(HSSCCH_FLOW)/clock_report.tcl flow/common/spare_flops.tcl flow/common/spares.json -- \
+		$(call hsscch_run,cts_repair)
 
 global_route-hsscch_detector: cts-hsscch_detector
 	$(HSSCCH_STAMP) $(HSSCCH_STAMPS)/global_route $(HSSCCH_STAMPS)/cts $(HSSCCH_COMMON) $(HSSCCH_FLOW)/global_route.tcl -- \

@@ -2,6 +2,7 @@
 
 # This runs in a session of its own. In the session that built the tree, whose script destroys
 # and rewires tree cells by database calls, repair_design stopped on a stale pin (ORD-2018).
+set ::clock_tree_built 1
 source $::env(PROJECT_ROOT)/flow/viterbi_decoder/corners.tcl
 source $::env(PROJECT_ROOT)/flow/common/slvt_swap.tcl
 set corners {slow fast}
