@@ -37,9 +37,9 @@ The release run is ``make signoff SIGNOFF_CORES=7 SIGNOFF_TIMING_JOBS=2 SIGNOFF_
 on a fresh clone with an empty ``build`` folder and an empty HOME. Its first start, at commit
 a296160 at 18:23 UTC on 2026-12-28, stopped in the partition's clock tree stage, where
 ``repair_design`` failed on a stale pin (ORD-2018) after the stage's own edits of the tree. The
-stage now builds the tree and repairs in two sessions (commit 8a497bf), and the run was started
-again from an empty folder at 8a497bf at 19:38 UTC (``runs/make_signoff.rst``, section Release
-1.2). It had not ended when this section was written, so release 1.2 has no verdict, no figures
+stage of each level now builds the tree and repairs in two sessions (commits 8a497bf and
+6ce87fc), and the run was started again from an empty folder at 6ce87fc at 19:53 UTC
+(``runs/make_signoff.rst``, section Release 1.2). It had not ended when this section was written, so release 1.2 has no verdict, no figures
 and no change-set mapping on its final layouts yet. The run resumes in the same folder at the
 same commit.
 

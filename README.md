@@ -31,7 +31,7 @@ Release 1.2 adds spare cells to the base layers of both levels, for metal-only f
 changes: 10 clusters of 15 spares in the partition and 40 at the top, each spare with a tie cell
 of its own, placed after global placement by a query of the named units' data flow
 (`doc/floorplan.rst`, section Spare cells, reviewed in `doc/design_review.rst`, rows SC1 to
-SC24). Its release run, `make signoff` from a fresh clone at commit 8a497bf, is not finished;
+SC24). Its release run, `make signoff` from a fresh clone at commit 6ce87fc, is not finished;
 what it has built so far is in `doc/release.rst`, section Release 1.2. No figure in this README
 comes from release 1.2 yet.
 
@@ -126,7 +126,7 @@ Closed:
   C18): `make clock-tree` passes at SS, TT and FF in both modes on release 1.1's layouts.
 
 Open:
-- Release 1.2 (spare cells): its release run at 8a497bf has not ended, so neither level is
+- Release 1.2 (spare cells): its release run at 6ce87fc has not ended, so neither level is
   signed off with spares yet, and `make spares`, the release bars and the change-set mapping
   onto its final layouts have not run (`doc/release.rst`, section Release 1.2).
 - Margins that release 1.1 aimed at and did not reach: worst slew at SS 318.0 ps at the top and
