@@ -21,6 +21,9 @@ sign-off configurations are those of 1.1. What changed in the flow and the check
 - The clock tree stage of each level makes the spare flops ``dont_touch`` once the tree has
   connected them. The top's ECO lifts and restores it when it moves a clock pin to a nearer leaf
   buffer, and its slew repair leaves ``dont_touch`` nets alone.
+- The clock tree stage of each level builds the tree in one session and repairs in a second,
+  since the resizer stopped on a stale pin (ORD-2018) in the session whose script had edited the
+  tree.
 - ``make spares`` measures the spares on both final databases, and ``make spares-fault`` shows
   the check failing on a damaged copy. Both run in ``make signoff`` as the step ``spare cells``.
 - The floorplan check, the scan chain trace and the scan flush leave the spare flops out of the

@@ -58,6 +58,11 @@ repair hold to 10 ps of margin on the extracted wires, as they did in release 1.
 the spares on the first top's global route database passed counts, cells and distances, apart
 from the spare flops' ``dont_touch`` and the configuration's clocks that the review then added.
 
+The same top build was run again from its clock tree stage with the stage split in two
+sessions (commit 6ce87fc, ``runs/make_signoff.rst``, section Release 1.2). Its global routes
+gave setup +109.7 ps, hold +7.0 ps at FF and +21.5 ps at SS, no overflow, top registers at
+314.1 to 332.0 ps and the partition pins at 116.2 to 117.7 ps at SS.
+
 Decision
 --------
 
