@@ -418,6 +418,14 @@ the top's standard-cell area without macros.
      - 0
      - not routed
      - not recorded
+   * - make_signoff.rst, release 1.2 partition (6ce87fc), running
+     - global route
+     - -19.7
+     - -226.5
+     - +11.3
+     - 0
+     - not routed
+     - 8,086
    * - mutants.rst
      - bench and mutants
      - n/a

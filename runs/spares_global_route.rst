@@ -63,13 +63,21 @@ sessions (commit 6ce87fc, ``runs/make_signoff.rst``, section Release 1.2). Its g
 gave setup +109.7 ps, hold +7.0 ps at FF and +21.5 ps at SS, no overflow, top registers at
 314.1 to 332.0 ps and the partition pins at 116.2 to 117.7 ps at SS.
 
+That top build went on to its detailed route at 7 threads, which ended with no violation after
+49.8 minutes (11.7 GB at most). Its routed and extracted database read setup +94.1 ps at SS and
+hold +5.7 ps at FF with 71 slew and capacitance violations, where release 1.1's read +94.7 ps,
++4.0 ps and 48. Its first ECO round put 77 buffers on the far loads of 50 nets, stopped once on
+DRT-1231 (a pin without an access point, as in release 1.1) and was routing again in a new
+session when this record was written.
+
 Decision
 --------
 
 Setup, utilization and the trees were near release 1.1's figures at both levels, so the
-release run was started at a296160 without a detailed route of these builds. Not run: a
-detailed route or ECO of the judge builds, and the partition with the plan after review (its
-clusters moved, and the release run builds it).
+release run was started at a296160. The top's detailed route above ran beside the release run,
+as a check of the routed flow with spares. Not run: a detailed route or ECO of the judged
+partition, and the partition with the plan after review outside the release run, which builds
+it.
 
 Pictures and the release run's placement
 ----------------------------------------
