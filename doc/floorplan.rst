@@ -1145,7 +1145,7 @@ bit      release 1.1 next state                      new next state, from spares
 ======== =========================================== ==========================================
 3, 4     AO21: (A1 and A2) or reset                  NOR2(NAND2(A1, A2), reset), 1 nand2 and
                                                      1 nor2 each
-5        OA211: (A1 or A2) and B and not reset        NAND2(OAI21(A1, A2, B), not reset),
+5        OA211: (A1 or A2) and B and not reset       NAND2(OAI21(A1, A2, B), not reset),
                                                      1 oai21 and 1 nand2
 ======== =========================================== ==========================================
 

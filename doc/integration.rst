@@ -319,12 +319,14 @@ cluster.
 
 Every spare and tie cell is FIRM, so the detailed placer, the clock tree builder and the ECO
 rounds leave it where it was legalized. The combinational spares, the tie cells and the tie nets
-are also ``dont_touch``, so no repair resizes, buffers or removes them. The spare flops are not
-``dont_touch``, because the tree builder must connect their clock pins.
+are also ``dont_touch``, so no repair resizes, buffers or removes them. The spare flops become
+``dont_touch`` at the end of the clock tree stage, once the tree builder has connected their
+clock pins.
 
 Each spare flop's CLK is on the clock net of most of its region's registers: ``gated_clk``, or
 ``core_clk`` in the job intake, in the partition, and ``core_clk``, or ``reg_clk`` in the
-register block, at the top. The tree builder balances them as ordinary sinks, so in the final
+register block, at the top. In the configuration, where ``reg_clk`` clocks a third of the
+registers, the second flop of each cluster is on ``reg_clk``. The tree builder balances them as ordinary sinks, so in the final
 layout each one hangs on a leaf of that tree. Their D, SE and SI are on their tie net and QN has
 no load, so they start and end no timed path. They are on none of the scan chains, which are
 stitched before the spares are placed, and the chain lengths in section Scan do not count them.
@@ -342,6 +344,8 @@ To use a spare in a metal-only ECO:
    stays in functional mode and off the chains, and keep CLK on its leaf of the tree.
 #. Leave every unused spare and its tie cell as it is. A tie cell whose inputs have all been cut
    stays in place without a load.
+#. List the spares that you used in a file, a name a line, and run ``make spares
+   SPARES_USED=FILE``: the check then leaves them out of its cell checks and distances.
 
 Note that a spare flop taken into use is not covered by scan, so the logic that it closes is
 tested only through its functional path.

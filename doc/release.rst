@@ -42,9 +42,15 @@ a296160 at 18:23 UTC on 2026-12-28, stopped in the partition's clock tree stage,
 ``repair_design`` failed on a stale pin (ORD-2018) after the stage's own edits of the tree. The
 stage of each level now builds the tree and repairs in two sessions (commits 8a497bf and
 6ce87fc), and the run was started again from an empty folder at 6ce87fc at 19:53 UTC
-(``runs/make_signoff.rst``, section Release 1.2). It had not ended when this section was written, so release 1.2 has no verdict, no figures
-and no change-set mapping on its final layouts yet. The run resumes in the same folder at the
-same commit.
+(``runs/make_signoff.rst``, section Release 1.2). By 21:25 UTC it had built the partition
+through global route (setup -19.7 ps at SS, hold +11.3 ps at FF, 73% of the core), and its
+detailed route was running. The run had not ended when this section was written, so release
+1.2 has no verdict, no sign-off figures and no change-set mapping on its final layouts yet. It
+resumes in the same folder at the same commit.
+
+Not run for this release yet: the partition's route, ECO and sign-off, the whole top, ``make
+spares`` on final databases, ``make clock-tree``, flat timing, ``make targets``, ``make
+release-bars``, the bank-access measurement, the pin order and the hand-off views.
 
 Release 1.1
 -----------
