@@ -123,7 +123,10 @@ Closed:
   bars (`signoff run --release`) at both levels;
 - the clock trees of both levels, rebuilt in release 1.1 from the clock plan (`doc/floorplan.rst`,
   sections Clock tree, Clocking and Clock budget, reviewed in `doc/design_review.rst`, rows C1 to
-  C18): `make clock-tree` passes at SS, TT and FF in both modes on release 1.1's layouts.
+  C18): `make clock-tree` passes at SS, TT and FF in both modes on release 1.1's layouts;
+- the spare cell plan of release 1.2 and its review (rows SC1 to SC24), the spares stage of
+  both levels and the checks that measure the spares (`make spares`, `make spares-fault`, the
+  floorplan and scan checks), each seen failing on a damaged copy.
 
 Open:
 - Release 1.2 (spare cells): its release run at 6ce87fc has not ended, so neither level is
