@@ -67,8 +67,13 @@ That top build went on to its detailed route at 7 threads, which ended with no v
 49.8 minutes (11.7 GB at most). Its routed and extracted database read setup +94.1 ps at SS and
 hold +5.7 ps at FF with 71 slew and capacitance violations, where release 1.1's read +94.7 ps,
 +4.0 ps and 48. Its first ECO round put 77 buffers on the far loads of 50 nets, stopped once on
-DRT-1231 (a pin without an access point, as in release 1.1) and was routing again in a new
-session when this record was written.
+DRT-1231 (a pin without an access point, as in release 1.1), routed clean in its second
+session and ended after 59.5 minutes with setup +93.1 ps at SS and hold +8.6 ps at FF (release
+1.1's round 1: +91.2 ps and +9.8 ps). ``check_spares.py`` on the database of that round passed
+every item: 600 spares and 600 tie cells, each FIRM and ``dont_touch`` with its inputs on its
+tie net, every spare flop on its region's clock source (the configuration's on ``core_clk`` and
+``reg_clk``), and the same greatest distances as at placement (27.4 um at most). Round 2 was
+running when this record was written.
 
 Decision
 --------
