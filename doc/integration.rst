@@ -212,13 +212,12 @@ path                                delay at SS             final layout
 ``scan_en`` to ``scan_out[15]``     2,244.5 ps
 =================================== ======================= ================
 
-Every other output comes from a register, and every other input goes to a register.
-``reg_addr`` reaches the read-data register but not ``reg_rdata`` itself, and ``result_ready``
-reaches the result queue's registers through seven cells (456.5 ps at SS) and no output. The
-partition has no such path either, as its timing views hold no combinational arc. To repeat the
-search on a new layout, read the slow libraries, the views of the partition and the bank RAM,
-the netlist and the SPEF into ``sta``, link ``hsscch_detector`` and run
-``report_checks -from [all_inputs] -to [all_outputs] -unconstrained``.
+Every other port meets a register as *Interface*, section Top-level ports, describes. In the
+previous layout ``result_ready`` reaches the result queue's registers through seven cells
+(456.5 ps at SS). The partition has no such path either, as its timing views hold no
+combinational arc. To repeat the search on a new layout, read the slow libraries, the views of
+the partition and the bank RAM, the netlist and the SPEF into ``sta``, link ``hsscch_detector``
+and run ``report_checks -from [all_inputs] -to [all_outputs] -unconstrained``.
 
 Resets
 ------
@@ -226,7 +225,10 @@ Resets
 ``core_rst_n`` and ``reg_rst_n`` are active low and assert asynchronously. Each passes through
 its own synchronizer, so the logic sees the reset two clock edges after the pin falls and four
 edges after it rises. Each reset clears its own domain only, and while a domain is in reset its
-ports accept nothing. The two resets may be asserted and released in any order.
+ports accept nothing. At power-up, assert ``reg_rst_n`` at least 3 ``reg_clk`` cycles before
+``core_rst_n`` is released. Until the register domain has been reset, the core can apply
+whatever snapshot that side holds. Later the two resets may be asserted and released in any
+order.
 
 .. list-table::
    :header-rows: 1
@@ -238,14 +240,14 @@ ports accept nothing. The two resets may be asserted and released in any order.
    * - ``core_rst_n``
      - 16 ``core_clk`` cycles
      - Drops every transfer, candidate and queued result, clears the counters and resets the
-       decoders with their clock gates open. ``softN_ready`` and ``result_valid`` are 0 during
-       the reset, and every ``softN_ready`` stays 0 afterwards until the core has applied the
-       register side's last snapshot again.
+       decoders with their clock gates open. ``softN_ready`` and ``result_valid`` are 0 from the
+       third ``core_clk`` edge after the pin falls, and every ``softN_ready`` stays 0 afterwards
+       until the core has applied the register side's last snapshot again.
    * - ``reg_rst_n``
      - 8 ``reg_clk`` cycles
      - Returns the shadow and snapshot registers to their reset values and sends those to the
-       core as a new snapshot. ``reg_ack`` is 0 during the reset. Open subframes finish with
-       their own snapshot.
+       core as a new snapshot. ``reg_ack`` is 0 from the third ``reg_clk`` edge after the pin
+       falls. Open subframes finish with their own snapshot.
 
 A reset shorter than its minimum is not allowed. The full rules are in *Interface*, section
 Resets.
@@ -413,4 +415,6 @@ Note these limits of the views:
   so the flow extracts one corner and there is one SPEF a level, which serves SS, TT and FF
   alike.
 * The Liberty views hold the functional mode only. Time the shift mode on the netlist with the
-  SPEF and the shift constraints.
+  SPEF and the shift constraints. OpenSTA passes no clock edge through an ICG whose SE is held at
+  1, so with these constraints it leaves the registers behind each decoder's clock gate untimed.
+  Hold each gate's SE at 0 there, which gives the same clock network.

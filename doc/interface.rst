@@ -10,9 +10,11 @@ described in *HS-SCCH detector*.
 Top-level ports
 ---------------
 
-Every output but ``scan_out`` comes from a register, and every input goes to a register first
-(through at most an enable or reset multiplexer). Each ``scan_out`` bit is the last flop of its
-chain through an AND gate with ``scan_en``, so it is 0 whenever ``scan_en`` is low.
+Every output but ``scan_out`` comes from a register. Every input reaches a register through at
+most its enable and reset gating, except ``reg_addr``, which reaches the read-data register
+through the read multiplexer, and ``result_ready``, which reaches the result queue's registers
+through the queue's shift selection. Each ``scan_out`` bit is the last flop of its chain through
+an AND gate with ``scan_en``, so it is 0 whenever ``scan_en`` is low.
 
 ======================= ===== ============== ===========================================================
 port                    dir   width          description
@@ -49,7 +51,8 @@ Soft-bit ports
 
 A transfer takes place at every rising edge of ``core_clk`` at which ``softN_valid`` and
 ``softN_ready`` are both high. ``softN_ready`` does not depend on ``softN_valid`` in the same
-cycle, and the despreader may raise or drop ``softN_valid`` at any time.
+cycle, and the despreader may raise or drop ``softN_valid`` at any time. ``softN_ready`` is high
+in at most every second cycle, so a port takes at most one transfer every two cycles.
 
 A soft bit is 7-bit two's complement. A positive value means that the coded bit 0 is more
 likely, a negative value 1, and 0 is an erasure. The input unit turns -64 into -63, so
@@ -156,6 +159,11 @@ part-1 transfer for a code that is enabled there (``CARRIER_EN`` bit and ``CODE_
 set) opens a subframe, and the carrier keeps a copy of that snapshot (enables, H-RNTI, threshold
 and floor) until the subframe ends. A newer snapshot waits as the core's newest one.
 
+Unless it is dropped, a part-1 transfer that arrives before the carrier's part-2 result is queued
+waits in the holding register, with ``softN_ready`` at 0, until the result is queued. It then
+counts as the carrier's first part-1 transfer. Any snapshot applied between its arrival and that
+moment may be the one it is judged by.
+
 Transfers that are dropped
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -183,7 +191,8 @@ A candidate is complete if its 20 transfers were accepted before the close. Inco
 candidates are left out of the selection. In case (b) the part-2 transfer is accepted into a
 holding register, and after the decision it is processed like any later part-2 transfer.
 ``softN_ready`` is 0 from the close until the carrier's part-1 decision. A transfer accepted in
-the same cycle as a ``slot_strobe`` counts as earlier than that strobe.
+the same cycle as a ``slot_strobe`` counts as earlier than that strobe. Strobes may be any number
+of cycles apart, and each cycle in which ``slot_strobe`` is high counts as one strobe.
 
 Part 2
 ~~~~~~
@@ -272,7 +281,9 @@ address name             access   fields                                        
 0x000C  HRNTI            RW       [15:0] H-RNTI, x\ :sub:`ue,1` in bit 15           0
 0x0010  THRESHOLD        RW       [7:0] ratio threshold, unsigned Q4.4              0x18 (1.5)
 0x0014  FLOOR            RW       [14:0] metric floor, unsigned                     0x0100
-0x0018  APPLY            W1, RO   write [0] = 1 sends a snapshot, read [0] pending  0
+0x0018  APPLY            W1, RO   write [0] = 1 sends a snapshot, read [0] pending  1 until the
+                                                                                    reset values
+                                                                                    are applied
 0x001C  STATUS           RO       [0] apply pending, [1] core configured
 0x0020  COUNT_DETECT     RO       [15:0] part-1 decisions with a detection          0
 0x0024  COUNT_CRC_OK     RO       [15:0] part-2 results with crc_ok = 1             0
@@ -281,20 +292,24 @@ address name             access   fields                                        
 
 Writes to CARRIER_EN through FLOOR change only the shadow registers. A write of 1 to APPLY
 copies them into the snapshot and sends it to the core, and the pending flag stays set until the
-core has applied it. A write of 0 to APPLY does nothing. STATUS [1] is 1 when the core has applied
-a snapshot since its last reset.
+core has applied it. With both clocks running and neither domain in reset, the flag clears within
+40 ``reg_clk`` cycles of the last APPLY write. APPLY [0] and STATUS [0] also read 1 while the last
+snapshot is sent again after a core reset. A write of 0 to APPLY does nothing. STATUS [1] is 1
+when the core has applied a snapshot since its last reset.
 
 The counters wrap at 16 bits. They live in the core domain, are cleared by a core reset only and
 are copied to the register side continuously, so a read can be a few ``reg_clk`` cycles old.
+A result is counted when it enters the result queue, which can be before it leaves the port.
 COUNT_CRC_FAIL includes incomplete results.
 
 Resets
 ------
 
-Each reset clears its own domain only. While a domain is in reset its ports accept nothing:
-``softN_ready`` and ``result_valid`` are 0 during a core reset, ``reg_ack`` is 0 during a register
-reset. The logic sees a reset two clock edges after ``core_rst_n`` or ``reg_rst_n`` falls and
-four edges after it rises.
+Each reset clears its own domain only, and while a domain is in reset its ports accept nothing.
+The logic sees a reset two clock edges after ``core_rst_n`` or ``reg_rst_n`` falls and four edges
+after it rises. ``softN_ready``, ``result_valid`` and ``reg_ack`` are 0 from the third rising
+edge of their clock after the reset pin falls. A transfer up to that edge is made before the
+reset, and a soft-bit transfer is then dropped with every transfer in progress.
 
 .. list-table::
    :header-rows: 1
@@ -318,17 +333,23 @@ four edges after it rises.
        are applied). Subframes that are open keep their own snapshot and finish normally.
        Subframes that open after the reset values arrive see every carrier disabled. The counters
        are not affected, but the register side's copies of them and of STATUS [1] read 0 until
-       the next status copy from the core arrives. After a reset of the minimum length, with the core out of reset
-       and the counts steady, a counter read that completes at the 10th rising edge of
-       ``reg_clk`` after ``reg_rst_n`` rises, or later, returns the counts.
+       the next status copy from the core arrives. After a reset of the minimum length, with the
+       core out of reset and the counts steady from 8 ``reg_clk`` cycles before ``reg_rst_n``
+       falls, a counter read that completes at the 10th rising edge of ``reg_clk`` after
+       ``reg_rst_n`` rises, or later, returns the counts.
    * - both
      - each its own minimum
-     - Everything returns to reset values. The two resets may be asserted and released in any
-       order.
+     - Everything returns to reset values. At power-up, assert ``reg_rst_n`` at least 3
+       ``reg_clk`` cycles before ``core_rst_n`` is released. Until the register domain has been
+       reset, the core can apply whatever snapshot that side holds. Later the two resets may be
+       asserted and released in any order.
 
 A reset shorter than its minimum is not allowed. A transfer offered in the first cycle after a
 reset ends waits. ``reg_ack`` follows once the synchronizer releases the register block, and
 ``softN_ready`` rises once the core has applied its snapshot.
+
+Either clock may be stopped low while the other runs. Snapshots and status copies wait until it
+runs again, and the register side's copies keep their values.
 
 Where requests meet
 -------------------
@@ -348,7 +369,7 @@ Where requests meet
    * - Reports of several decoders in one cycle
      - The report arbiter takes one report per cycle, round robin, and the others hold their report until taken. The order is free and every report is taken exactly once.
    * - Result queue full
-     - Producers wait. No result is lost. Results of one carrier leave in the order they were produced. Results of different carriers leave in the order of production, and of two carriers in one cycle the lower carrier first.
+     - Producers wait. No result is lost. Results of one carrier leave in the order they were produced. The order across carriers is free.
    * - Part-1 and part-2 candidates waiting for a decoder
      - The scheduler's order is free. Every candidate is decoded once.
    * - Part-2 transfer before the part-1 decision

@@ -203,6 +203,9 @@ total (limit 1,024)                                 853
 The margin is 171 cycles (17%). With four decoders the busiest one runs 4 candidates and the
 estimate falls to 853 - 2 x 136 = 581 cycles.
 
+The limit holds when every enabled code delivers its 20 part-1 transfers. Otherwise the decision
+follows the close at the first part-2 transfer or the second strobe.
+
 The workload run of the top-level testbench (``+test=workload``) measures each subframe from the
 last part-1 soft bit accepted to the last carrier's part-1 result on the port, with
 ``result_ready`` held high, and prints the worst as ``FIGURE part1_decision_cycles N``. In the
@@ -229,7 +232,7 @@ Configuration and subframes
 ---------------------------
 
 Each carrier works on one configuration for a whole subframe. It takes the newest snapshot
-that the core has applied at its first part-1 transfer, and keeps it until its part-2 result is
+that the core has applied when the subframe opens, and keeps it until its part-2 result is
 queued, so part 1 is unmasked and part 2 checked with the same H-RNTI. Part 1 closes when every
 enabled code is complete, at the carrier's first part-2 transfer, or at the second slot strobe,
 so a lost transfer or an absent code never blocks a port. Part 2 closes at 40 transfers or at
@@ -298,8 +301,8 @@ both in shift     10 ns    as above                10 ps
 The setup corner is SS, 0.63 V, 100 C with 5% on-chip variation, and hold is also checked at FF.
 The outside share of each port path is 625 ps for the soft-bit ports, 560 ps for the result
 port, 500 ps for the slot strobe and 2.0 ns for the register port, each in and out. Every port
-goes straight to or from a register, so each side keeps the rest of the cycle for one wire and
-one register.
+but ``reg_addr`` and ``result_ready`` goes straight to or from a register, so each side keeps the
+rest of the cycle for one wire and one register.
 
 Corrected size
 --------------
