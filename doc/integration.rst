@@ -212,9 +212,10 @@ path                                delay at SS             final layout
 ``scan_en`` to ``scan_out[15]``     2,244.5 ps
 =================================== ======================= ================
 
-Every other port meets a register as *Interface*, section Top-level ports, describes. In the
-previous layout ``result_ready`` reaches the result queue's registers through seven cells
-(456.5 ps at SS). The partition has no such path either, as its timing views hold no
+No other path leads from an input to an output. Every other port meets a register as
+*Interface*, section Top-level ports, describes. In release 1.1's layout (``make signoff`` at
+bf4ab09) ``result_ready`` reaches the result queue's registers through seven cells (456.5 ps at
+SS). The partition has no path from an input to an output, as its timing views hold no
 combinational arc. To repeat the search on a new layout, read the slow libraries, the views of
 the partition and the bank RAM, the netlist and the SPEF into ``sta``, link ``hsscch_detector``
 and run ``report_checks -from [all_inputs] -to [all_outputs] -unconstrained``.
