@@ -182,8 +182,10 @@ c. the second ``slot_strobe`` after the transfer that opened the subframe.
 A candidate is complete if its 20 transfers were accepted before the close. Incomplete
 candidates are left out of the selection. In case (b) the part-2 transfer is accepted into a
 holding register, and after the decision it is processed like any later part-2 transfer.
-``softN_ready`` is 0 from the close until the carrier's part-1 decision. A transfer accepted in
-the same cycle as a ``slot_strobe`` counts as earlier than that strobe.
+``softN_ready`` can still be 1 in the cycle after the close and is 0 from then until the
+carrier's part-1 decision. A part-1 transfer accepted at the end of that cycle is dropped, and a
+part-2 transfer accepted there is held and processed after the decision as in case (b). A
+transfer accepted in the same cycle as a ``slot_strobe`` counts as earlier than that strobe.
 
 Part 2
 ~~~~~~

@@ -338,7 +338,7 @@ design that ``make synth-hsscch_detector`` elaborated
 (``build/hsscch_detector/results/1_1_yosys_canonicalize.rtlil``), synthesizes it without
 flattening, maps it to the same LVT libraries at SS with the same cells kept out and writes the
 cells of every module to ``build/unit_cells/unit_cells.txt``. Run with ``yosys -c
-scripts/unit_cells.tcl`` on the top's RTL of commit baae1ca (unchanged since), it gives 15,195
+scripts/unit_cells.tcl`` on the top's RTL of commit baae1ca, it gives 15,195
 cells. The flow's flat netlist has 15,211 once its 1,581 buffers and 2 tie cells are left out,
 so the split holds to within a few cells:
 
@@ -409,9 +409,9 @@ RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen at commit baae1ca. Later changes need a reason from a report, a review or a
-failing test, and are listed with that reason in the commit that makes them. The outline is
-fixed from the synthesis of the frozen RTL, with the synthesis buffers left out and every flop
-at the area of its scan twin:
+failing test, and are listed with that reason at the end of this section. The outline is fixed
+from the synthesis of the frozen RTL, with the synthesis buffers left out and every flop at the
+area of its scan twin:
 
 =================================================== ===================
 item                                                area (um\ :sup:`2`)
@@ -428,6 +428,14 @@ A 1.6:1 rectangle of 44,516.7 um\ :sup:`2` is sqrt(44,516.7 x 1.6) = 266.883 um 
 166.802 um tall. On whole sites (0.054 um) and rows (0.27 um), keeping at least that area, the
 die is 266.868 x 166.860 um, 44,529.6 um\ :sup:`2`, and all levels fill 55.98% of it.
 *Floorplan* derives the partitions and the band from this outline.
+
+Changes after the freeze, all in the top level:
+
+============================================================================= ========================================================================================================
+change                                                                        reason
+============================================================================= ========================================================================================================
+``input_unit`` drops a part-1 transfer taken in the cycle after part 1 closes the registered strobe left ``softN_ready`` at 1 there, and the transfer ended the detected code's part 2
+============================================================================= ========================================================================================================
 
 Placement
 ~~~~~~~~~

@@ -280,6 +280,11 @@ module input_unit (
         end
       end
       WAIT1: begin
+        // Drop a part-1 transfer taken as part 1 closed. The strobe is registered, so ready
+        // can still be 1 in the cycle after a strobe closes part 1.
+        if (held_valid && !held_part) begin
+          held_drop = 1'b1;
+        end
         if (decision_valid && decision_detected) begin
           state_next = OPEN2;
         end else if (decision_valid) begin
