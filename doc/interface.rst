@@ -162,8 +162,10 @@ Transfers that are dropped
 Every transfer below is accepted and dropped, with no other effect:
 
 * any transfer to a carrier whose ``CARRIER_EN`` bit is 0 in the snapshot it looks at,
-* a part-1 transfer for a code that is not enabled in that snapshot (it neither opens a
-  subframe nor closes a part 2),
+* a part-1 transfer for a code that is not enabled in that snapshot while the carrier is idle
+  or part 1 is open (it opens no subframe),
+* a part-1 transfer while part 2 is open for a code that is enabled neither in the subframe's
+  snapshot nor in the newest one (it does not close part 2),
 * a part-1 transfer beyond the 20th of a code while part 1 is open,
 * a part-2 transfer while the carrier is idle (no decision pending, for example after a reset or
   when no code was detected),
@@ -194,10 +196,12 @@ After a detection the 40 part-2 transfers of the detected code are stored (37 st
 40th has arrived, part 2 is decoded, the CRC is checked with the subframe's H-RNTI, the part-2
 result is queued and the carrier becomes idle.
 
-If a part-1 transfer for a code that is enabled in the subframe's snapshot arrives while the
-carrier still waits for part-2 transfers, part 2 closes first. A part-2 result with crc_ok = 0
-and incomplete = 1 is queued and the count is cleared. The transfer is then treated as the
-first part-1 transfer of a new subframe with the newest snapshot.
+If a part-1 transfer arrives while the carrier still waits for part-2 transfers, and its code
+is enabled in the subframe's snapshot or in the newest snapshot that the core has applied
+(``CARRIER_EN`` bit and ``CODE_EN`` bit both set there), part 2 closes first. A part-2 result
+with crc_ok = 0 and incomplete = 1 is queued and the count is cleared. The transfer is then
+treated as the first part-1 transfer of a new subframe with the newest snapshot, which drops it
+if that snapshot does not enable its code.
 
 Selection
 ---------
@@ -356,7 +360,7 @@ Where requests meet
    * - Part-2 transfer before the part-1 decision
      - The first one is held and closes part 1. ``softN_ready`` stays 0 until the decision.
    * - Part-1 transfer while part 2 is open
-     - Closes part 2 with an incomplete result if the code is enabled (see `Part 2`_), else dropped.
+     - Closes part 2 with an incomplete result if the code is enabled in the subframe's snapshot or the newest one (see `Part 2`_), else dropped.
    * - Transfer and ``slot_strobe`` in one cycle
      - The transfer counts as earlier than the strobe.
    * - Register writes during a subframe

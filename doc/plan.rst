@@ -233,7 +233,8 @@ that the core has applied at its first part-1 transfer, and keeps it until its p
 queued, so part 1 is unmasked and part 2 checked with the same H-RNTI. Part 1 closes when every
 enabled code is complete, at the carrier's first part-2 transfer, or at the second slot strobe,
 so a lost transfer or an absent code never blocks a port. Part 2 closes at 40 transfers or at
-the next subframe's first part-1 transfer. The exact rules are in *Interface*.
+the first part-1 transfer whose code the subframe's snapshot or the newest one enables, so a new
+code set never leaves it open. The exact rules are in *Interface*.
 
 Modes, resets and crossings
 ---------------------------
@@ -435,6 +436,7 @@ Changes after the freeze, all in the top level:
 change                                                                        reason
 ============================================================================= ========================================================================================================
 ``input_unit`` drops a part-1 transfer taken in the cycle after part 1 closes the registered strobe left ``softN_ready`` at 1 there, and the transfer ended the detected code's part 2
+``input_unit`` closes part 2 on a part-1 transfer of the newest snapshot      a snapshot without the detected code left part 2 open, and the carrier took no subframe again
 ============================================================================= ========================================================================================================
 
 Placement
