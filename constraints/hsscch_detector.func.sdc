@@ -65,9 +65,10 @@ set_max_delay 1250 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 
 # Register-port crossings
-# core_clk and reg_clk are asynchronous in every mode. Requests and acknowledges enter
-# two-flop synchronizers, and the snapshot and status words are captured only once their
-# request has passed one, so these wires are bounded to one core cycle with no hold check.
+# core_clk and reg_clk are asynchronous in every mode. Requests, acknowledges and the core's
+# synchronized reset enter two-flop synchronizers, and the snapshot and status words are captured
+# only once their request has passed one, so these wires are bounded to one core cycle with no
+# hold check.
 set reg_to_core [get_pins {
   u_config_sync.u_snapshot_request_sync.stage1_reg*/D
   u_config_sync.u_status_ack_sync.stage1_reg*/D
@@ -77,6 +78,7 @@ set core_to_reg [get_pins {
   u_config_sync.u_snapshot_ack_sync.stage1_reg*/D
   u_config_sync.u_resend_sync.stage1_reg*/D
   u_config_sync.u_status_request_sync.stage1_reg*/D
+  u_config_sync.u_core_rst_n_sync.stage1_reg*/D
   u_config_sync.status_capture*/D
 }]
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks reg_clk] -to $reg_to_core

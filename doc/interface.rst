@@ -316,7 +316,9 @@ four edges after it rises.
        open. After the reset the core asks the register side for the last applied snapshot, and
        every ``softN_ready`` stays 0 until it has been applied. The register side keeps its
        registers, and its counter copies keep their last values until the core sends new ones.
-       STATUS [1] reads 0 until the core has applied.
+       A STATUS read that completes at the 6th rising edge of ``reg_clk`` after ``core_rst_n``
+       falls, or later, returns 0 in bit 1 until the core has applied a snapshot after the
+       reset.
    * - ``reg_rst_n``
      - 8 ``reg_clk`` cycles
      - The shadow and snapshot registers return to their reset values, and the register block

@@ -269,6 +269,10 @@ request is still high two cycles later, so a reset of the register side in the m
 transfer never applies a mixture. A reset of either side returns its own half to idle, and the
 other half recovers when it sees the request or acknowledge low.
 
+A sixth ``sync_cell`` carries the core's synchronized reset to ``reg_clk``. The register side
+clears its copy of the configured flag (STATUS [1]) while it sees the core in reset, because the
+core sends no status then.
+
 Scan
 ~~~~
 
@@ -437,6 +441,7 @@ change                                                                        re
 ============================================================================= ========================================================================================================
 ``input_unit`` drops a part-1 transfer taken in the cycle after part 1 closes the registered strobe left ``softN_ready`` at 1 there, and the transfer ended the detected code's part 2
 ``input_unit`` closes part 2 on a part-1 transfer of the newest snapshot      a snapshot without the detected code left part 2 open, and the carrier took no subframe again
+``config_sync`` clears STATUS [1] through a synchronizer of the core reset    the core sends no status while in reset, so STATUS [1] read 1 through the whole reset
 ============================================================================= ========================================================================================================
 
 Placement

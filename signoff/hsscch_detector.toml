@@ -53,6 +53,11 @@ from = ["u_config_sync.snapshot_request", "u_config_sync.snapshot_ack", "u_confi
 reason = "request and acknowledge levels of the configuration and status handshakes, each into a two-flop sync_cell"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.rst_n_out"]
+reason = "the core's synchronized reset, read on reg_clk through a two-flop sync_cell so that the register side clears its copy of STATUS [1] while the core is in reset"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_config_sync.snapshot_held", "u_config_sync.status_held"]
 reason = "snapshot and status words, held by the sender from its request until the acknowledge returns, and captured only after the request has passed its synchronizer"

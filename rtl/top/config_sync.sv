@@ -67,6 +67,7 @@ module config_sync (
   logic                     status_check1;
   logic                     status_check2;
   logic                     status_ack;
+  logic                     core_rst_n_synced;
 
   // Synchronizers
   sync_cell u_snapshot_request_sync (
@@ -97,6 +98,12 @@ module config_sync (
     .clk (core_clk),
     .d   (status_ack),
     .q   (status_ack_synced)
+  );
+
+  sync_cell u_core_rst_n_sync (
+    .clk (reg_clk),
+    .d   (core_rst_n),
+    .q   (core_rst_n_synced)
   );
 
   // Start a snapshot once the previous handshake has fully closed
@@ -227,14 +234,21 @@ module config_sync (
     end
   end
 
+  // Clear the configured flag while the core is in reset, which sends no status
+  always_ff @(posedge reg_clk) begin
+    if (!reg_rst_n || !core_rst_n_synced) begin
+      status_configured <= 1'b0;
+    end else if (status_check2 && status_request_synced) begin
+      status_configured <= status_capture[48];
+    end
+  end
+
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
-      status_configured <= 1'b0;
       status_detect_count <= 16'h0000;
       status_crc_ok_count <= 16'h0000;
       status_crc_fail_count <= 16'h0000;
     end else if (status_check2 && status_request_synced) begin
-      status_configured <= status_capture[48];
       status_detect_count <= status_capture[47:32];
       status_crc_ok_count <= status_capture[31:16];
       status_crc_fail_count <= status_capture[15:0];
