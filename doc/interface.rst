@@ -370,7 +370,7 @@ Where requests meet
    * - Register write and APPLY
      - The register port handles one transfer at a time. APPLY sends the shadow values present when the APPLY write completes. A later write waits for the next APPLY.
    * - APPLY while one is pending
-     - The newest values are sent once the pending one completes. The pending flag stays set until then.
+     - The shadow values present at the newest APPLY write are sent once the pending one completes. The pending flag stays set until then.
    * - Snapshot applied in the cycle a carrier opens a subframe
      - The carrier takes either the previous or the new snapshot, never a mixture. The order is free.
    * - Core reset during a snapshot transfer

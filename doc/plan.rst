@@ -273,6 +273,10 @@ A sixth ``sync_cell`` carries the core's synchronized reset to ``reg_clk``. The 
 clears its copy of the configured flag (STATUS [1]) while it sees the core in reset, because the
 core sends no status then.
 
+APPLY takes the shadow values at its write into a queued snapshot register in ``config_sync``,
+which is sent once the previous transfer has closed, so writes that complete later wait for the
+next APPLY. A register reset loads the reset values into it.
+
 Scan
 ~~~~
 
@@ -442,6 +446,7 @@ change                                                                        re
 ``input_unit`` drops a part-1 transfer taken in the cycle after part 1 closes the registered strobe left ``softN_ready`` at 1 there, and the transfer ended the detected code's part 2
 ``input_unit`` closes part 2 on a part-1 transfer of the newest snapshot      a snapshot without the detected code left part 2 open, and the carrier took no subframe again
 ``config_sync`` clears STATUS [1] through a synchronizer of the core reset    the core sends no status while in reset, so STATUS [1] read 1 through the whole reset
+``config_sync`` sends the shadow values taken at the APPLY write              a queued APPLY took the shadow values as its transfer started, with later writes in them
 ============================================================================= ========================================================================================================
 
 Placement

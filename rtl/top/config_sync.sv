@@ -9,6 +9,7 @@ module config_sync (
   input  logic [15:0] shadow_hrnti,
   input  logic [7:0]  shadow_threshold,
   input  logic [14:0] shadow_floor,
+  input  logic        apply_write,
   input  logic        apply_request,
   output logic        apply_taken,
   output logic        transfer_busy,
@@ -39,6 +40,7 @@ module config_sync (
   // Snapshot sender, register side
   logic                     snapshot_request;
   logic                     snapshot_release;
+  logic [SNAPSHOT_BITS-1:0] snapshot_queued;
   logic [SNAPSHOT_BITS-1:0] snapshot_held;
   logic                     snapshot_ack_synced;
   logic                     resend_synced;
@@ -125,12 +127,21 @@ module config_sync (
     end
   end
 
-  // Load the newest shadow values. A resend keeps the last applied ones.
+  // Keep the shadow values of the newest APPLY write. A reset queues the reset values.
+  always_ff @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      snapshot_queued <= SNAPSHOT_RESET;
+    end else if (apply_write) begin
+      snapshot_queued <= {shadow_carrier_enable, shadow_code_enable, shadow_hrnti, shadow_threshold, shadow_floor};
+    end
+  end
+
+  // Load the queued values as the transfer starts. A resend keeps the last ones sent.
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       snapshot_held <= SNAPSHOT_RESET;
     end else if (apply_taken) begin
-      snapshot_held <= {shadow_carrier_enable, shadow_code_enable, shadow_hrnti, shadow_threshold, shadow_floor};
+      snapshot_held <= snapshot_queued;
     end
   end
 

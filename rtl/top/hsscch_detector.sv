@@ -78,6 +78,7 @@ module hsscch_detector #(
   logic [15:0]                   shadow_hrnti;
   logic [7:0]                    shadow_threshold;
   logic [14:0]                   shadow_floor;
+  logic                          apply_write;
   logic                          apply_request;
   logic                          apply_taken;
   logic                          transfer_busy;
@@ -216,6 +217,7 @@ module hsscch_detector #(
     .hrnti                 (shadow_hrnti),
     .threshold             (shadow_threshold),
     .metric_floor          (shadow_floor),
+    .apply_write           (apply_write),
     .apply_request         (apply_request),
     .apply_taken           (apply_taken),
     .transfer_busy         (transfer_busy),
@@ -233,6 +235,7 @@ module hsscch_detector #(
     .shadow_hrnti            (shadow_hrnti),
     .shadow_threshold        (shadow_threshold),
     .shadow_floor            (shadow_floor),
+    .apply_write             (apply_write),
     .apply_request           (apply_request),
     .apply_taken             (apply_taken),
     .transfer_busy           (transfer_busy),

@@ -20,6 +20,7 @@ module register_block (
   output logic [14:0] metric_floor,
 
   // Snapshot transfer
+  output logic        apply_write,
   output logic        apply_request,
   input  logic        apply_taken,
   input  logic        transfer_busy,
@@ -74,6 +75,7 @@ module register_block (
   end
 
   assign commit = reg_ack & write_held;
+  assign apply_write = commit & (word_held == ADDR_APPLY) & wdata_held[0];
 
   // Shadow registers
   always_ff @(posedge clk) begin
@@ -106,7 +108,7 @@ module register_block (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       apply_request <= 1'b1;
-    end else if (commit && word_held == ADDR_APPLY && wdata_held[0]) begin
+    end else if (apply_write) begin
       apply_request <= 1'b1;
     end else if (apply_taken) begin
       apply_request <= 1'b0;
