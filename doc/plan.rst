@@ -263,11 +263,18 @@ Clock domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``config_sync`` is the only crossing. It moves the snapshot to the core and the status back with
-a four-phase request and acknowledge and held data, through ``sync_cell`` (two flops). The core
-captures the snapshot at the rising edge of the synchronized request and applies it only if the
-request is still high two cycles later, so a reset of the register side in the middle of a
-transfer never applies a mixture. A reset of either side returns its own half to idle, and the
-other half recovers when it sees the request or acknowledge low.
+a four-phase request and acknowledge and held data, through ``sync_cell`` (two flops). The
+receiver captures the word at the rising edge of the synchronized request and applies it only if
+the request is still high two cycles later. The sender loads its held word only in the cycle in
+which it raises the request, once the previous handshake has closed, and its reset leaves the
+word as it is. A capture that races the sender's reset therefore takes the whole old word, for
+any wire delays within the 1,250 ps bound, and is either applied or discarded. This relies on the
+reset lengths. After the sender's reset the request stays low for at least 18 ``core_clk``
+cycles (22.5 ns) on the status side and 10 ``reg_clk`` cycles on the snapshot side before the
+next word is loaded, while a capture follows the fall of the request by at most one wire delay
+and three receiver cycles (16.25 ns on the register side, 5 ns on the core side). A reset of
+either side returns its own half to idle, and the other half recovers when it sees the request
+or acknowledge low.
 
 A sixth ``sync_cell`` carries the core's synchronized reset to ``reg_clk``. The register side
 clears its copy of the configured flag (STATUS [1]) while it sees the core in reset, because the
@@ -447,6 +454,7 @@ change                                                                        re
 ``input_unit`` closes part 2 on a part-1 transfer of the newest snapshot      a snapshot without the detected code left part 2 open, and the carrier took no subframe again
 ``config_sync`` clears STATUS [1] through a synchronizer of the core reset    the core sends no status while in reset, so STATUS [1] read 1 through the whole reset
 ``config_sync`` sends the shadow values taken at the APPLY write              a queued APPLY took the shadow values as its transfer started, with later writes in them
+``config_sync`` keeps each held word through its sender's reset               the reset changed the word under a capture, and a slow request wire let the mixture be applied
 ============================================================================= ========================================================================================================
 
 Placement

@@ -61,6 +61,7 @@ module config_sync (
   logic                     status_release;
   logic [STATUS_BITS-1:0]   status_held;
   logic                     status_ack_synced;
+  logic                     status_start;
 
   // Status receiver, register side
   logic                     status_request_synced;
@@ -109,7 +110,7 @@ module config_sync (
   );
 
   // Start a snapshot once the previous handshake has fully closed
-  assign snapshot_start = ~snapshot_request & ~snapshot_release & ~snapshot_ack_synced & (apply_request | resend_synced);
+  assign snapshot_start = reg_rst_n & ~snapshot_request & ~snapshot_release & ~snapshot_ack_synced & (apply_request | resend_synced);
   assign apply_taken = snapshot_start & apply_request;
   assign transfer_busy = snapshot_request | snapshot_release;
 
@@ -137,10 +138,9 @@ module config_sync (
   end
 
   // Load the queued values as the transfer starts. A resend keeps the last ones sent.
+  // The reset leaves the held word alone, because the core may be capturing it.
   always_ff @(posedge reg_clk) begin
-    if (!reg_rst_n) begin
-      snapshot_held <= SNAPSHOT_RESET;
-    end else if (apply_taken) begin
+    if (apply_taken) begin
       snapshot_held <= snapshot_queued;
     end
   end
@@ -198,19 +198,27 @@ module config_sync (
   end
 
   // Send the core status whenever the previous handshake has closed
+  assign status_start = core_rst_n & ~status_request & ~status_release & ~status_ack_synced;
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       status_request <= 1'b0;
       status_release <= 1'b0;
-      status_held <= '0;
-    end else if (!status_request && !status_release && !status_ack_synced) begin
+    end else if (status_start) begin
       status_request <= 1'b1;
-      status_held <= {configured, detect_count, crc_ok_count, crc_fail_count};
     end else if (status_request && status_ack_synced) begin
       status_request <= 1'b0;
       status_release <= 1'b1;
     end else if (status_release && !status_ack_synced) begin
       status_release <= 1'b0;
+    end
+  end
+
+  // Load the status as the request rises. The reset leaves it alone, because the register
+  // side may be capturing it.
+  always_ff @(posedge core_clk) begin
+    if (status_start) begin
+      status_held <= {configured, detect_count, crc_ok_count, crc_fail_count};
     end
   end
 
