@@ -143,8 +143,9 @@ testbench. The decoder bench and the crossbar unit bench are named by their modu
        closes part 2, so the next subframe's first part-2 transfer becomes the missing 40th and
        every later subframe is out of step.
      - high
-     - The next subframe's first part-1 transfer of an enabled code closes part 2: an incomplete
-       result under the old configuration, the count cleared, then the new snapshot.
+     - The next subframe's first part-1 transfer of a code that the subframe's snapshot or the
+       newest one enables closes part 2: an incomplete result under the old configuration, the
+       count cleared, then the new snapshot.
      - ``+test=review`` (case part2_close)
    * - S5
      - The first part-2 transfer must close part 1 but waits for the decision that needs the

@@ -170,8 +170,10 @@ Transfers that are dropped
 Every transfer below is accepted and dropped, with no other effect:
 
 * any transfer to a carrier whose ``CARRIER_EN`` bit is 0 in the snapshot it looks at,
-* a part-1 transfer for a code that is not enabled in that snapshot (it neither opens a
-  subframe nor closes a part 2),
+* a part-1 transfer for a code that is not enabled in that snapshot while the carrier is idle
+  or part 1 is open (it opens no subframe),
+* a part-1 transfer while part 2 is open for a code that is enabled neither in the subframe's
+  snapshot nor in the newest one (it does not close part 2),
 * a part-1 transfer beyond the 20th of a code while part 1 is open,
 * a part-2 transfer while the carrier is idle (no decision pending, for example after a reset or
   when no code was detected),
@@ -190,9 +192,12 @@ c. the second ``slot_strobe`` after the transfer that opened the subframe.
 A candidate is complete if its 20 transfers were accepted before the close. Incomplete
 candidates are left out of the selection. In case (b) the part-2 transfer is accepted into a
 holding register, and after the decision it is processed like any later part-2 transfer.
-``softN_ready`` is 0 from the close until the carrier's part-1 decision. A transfer accepted in
-the same cycle as a ``slot_strobe`` counts as earlier than that strobe. Strobes may be any number
-of cycles apart, and each cycle in which ``slot_strobe`` is high counts as one strobe.
+``softN_ready`` can still be 1 in the cycle after the close and is 0 from then until the
+carrier's part-1 decision. A part-1 transfer accepted at the end of that cycle is dropped, and a
+part-2 transfer accepted there is held and processed after the decision as in case (b). A
+transfer accepted in the same cycle as a ``slot_strobe`` counts as earlier than that strobe.
+Strobes may be any number of cycles apart, and each cycle in which ``slot_strobe`` is high counts
+as one strobe.
 
 Part 2
 ~~~~~~
@@ -201,10 +206,12 @@ After a detection the 40 part-2 transfers of the detected code are stored (37 st
 40th has arrived, part 2 is decoded, the CRC is checked with the subframe's H-RNTI, the part-2
 result is queued and the carrier becomes idle.
 
-If a part-1 transfer for a code that is enabled in the subframe's snapshot arrives while the
-carrier still waits for part-2 transfers, part 2 closes first. A part-2 result with crc_ok = 0
-and incomplete = 1 is queued and the count is cleared. The transfer is then treated as the
-first part-1 transfer of a new subframe with the newest snapshot.
+If a part-1 transfer arrives while the carrier still waits for part-2 transfers, and its code
+is enabled in the subframe's snapshot or in the newest snapshot that the core has applied
+(``CARRIER_EN`` bit and ``CODE_EN`` bit both set there), part 2 closes first. A part-2 result
+with crc_ok = 0 and incomplete = 1 is queued and the count is cleared. The transfer is then
+treated as the first part-1 transfer of a new subframe with the newest snapshot, which drops it
+if that snapshot does not enable its code.
 
 Selection
 ---------
@@ -325,7 +332,9 @@ reset, and a soft-bit transfer is then dropped with every transfer in progress.
        open. After the reset the core asks the register side for the last applied snapshot, and
        every ``softN_ready`` stays 0 until it has been applied. The register side keeps its
        registers, and its counter copies keep their last values until the core sends new ones.
-       STATUS [1] reads 0 until the core has applied.
+       A STATUS read that completes at the 6th rising edge of ``reg_clk`` after ``core_rst_n``
+       falls, or later, returns 0 in bit 1 until the core has applied a snapshot after the
+       reset.
    * - ``reg_rst_n``
      - 8 ``reg_clk`` cycles
      - The shadow and snapshot registers return to their reset values, and the register block
@@ -375,7 +384,7 @@ Where requests meet
    * - Part-2 transfer before the part-1 decision
      - The first one is held and closes part 1. ``softN_ready`` stays 0 until the decision.
    * - Part-1 transfer while part 2 is open
-     - Closes part 2 with an incomplete result if the code is enabled (see `Part 2`_), else dropped.
+     - Closes part 2 with an incomplete result if the code is enabled in the subframe's snapshot or the newest one (see `Part 2`_), else dropped.
    * - Transfer and ``slot_strobe`` in one cycle
      - The transfer counts as earlier than the strobe.
    * - Register writes during a subframe
@@ -383,7 +392,7 @@ Where requests meet
    * - Register write and APPLY
      - The register port handles one transfer at a time. APPLY sends the shadow values present when the APPLY write completes. A later write waits for the next APPLY.
    * - APPLY while one is pending
-     - The newest values are sent once the pending one completes. The pending flag stays set until then.
+     - The shadow values present at the newest APPLY write are sent once the pending one completes. The pending flag stays set until then.
    * - Snapshot applied in the cycle a carrier opens a subframe
      - The carrier takes either the previous or the new snapshot, never a mixture. The order is free.
    * - Core reset during a snapshot transfer

@@ -236,7 +236,8 @@ that the core has applied when the subframe opens, and keeps it until its part-2
 queued, so part 1 is unmasked and part 2 checked with the same H-RNTI. Part 1 closes when every
 enabled code is complete, at the carrier's first part-2 transfer, or at the second slot strobe,
 so a lost transfer or an absent code never blocks a port. Part 2 closes at 40 transfers or at
-the next subframe's first part-1 transfer. The exact rules are in *Interface*.
+the first part-1 transfer whose code the subframe's snapshot or the newest one enables, so a new
+code set never leaves it open. The exact rules are in *Interface*.
 
 Modes, resets and crossings
 ---------------------------
@@ -265,11 +266,26 @@ Clock domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``config_sync`` is the only crossing. It moves the snapshot to the core and the status back with
-a four-phase request and acknowledge and held data, through ``sync_cell`` (two flops). The core
-captures the snapshot at the rising edge of the synchronized request and applies it only if the
-request is still high two cycles later, so a reset of the register side in the middle of a
-transfer never applies a mixture. A reset of either side returns its own half to idle, and the
-other half recovers when it sees the request or acknowledge low.
+a four-phase request and acknowledge and held data, through ``sync_cell`` (two flops). The
+receiver captures the word at the rising edge of the synchronized request and applies it only if
+the request is still high two cycles later. The sender loads its held word only in the cycle in
+which it raises the request, once the previous handshake has closed, and its reset leaves the
+word as it is. A capture that races the sender's reset therefore takes the whole old word, for
+any wire delays within the 1,250 ps bound, and is either applied or discarded. This relies on the
+reset lengths. After the sender's reset the request stays low for at least 18 ``core_clk``
+cycles (22.5 ns) on the status side and 10 ``reg_clk`` cycles on the snapshot side before the
+next word is loaded, while a capture follows the fall of the request by at most one wire delay
+and three receiver cycles (16.25 ns on the register side, 5 ns on the core side). A reset of
+either side returns its own half to idle, and the other half recovers when it sees the request
+or acknowledge low.
+
+A sixth ``sync_cell`` carries the core's synchronized reset to ``reg_clk``. The register side
+clears its copy of the configured flag (STATUS [1]) while it sees the core in reset, because the
+core sends no status then.
+
+APPLY takes the shadow values at its write into a queued snapshot register in ``config_sync``,
+which is sent once the previous transfer has closed, so writes that complete later wait for the
+next APPLY. A register reset loads the reset values into it.
 
 Scan
 ~~~~
@@ -341,7 +357,7 @@ design that ``make synth-hsscch_detector`` elaborated
 (``build/hsscch_detector/results/1_1_yosys_canonicalize.rtlil``), synthesizes it without
 flattening, maps it to the same LVT libraries at SS with the same cells kept out and writes the
 cells of every module to ``build/unit_cells/unit_cells.txt``. Run with ``yosys -c
-scripts/unit_cells.tcl`` on the top's RTL of commit baae1ca (unchanged since), it gives 15,195
+scripts/unit_cells.tcl`` on the top's RTL of commit baae1ca, it gives 15,195
 cells. The flow's flat netlist has 15,211 once its 1,581 buffers and 2 tie cells are left out,
 so the split holds to within a few cells:
 
@@ -412,9 +428,9 @@ RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen at commit baae1ca. Later changes need a reason from a report, a review or a
-failing test, and are listed with that reason in the commit that makes them. The outline is
-fixed from the synthesis of the frozen RTL, with the synthesis buffers left out and every flop
-at the area of its scan twin:
+failing test, and are listed with that reason at the end of this section. The outline is fixed
+from the synthesis of the frozen RTL, with the synthesis buffers left out and every flop at the
+area of its scan twin:
 
 =================================================== ===================
 item                                                area (um\ :sup:`2`)
@@ -431,6 +447,20 @@ A 1.6:1 rectangle of 44,516.7 um\ :sup:`2` is sqrt(44,516.7 x 1.6) = 266.883 um 
 166.802 um tall. On whole sites (0.054 um) and rows (0.27 um), keeping at least that area, the
 die is 266.868 x 166.860 um, 44,529.6 um\ :sup:`2`, and all levels fill 55.98% of it.
 *Floorplan* derives the partitions and the band from this outline.
+
+Changes after the freeze:
+
+============================================================================= ========================================================================================================
+change                                                                        reason
+============================================================================= ========================================================================================================
+the decoder's two assertions start after the first reset (simulation only)    gate-level runs from an arbitrary start state failed them while the reset was still high
+four copies of the path metric store's read-select register                   one copy fed 224 multiplexer inputs through three buffer levels, the worst path of the routed partition
+``input_unit`` drops a part-1 transfer taken in the cycle after part 1 closes the registered strobe left ``softN_ready`` at 1 there, and the transfer ended the detected code's part 2
+``input_unit`` closes part 2 on a part-1 transfer of the newest snapshot      a snapshot without the detected code left part 2 open, and the carrier took no subframe again
+``config_sync`` clears STATUS [1] through a synchronizer of the core reset    the core sends no status while in reset, so STATUS [1] read 1 through the whole reset
+``config_sync`` sends the shadow values taken at the APPLY write              a queued APPLY took the shadow values as its transfer started, with later writes in them
+``config_sync`` keeps each held word through its sender's reset               the reset changed the word under a capture, and a slow request wire let the mixture be applied
+============================================================================= ========================================================================================================
 
 Placement
 ~~~~~~~~~

@@ -57,8 +57,10 @@ hold aim, neither level the slew aim, and the top's hold at FF is +8.1 ps (relea
 ps). Release 1.0.1 (commit 3272482) stays buildable; its figures are in `doc/release.rst`.
 
 The RTL was frozen at commit baae1ca. The later RTL changes are two simulation-only assertion
-guards and four copies of the path metric store's read-select register (commit ac79a91). Each
-change was run through both benches and the mutants.
+guards, four copies of the path metric store's read-select register (commit ac79a91), and five
+mends of the top level's input unit and configuration crossing, each listed with its reason in
+`doc/plan.rst`, section RTL freeze. The five mends are not in any layout yet: the figures below
+come from the RTL before them.
 
 ## Targets and measured results
 
