@@ -17,7 +17,7 @@ module config_store (
   output logic [3:0]       latest_carrier_enable,
   output logic [15:0]      latest_code_enable,
 
-  // Copy taken by each carrier at its first part-1 transfer
+  // Copy taken by each carrier as its subframe opens
   input  logic [3:0]       carrier_take,
   output logic [3:0][3:0]  carrier_code_enable,
   output logic [3:0][15:0] carrier_hrnti,
