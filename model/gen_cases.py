@@ -32,6 +32,7 @@ RESET_CORE = 0x8
 RESET_REG = 0x9
 WAIT_RESULTS = 0xA
 MARK = 0xB
+STROBE_OFFER = 0xC
 END = 0x0
 
 CORE_RESET_MINIMUM = 16
@@ -113,6 +114,14 @@ class Case:
         self.settle()
         self.model.strobe()
 
+    def strobe_offer(self, carrier, code, part, data):
+        self.entry(STROBE_OFFER, (carrier << 56) | (code << 52) | (part << 48) | data)
+        self.settle()
+        try:
+            self.model.strobe_offer(carrier, code, part, data)
+        except ValueError as error:
+            raise CaseError(f"{self.name}: {error}")
+
     def reg_write(self, address, data):
         if address == ADDRESS_APPLY:
             if self.opened_since_sync:
@@ -143,6 +152,8 @@ class Case:
 
     def reset_reg(self, delay, length=REG_RESET_MINIMUM):
         self.entry(RESET_REG, (delay << 32) | length)
+        # the reset replaces an APPLY still in flight by the reset values
+        self.apply_state = "clean"
         self.settle()
         self.model.reg_reset()
         self.apply_state = "written"
@@ -620,6 +631,108 @@ def case_strobe_close():
     return case
 
 
+def case_late_part1():
+    case = Case("late_part1", 1515, "transfer offered across the strobe that closes part 1")
+    case.configure(0x1, 0x0003, HRNTI)
+    case.sync()
+
+    # code 1 one transfer short, its 20th offered across the closing strobe
+    part1, part2 = collect(case, {0: {0: message(HRNTI, amplitude=30, noise=0), 1: message(OTHER_UE, amplitude=30, noise=0)}})
+    case.soft(0, 0, 0, part1[0, 0][0])
+    case.strobe()
+    case.stream({(0, 0): part1[0, 0][1:], (0, 1): part1[0, 1][:19]}, 0)
+    case.strobe_offer(0, 1, 0, part1[0, 1][19])
+    case.idle(40)
+    case.stream({(0, 0): part2[0, 0]}, 1)
+    case.strobe()
+
+    # the first part-2 transfer offered across the closing strobe
+    part1, part2 = collect(case, {0: {1: message(HRNTI, amplitude=30, noise=0), 0: noise(part1_transfers=19)}})
+    case.stream(part1, 0)
+    case.strobe()
+    case.strobe_offer(0, 1, 1, part2[0, 1][0])
+    case.stream({(0, 1): part2[0, 1][1:]}, 1)
+    case.strobe()
+    case.check_counters()
+    expect(case, 0, "detected", 1, 0)
+    expect(case, 0, "code", 0, 0)
+    expect(case, 0, "crc_ok", 1, 1)
+    expect(case, 0, "code", 1, 2)
+    expect(case, 0, "crc_ok", 1, 3)
+    case.end()
+    return case
+
+
+def case_snapshot_part2():
+    case = Case("snapshot_part2", 1616, "part 2 open when a snapshot moves every carrier to another code")
+    case.configure(0xF, 0x1111, HRNTI)
+    case.sync()
+
+    # carriers 0 and 1 stop one part-2 transfer short, carriers 2 and 3 send none
+    part1, part2 = collect(case, {carrier: {0: message(HRNTI, amplitude=30, noise=0)} for carrier in range(CARRIERS)})
+    case.stream(part1, 0)
+    case.strobe()
+    case.stream({key: words[:39] for key, words in part2.items() if key[0] < 2}, 1)
+    case.strobe()
+    case.strobe()
+
+    case.configure(0xF, 0x2222, HRNTI)
+    case.reg_check(ADDRESS_APPLY)
+    case.sync()
+    for _ in range(4):
+        case.subframe({carrier: {1: message(HRNTI, amplitude=30, noise=0)} for carrier in range(CARRIERS)})
+    case.check_counters()
+    for carrier in range(CARRIERS):
+        expect(case, carrier, "detected", 1, 0)
+        expect(case, carrier, "incomplete", 1, 1)
+        for index in range(2, 10, 2):
+            expect(case, carrier, "code", 1, index)
+            expect(case, carrier, "crc_ok", 1, index + 1)
+    case.end()
+    return case
+
+
+def case_apply_queue():
+    case = Case("apply_queue", 1717, "APPLY queued behind a snapshot in transfer, writes after it, register reset")
+    first, second, third = 0x1C2D, 0x6E5F, 0x3B4A
+
+    # back-to-back writes: the second APPLY waits for the first snapshot, the third set for a later APPLY
+    for address, data in ((ADDRESS_CARRIER_EN, 0xF), (ADDRESS_CODE_EN, 0x1111), (ADDRESS_HRNTI, first),
+                          (ADDRESS_APPLY, 1), (ADDRESS_HRNTI, second), (ADDRESS_CODE_EN, 0x2222),
+                          (ADDRESS_APPLY, 1), (ADDRESS_HRNTI, third), (ADDRESS_CODE_EN, 0x4444)):
+        case.reg_write(address, data)
+    case.wait_applied()
+    case.sync()
+    signals = {carrier: {0: message(first, amplitude=30, noise=0), 1: message(second, amplitude=39, noise=0),
+                         2: message(third, amplitude=30, noise=0)} for carrier in range(CARRIERS)}
+    case.subframe(signals)
+    case.reg_write(ADDRESS_APPLY, 1)
+    case.wait_applied()
+    case.sync()
+    case.subframe(signals)
+
+    # a register reset while the next snapshot crosses sends the reset values, not later writes
+    case.reg_write(ADDRESS_CODE_EN, 0x8888)
+    case.reg_write(ADDRESS_APPLY, 1)
+    case.reset_reg(2)
+    for address, data in ((ADDRESS_CARRIER_EN, 0xF), (ADDRESS_CODE_EN, 0xFFFF), (ADDRESS_HRNTI, third)):
+        case.reg_write(address, data)
+    case.wait_applied()
+    case.sync()
+    case.subframe(signals)
+    case.check_counters()
+    for carrier in range(CARRIERS):
+        expect(case, carrier, "code", 1, 0)
+        expect(case, carrier, "metric", 40 * 39, 0)
+        expect(case, carrier, "crc_ok", 1, 1)
+        expect(case, carrier, "code", 2, 2)
+        expect(case, carrier, "crc_ok", 1, 3)
+        if len([result for result in case.model.results if result.carrier == carrier]) != 4:
+            raise CaseError(f"{case.name}: carrier {carrier} opened a subframe under the reset values")
+    case.end()
+    return case
+
+
 def collect(case, signals):
     part1 = {}
     part2 = {}
@@ -631,7 +744,7 @@ def collect(case, signals):
 
 CASES = (case_smoke, case_workload, case_silent_code, case_r8_floor, case_lone_candidate, case_r3_close,
          case_part2_close, case_r2_config, case_low_snr, case_core_reset, case_reg_reset, case_near_ties,
-         case_noise_metrics, case_strobe_close)
+         case_noise_metrics, case_strobe_close, case_late_part1, case_snapshot_part2, case_apply_queue)
 
 
 # Decoder cases
@@ -757,6 +870,11 @@ opcode name           fields                             action
 0xA    WAIT_RESULTS   [31:0] n                           wait until n non-optional expected entries
                                                          have been matched
 0xB    MARK           [31:0] number                      print ``MARK number``
+0xC    STROBE_OFFER   [57:56] carrier, [53:52] code,     SYNC, then offer the transfer in a cycle
+                      [48] part, [13:0] data             in which ``softN_ready`` is 0, with
+                                                         ``slot_strobe`` high in that cycle alone.
+                                                         A part-1 offer is withdrawn after the next
+                                                         edge, a part-2 offer stays until taken.
 ====== ============== ================================== ==========================================
 
 The workload case puts MARK 1 before its second subframe, which the testbench labels in its

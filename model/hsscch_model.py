@@ -396,9 +396,11 @@ class Detector:
             self.part2_transfer(carrier, code, data)
 
     def part1_transfer(self, carrier, code, data):
-        # a transfer of a code that is not enabled has no effect at all
+        # a transfer of a code that neither the subframe's snapshot nor the newest one enables has
+        # no effect at all
         if carrier.state == PART2:
-            if code not in carrier.config.codes(carrier.index):
+            newest = self.latest.active(carrier.index) and code in self.latest.codes(carrier.index)
+            if code not in carrier.config.codes(carrier.index) and not newest:
                 return
             self.emit(carrier.index, part2_result(carrier.index, False, carrier.code, 0, True))
             self.count_crc_fail += 1
@@ -417,6 +419,18 @@ class Detector:
         received.extend(saturate(value) for value in unpack_transfer(data))
         if all(len(carrier.part1_soft[k]) == 2 * PART1_TRANSFERS for k in enabled):
             self.decide(carrier)
+
+    def strobe_offer(self, index, code, part, data):
+        """A strobe with a transfer offered in its cycle, while softN_ready is 0, and in the next"""
+        carrier = self.carriers[index]
+        closing = carrier.state == PART1 and carrier.strobes == 1
+        self.strobe()
+        # a part-1 transfer taken in the cycle after the close is dropped, and one not taken is withdrawn
+        if part == 0:
+            if not closing:
+                raise ValueError(f"carrier {index}: a part-1 offer at a strobe that does not close part 1")
+            return
+        self.transfer(index, code, part, data)
 
     def part2_transfer(self, carrier, code, data):
         if carrier.state == PART1:
@@ -567,6 +581,24 @@ def selftest(flip_crc=False):
     check(first["metric"] == 39 * 30 + 5 - 10, f"part-1 metric {first['metric']}")
     check(second["crc_ok"] == 1 and second["part2"] == value_of(part2), f"part-2 result {words[1]:08x}")
     check(detector.reg_read(ADDRESS_COUNT_CRC_OK) == 1, "COUNT_CRC_OK")
+
+    print("selftest: a newer snapshot's code closes part 2")
+    detector = Detector()
+    for address, data in ((ADDRESS_CARRIER_EN, 0x1), (ADDRESS_CODE_EN, 0x1), (ADDRESS_HRNTI, hrnti),
+                          (ADDRESS_APPLY, 1)):
+        detector.reg_write(address, data)
+    sent = soft_values(encode_part1(part1, hrnti), 30, 0, 0, rng)
+    for index in range(PART1_TRANSFERS):
+        detector.transfer(0, 0, 0, pack_transfer(sent[2 * index], sent[2 * index + 1]))
+    detector.reg_write(ADDRESS_CODE_EN, 0x4)
+    detector.reg_write(ADDRESS_APPLY, 1)
+    detector.transfer(0, 3, 0, 0)
+    check(len(detector.results) == 1, "a code enabled in neither snapshot closed part 2")
+    detector.transfer(0, 2, 0, 0)
+    words = [result.word for result in detector.results[1:]]
+    check(words == [part2_result(0, False, 0, 0, True)], f"part 2 not closed: {[f'{word:08x}' for word in words]}")
+    check(detector.carriers[0].state == PART1 and detector.carriers[0].config.codes(0) == [2],
+          "the closing transfer did not open a subframe under the newest snapshot")
     print("selftest: PASS")
 
 
@@ -618,6 +650,8 @@ def replay_case(directory, name):
             detector.core_reset()
         elif opcode == 0x9:
             detector.reg_reset()
+        elif opcode == 0xC:
+            detector.strobe_offer((value >> 56) & 3, (value >> 52) & 3, (value >> 48) & 1, value & 0x3FFF)
         elif opcode == 0xA:
             check(sum(not result.optional for result in detector.results) == low, f"{name}: WAIT_RESULTS {low}")
             detector.delivered()
