@@ -18,6 +18,10 @@ module hsscch_detector_tb;
   // status copy to land, 2 for the read itself and 1 for where the pin rises in its cycle
   localparam int COUNTER_RETURN_CYCLES = 10;
 
+  // Reads of STATUS that complete at this rising edge of reg_clk after core_rst_n falls, or later,
+  // must show bit 1 at 0 until the core has applied its snapshot again
+  localparam int STATUS_CLEAR_CYCLES = 6;
+
   // Reset synchronizer (two clearing flops, two plain flops) plus the output register.
   // Outputs must be quiet from this many clock edges after the reset pin falls.
   localparam int RESET_QUIET_EDGES = 4;
@@ -35,6 +39,7 @@ module hsscch_detector_tb;
   localparam logic [3:0] OP_RESET_REG = 4'h9;
   localparam logic [3:0] OP_WAIT_RESULTS = 4'hA;
   localparam logic [3:0] OP_MARK = 4'hB;
+  localparam logic [3:0] OP_STROBE_OFFER = 4'hC;
 
   // Register host operations
   localparam logic [1:0] HOST_READ = 2'd0;
@@ -52,6 +57,7 @@ module hsscch_detector_tb;
   localparam logic [15:0] ADDR_APPLY = 16'h0018;
   localparam logic [15:0] ADDR_STATUS = 16'h001C;
   localparam logic [15:0] ADDR_COUNT_DETECT = 16'h0020;
+  localparam logic [15:0] ADDR_COUNT_CRC_FAIL = 16'h0028;
   localparam logic [31:0] ID_VALUE = 32'h5343_4431;
 
   // Sweeps around the configuration crossing
@@ -272,6 +278,7 @@ module hsscch_detector_tb;
   int reg_pulse_delay;
   int reg_pulse_length;
   bit result_hold;
+  bit [CARRIERS-1:0] offer_active;
   longint soft_accepted;
   longint last_part1_cycle;
   longint carrier_part1_cycle [CARRIERS];
@@ -285,6 +292,7 @@ module hsscch_detector_tb;
   int reg_polls;
   bit reg_flush;
   logic [31:0] reg_read_value;
+  longint reg_read_cycle;
   int reg_reads_done;
 
   // Part-1 decision measurement
@@ -326,6 +334,8 @@ module hsscch_detector_tb;
   logic [31:0] prior_data;
   logic prior_req;
   logic prior_ack;
+  longint core_fall_reg_cycle;
+  bit ready_since_release;
 
   // Report how soon the first access follows each reset
   always @(posedge core_clk) begin
@@ -355,6 +365,7 @@ module hsscch_detector_tb;
     for (int c = 0; c < CARRIERS; c++) begin
       logic [31:0] junk;
       bit taken;
+      if (offer_active[c]) continue;
       taken = soft_valid[c] && soft_ready[c];
       if (taken) begin
         soft_accepted++;
@@ -500,6 +511,7 @@ module hsscch_detector_tb;
         reg_busy = 1'b0;
         if (operation == HOST_READ) begin
           reg_read_value = reg_rdata;
+          reg_read_cycle = reg_cycle;
           reg_reads_done++;
         end
         if (operation == HOST_CHECK && reg_rdata !== reg_queue[reg_head][31:0]) begin
@@ -733,6 +745,55 @@ module hsscch_detector_tb;
     slot_strobe <= 1'b0;
   endtask
 
+  // Offer a transfer in a cycle whose softN_ready is 0, with slot_strobe high in that cycle alone,
+  // and go on offering it in the next cycle. The signals change a fifth of a cycle after the edge,
+  // once ready is known.
+  task automatic strobe_offer(input int c, input logic [1:0] code, input logic part, input logic [13:0] data);
+    int waited;
+    bit taken;
+    longint strobe_cycle;
+    offer_active[c] = 1'b1;
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      #(core_period * 0.2);
+      waited++;
+    end while (soft_ready[c] !== 1'b0 && waited < 100);
+    if (soft_ready[c] !== 1'b0) report_error($sformatf("strobe offer: soft%0d_ready never 0", c));
+    slot_strobe = 1'b1;
+    soft_valid[c] = 1'b1;
+    soft_code[c] = code;
+    soft_part[c] = part;
+    soft_data[c] = data;
+
+    // Keep the strobe for one cycle and the offer for one more
+    @(posedge core_clk);
+    strobe_cycle = cycle;
+    #(core_period * 0.2);
+    slot_strobe = 1'b0;
+    $display("strobe offer at cycle %0d: carrier %0d code %0d part %0d, ready %0d in the strobe cycle and %0d in the next",
+      strobe_cycle, c, code, int'(part) + 1, 0, soft_ready[c]);
+
+    // Withdraw a part-1 offer after the next edge, keep a part-2 offer until taken
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      taken = soft_valid[c] && soft_ready[c];
+      waited++;
+      #(core_period * 0.2);
+    end while (!taken && part && waited < WAIT_LIMIT);
+    if (taken) begin
+      soft_accepted++;
+      $display("strobe offer taken %0d cycles after the strobe edge", waited);
+    end else if (part) begin
+      report_error("strobe offer: part-2 transfer never taken");
+    end else begin
+      $display("strobe offer withdrawn, not taken");
+    end
+    soft_valid[c] = 1'b0;
+    offer_active[c] = 1'b0;
+  endtask
+
   task automatic load_case(input string name);
     int total;
     int position;
@@ -842,6 +903,11 @@ module hsscch_detector_tb;
           $display("MARK %0d at cycle %0d", entry[31:0], cycle);
           if (entry[31:0] == 32'd1) measure_armed = 1'b1;
         end
+        OP_STROBE_OFFER: begin
+          wait_sync("STROBE_OFFER");
+          if (variant == VARIANT_ROTATE) entry[57:56] = 2'(int'(entry[57:56]) + copy_to);
+          strobe_offer(int'(entry[57:56]), entry[53:52], entry[48], entry[13:0]);
+        end
         default: begin
           report_error($sformatf("case %s: unknown opcode %h at entry %0d", name, entry[63:60], stim_pc - 1));
           done = 1'b1;
@@ -881,6 +947,15 @@ module hsscch_detector_tb;
     endcase
   endtask
 
+  // Drop what a case that was broken off by an error left queued, so that the next case still runs
+  task automatic recover_from_abort();
+    if (!abort_case) return;
+    $display("the case before was broken off, its queued transfers are dropped");
+    abort_case = 1'b0;
+    flush_in_reset = 1'b1;
+    pulse_both_resets(CORE_RESET_MIN, REG_RESET_MIN, 0);
+  endtask
+
   // Reset both domains and check the first register access after it
   task automatic fresh_start();
     ahead_reg = AHEAD_ID_CHECK;
@@ -893,6 +968,7 @@ module hsscch_detector_tb;
 
   task automatic run_case(input string name, input int quiet_cycles);
     $display("case %s: start at cycle %0d", name, cycle);
+    recover_from_abort();
     fresh_start();
     load_case(name);
     play_case(name, quiet_cycles);
@@ -976,6 +1052,7 @@ module hsscch_detector_tb;
       VARIANT_NO_PART2: $display("case %s: no part-2 transfer on carrier %0d", name, to_code);
       default: $display("case %s: carriers moved up by %0d", name, to_code);
     endcase
+    recover_from_abort();
     fresh_start();
     load_case(name);
     variant = kind;
@@ -1107,8 +1184,89 @@ module hsscch_detector_tb;
     stall_level = stall_saved;
   endtask
 
+  // Read STATUS back to back through core resets of several lengths. Bit 1 must read 1 before the
+  // reset, 0 from STATUS_CLEAR_CYCLES reg_clk edges after the fall until softN_ready shows that the
+  // core has applied again, and 1 once the core has sent its status after that. During the reset
+  // COUNT_DETECT must keep the count of before.
+  task automatic check_status_through_core_resets();
+    int lengths [4] = '{400, 100, 40, 16};
+    logic [31:0] value;
+    logic [31:0] count;
+    int stall_saved;
+    int reads;
+    int edges;
+    int late_ones;
+    int first_late;
+    int back_edges;
+    bit applied;
+    bit configured;
+    bit status_read;
+
+    stall_saved = stall_level;
+    stall_level = 0;
+    read_register(ADDR_COUNT_DETECT, count);
+    $display("STATUS through core resets: COUNT_DETECT is %0d before them", count);
+    foreach (lengths[k]) begin
+      read_register(ADDR_STATUS, value);
+      if (value[1] !== 1'b1) report_error($sformatf("STATUS reads %0h before a core reset, the core is not configured", value));
+
+      // Start the reset and read until the core has applied and reported it
+      core_fall_reg_cycle = -1;
+      fork
+        pulse_core_reset(lengths[k]);
+      join_none
+      reads = 0;
+      edges = 0;
+      late_ones = 0;
+      first_late = 0;
+      back_edges = 0;
+      applied = 1'b0;
+      configured = 1'b0;
+      do begin
+        status_read = !(core_fall_reg_cycle >= 0 && !core_rst_n && reads % 8 == 7);
+        if (status_read) begin
+          read_register(ADDR_STATUS, value);
+        end else begin
+          read_register(ADDR_COUNT_DETECT, value);
+          if (value !== count) report_error($sformatf("COUNT_DETECT reads %0d during a core reset, %0d before it", value, count));
+        end
+        reads++;
+        if (core_fall_reg_cycle >= 0 && reg_read_cycle >= core_fall_reg_cycle) begin
+          edges = int'(reg_read_cycle + 1 - core_fall_reg_cycle);
+          if (core_rst_n && ready_since_release) applied = 1'b1;
+          if (status_read && !applied && edges >= STATUS_CLEAR_CYCLES && value[1]) begin
+            late_ones++;
+            if (first_late == 0) first_late = edges;
+          end
+          if (status_read && applied && value[1]) begin
+            if (!configured) back_edges = edges;
+            configured = 1'b1;
+          end else if (status_read && configured && !value[1]) begin
+            report_error($sformatf("STATUS [1] fell to 0 again %0d reg_clk edges after a core reset fell", edges));
+          end
+        end
+      end while (!(configured && edges > back_edges + 40) && edges < 2000);
+
+      $display("core reset of %0d cycles: %0d STATUS reads, bit 1 back at 1 after %0d reg_clk edges", lengths[k], reads, back_edges);
+      if (late_ones > 0) report_error($sformatf("core reset of %0d cycles: STATUS [1] read 1 in %0d reads from edge %0d after the fall, before the core had applied",
+        lengths[k], late_ones, first_late));
+      if (!configured) report_error($sformatf("core reset of %0d cycles: STATUS [1] never read 1 again", lengths[k]));
+      count = 32'h0;
+    end
+    stall_level = stall_saved;
+  endtask
+
   // Protocol checks on the core side
-  always @(negedge core_rst_n) core_fell = 1'b1;
+  always @(negedge core_rst_n) begin
+    core_fell = 1'b1;
+    core_fall_reg_cycle = reg_cycle;
+  end
+
+  // Note when softN_ready first rises after a core reset, which shows that the core has applied
+  always @(posedge core_clk) begin
+    if (!core_rst_n) ready_since_release = 1'b0;
+    else if (soft_ready != '0) ready_since_release = 1'b1;
+  end
 
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -1243,6 +1401,10 @@ module hsscch_detector_tb;
     prior_req = 1'b0;
     prior_ack = 1'b0;
     ignore_checks = 1'b0;
+    offer_active = '0;
+    core_fall_reg_cycle = -1;
+    ready_since_release = 1'b0;
+    reg_read_cycle = 0;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("errors=%d", error_limit)) error_limit = 20;
@@ -1304,6 +1466,10 @@ module hsscch_detector_tb;
         run_variant("r3_close", VARIANT_ROTATE, 0, seed % 2 == 1 ? 1 : 3);
         run_variant("part2_close", VARIANT_ROTATE, 0, 2);
         run_variant("r3_close", VARIANT_NO_PART2, 0, 2);
+        run_case("late_part1", 300);
+        run_variant("late_part1", VARIANT_ROTATE, 0, seed % 2 == 1 ? 3 : 2);
+        run_case("apply_queue", 300);
+        run_case("snapshot_part2", 300);
       end
       "config": begin
         stall_level = 1;
@@ -1313,6 +1479,7 @@ module hsscch_detector_tb;
       "core_reset": begin
         stall_level = seed % 2 == 0 ? 1 : 0;
         run_case("core_reset", QUIET_CYCLES);
+        check_status_through_core_resets();
       end
       "reg_reset": begin
         stall_level = seed % 2 == 0 ? 1 : 0;
@@ -1330,6 +1497,10 @@ module hsscch_detector_tb;
       end
       "crossing": begin
         run_sweep("smoke", SWEEP_APPLY, 0, 11, 4);
+        for (int phase = 0; phase < 4; phase++) begin
+          run_case("apply_queue", 300);
+          reg_shift_requested = reg_shift_requested + core_period / 4.0;
+        end
       end
       "reset_crossing": begin
         run_sweep("smoke", SWEEP_CORE_RESET, 0, 31, 1);
