@@ -48,7 +48,7 @@ ci-function:
 # step runs and leaves its result in CI_STATUS, and the count line is made from those results.
 # CI_FAIL=STEP fails that step after it has run, to show that a failure is counted.
 CI_FLOW_CORES ?= 8
-CI_FIRST ?= model-check cases-replay crossbar
+CI_FIRST ?= model-check cases-replay crossbar crossing-delays
 CI_FUNCTION ?= ci-function-viterbi_decoder ci-function-hsscch_detector
 CI_FLOW ?= ci-flow
 CI_FAIL ?=

@@ -42,3 +42,25 @@ bank-access-late:
 		END { exit !(rows == 24 && wrong == 0) }' $(BANK_ACCESS_LATE)/table.rst || \
 		{ echo "bank access: the late bank did not give 5 cycles on bank 7 and 4 elsewhere"; exit 1; }
 	@echo "bank access: the extra cycle on bank 7 was found"
+
+# config_sync with delays on every wire that crosses between its clocks, for three sets within the
+# constraints' bound of 1,250 ps: request and acknowledge wires, then the word's bits from the
+# shortest to the longest delay (ps)
+CROSSING_DELAY_OUT ?= build/config_sync_delay
+CROSSING_DELAY_SETS ?= 600,50,400 1200,50,1200 50,50,1200
+CROSSING_DELAY_TRIALS ?= 400
+
+.PHONY: crossing-delays
+crossing-delays:
+	mkdir -p $(CROSSING_DELAY_OUT)
+	$(PYTHON) tb/crossing_wires.py rtl/top/config_sync.sv $(CROSSING_DELAY_OUT)/config_sync.sv \
+		--port core_rst_n=core_clk --port reg_rst_n=reg_clk
+	iverilog -g2012 -o $(CROSSING_DELAY_OUT)/bench.vvp tb/config_sync_delay_tb.sv rtl/common/reset_sync.sv \
+		rtl/common/sync_cell.sv rtl/top/register_block.sv $(CROSSING_DELAY_OUT)/config_sync.sv
+	status=0; for set in $(CROSSING_DELAY_SETS); do \
+		set -- $$(echo $$set | tr , ' '); \
+		echo "crossing delays: control wires $$1 ps, data wires $$2 to $$3 ps"; \
+		vvp -n $(CROSSING_DELAY_OUT)/bench.vvp +trials=$(CROSSING_DELAY_TRIALS) +control_ps=$$1 +data_min_ps=$$2 +data_max_ps=$$3 \
+			| tee $(CROSSING_DELAY_OUT)/delays_$$1_$$2_$$3.log || status=1; \
+		grep -q '^BENCH PASS' $(CROSSING_DELAY_OUT)/delays_$$1_$$2_$$3.log || status=1; \
+	done; exit $$status
