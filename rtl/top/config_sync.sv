@@ -9,6 +9,7 @@ module config_sync (
   input  logic [15:0] shadow_hrnti,
   input  logic [7:0]  shadow_threshold,
   input  logic [14:0] shadow_floor,
+  input  logic        apply_write,
   input  logic        apply_request,
   output logic        apply_taken,
   output logic        transfer_busy,
@@ -39,6 +40,7 @@ module config_sync (
   // Snapshot sender, register side
   logic                     snapshot_request;
   logic                     snapshot_release;
+  logic [SNAPSHOT_BITS-1:0] snapshot_queued;
   logic [SNAPSHOT_BITS-1:0] snapshot_held;
   logic                     snapshot_ack_synced;
   logic                     resend_synced;
@@ -59,6 +61,7 @@ module config_sync (
   logic                     status_release;
   logic [STATUS_BITS-1:0]   status_held;
   logic                     status_ack_synced;
+  logic                     status_start;
 
   // Status receiver, register side
   logic                     status_request_synced;
@@ -67,6 +70,7 @@ module config_sync (
   logic                     status_check1;
   logic                     status_check2;
   logic                     status_ack;
+  logic                     core_rst_n_synced;
 
   // Synchronizers
   sync_cell u_snapshot_request_sync (
@@ -99,8 +103,14 @@ module config_sync (
     .q   (status_ack_synced)
   );
 
+  sync_cell u_core_rst_n_sync (
+    .clk (reg_clk),
+    .d   (core_rst_n),
+    .q   (core_rst_n_synced)
+  );
+
   // Start a snapshot once the previous handshake has fully closed
-  assign snapshot_start = ~snapshot_request & ~snapshot_release & ~snapshot_ack_synced & (apply_request | resend_synced);
+  assign snapshot_start = reg_rst_n & ~snapshot_request & ~snapshot_release & ~snapshot_ack_synced & (apply_request | resend_synced);
   assign apply_taken = snapshot_start & apply_request;
   assign transfer_busy = snapshot_request | snapshot_release;
 
@@ -118,12 +128,20 @@ module config_sync (
     end
   end
 
-  // Load the newest shadow values. A resend keeps the last applied ones.
+  // Keep the shadow values of the newest APPLY write. A reset queues the reset values.
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
-      snapshot_held <= SNAPSHOT_RESET;
-    end else if (apply_taken) begin
-      snapshot_held <= {shadow_carrier_enable, shadow_code_enable, shadow_hrnti, shadow_threshold, shadow_floor};
+      snapshot_queued <= SNAPSHOT_RESET;
+    end else if (apply_write) begin
+      snapshot_queued <= {shadow_carrier_enable, shadow_code_enable, shadow_hrnti, shadow_threshold, shadow_floor};
+    end
+  end
+
+  // Load the queued values as the transfer starts. A resend keeps the last ones sent.
+  // The reset leaves the held word alone, because the core may be capturing it.
+  always_ff @(posedge reg_clk) begin
+    if (apply_taken) begin
+      snapshot_held <= snapshot_queued;
     end
   end
 
@@ -180,19 +198,27 @@ module config_sync (
   end
 
   // Send the core status whenever the previous handshake has closed
+  assign status_start = core_rst_n & ~status_request & ~status_release & ~status_ack_synced;
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       status_request <= 1'b0;
       status_release <= 1'b0;
-      status_held <= '0;
-    end else if (!status_request && !status_release && !status_ack_synced) begin
+    end else if (status_start) begin
       status_request <= 1'b1;
-      status_held <= {configured, detect_count, crc_ok_count, crc_fail_count};
     end else if (status_request && status_ack_synced) begin
       status_request <= 1'b0;
       status_release <= 1'b1;
     end else if (status_release && !status_ack_synced) begin
       status_release <= 1'b0;
+    end
+  end
+
+  // Load the status as the request rises. The reset leaves it alone, because the register
+  // side may be capturing it.
+  always_ff @(posedge core_clk) begin
+    if (status_start) begin
+      status_held <= {configured, detect_count, crc_ok_count, crc_fail_count};
     end
   end
 
@@ -227,14 +253,21 @@ module config_sync (
     end
   end
 
+  // Clear the configured flag while the core is in reset, which sends no status
+  always_ff @(posedge reg_clk) begin
+    if (!reg_rst_n || !core_rst_n_synced) begin
+      status_configured <= 1'b0;
+    end else if (status_check2 && status_request_synced) begin
+      status_configured <= status_capture[48];
+    end
+  end
+
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
-      status_configured <= 1'b0;
       status_detect_count <= 16'h0000;
       status_crc_ok_count <= 16'h0000;
       status_crc_fail_count <= 16'h0000;
     end else if (status_check2 && status_request_synced) begin
-      status_configured <= status_capture[48];
       status_detect_count <= status_capture[47:32];
       status_crc_ok_count <= status_capture[31:16];
       status_crc_fail_count <= status_capture[15:0];

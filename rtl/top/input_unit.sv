@@ -280,19 +280,26 @@ module input_unit (
         end
       end
       WAIT1: begin
+        // Drop a part-1 transfer taken as part 1 closed. The strobe is registered, so ready
+        // can still be 1 in the cycle after a strobe closes part 1.
+        if (held_valid && !held_part) begin
+          held_drop = 1'b1;
+        end
         if (decision_valid && decision_detected) begin
           state_next = OPEN2;
         end else if (decision_valid) begin
           state_next = IDLE;
         end
       end
+      // A part-1 transfer that either snapshot enables closes part 2, so that a new code set
+      // never leaves it open.
       OPEN2: begin
         if (held_valid && held_part && held_code == part2_code && held_count <= PART2_LAST) begin
           held_process = 1'b1;
           if (held_count == PART2_LAST) begin
             state_next = WAIT2;
           end
-        end else if (held_valid && !held_part && code_enable[held_code]) begin
+        end else if (held_valid && !held_part && (code_enable[held_code] || opens_subframe)) begin
           part2_closing = 1'b1;
           if (part2_queued) begin
             state_next = IDLE;
