@@ -78,6 +78,7 @@ module config_sync_delay_tb;
   logic [15:0] shadow_hrnti;
   logic [7:0] shadow_threshold;
   logic [14:0] shadow_floor;
+  logic apply_write;
   logic apply_request;
   logic apply_taken;
   logic transfer_busy;
@@ -108,6 +109,8 @@ module config_sync_delay_tb;
     .rst_n_out (reg_reset_n)
   );
 
+  // Connect by name what the list leaves out, so that a port added later fails to elaborate if
+  // the bench has no signal of its name
   register_block u_register_block (
     .clk                   (reg_clk),
     .rst_n                 (reg_reset_n),
@@ -128,7 +131,8 @@ module config_sync_delay_tb;
     .status_configured     (status_configured),
     .status_detect_count   (status_detect_count),
     .status_crc_ok_count   (status_crc_ok_count),
-    .status_crc_fail_count (status_crc_fail_count)
+    .status_crc_fail_count (status_crc_fail_count),
+    .*
   );
 
   config_sync u_config_sync (
@@ -156,7 +160,8 @@ module config_sync_delay_tb;
     .snapshot_apply          (snapshot_apply),
     .detect_count            (counts[47:32]),
     .crc_ok_count            (counts[31:16]),
-    .crc_fail_count          (counts[15:0])
+    .crc_fail_count          (counts[15:0]),
+    .*
   );
 
   // Generate clocks. reg_shift moves the next rising edge of reg_clk once.

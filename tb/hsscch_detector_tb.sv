@@ -292,8 +292,13 @@ module hsscch_detector_tb;
   int reg_polls;
   bit reg_flush;
   logic [31:0] reg_read_value;
-  longint reg_read_cycle;
   int reg_reads_done;
+
+  // Last reads with the reg_clk edge count before their completion edge
+  localparam int READ_LOG_DEPTH = 64;
+  logic [31:0] read_log_value [READ_LOG_DEPTH];
+  logic [15:0] read_log_address [READ_LOG_DEPTH];
+  longint read_log_cycle [READ_LOG_DEPTH];
 
   // Part-1 decision measurement
   bit measure_armed;
@@ -511,8 +516,10 @@ module hsscch_detector_tb;
         reg_busy = 1'b0;
         if (operation == HOST_READ) begin
           reg_read_value = reg_rdata;
-          reg_read_cycle = reg_cycle;
           reg_reads_done++;
+          read_log_value[reg_reads_done % READ_LOG_DEPTH] = reg_rdata;
+          read_log_address[reg_reads_done % READ_LOG_DEPTH] = reg_queue[reg_head][47:32];
+          read_log_cycle[reg_reads_done % READ_LOG_DEPTH] = reg_cycle;
         end
         if (operation == HOST_CHECK && reg_rdata !== reg_queue[reg_head][31:0]) begin
           report_error($sformatf("register %04h read %08h, expected %08h", reg_queue[reg_head][47:32], reg_rdata, reg_queue[reg_head][31:0]));
@@ -1187,20 +1194,22 @@ module hsscch_detector_tb;
   // Read STATUS back to back through core resets of several lengths. Bit 1 must read 1 before the
   // reset, 0 from STATUS_CLEAR_CYCLES reg_clk edges after the fall until softN_ready shows that the
   // core has applied again, and 1 once the core has sent its status after that. During the reset
-  // COUNT_DETECT must keep the count of before.
+  // every eighth read is of COUNT_DETECT, which must keep the count of before.
   task automatic check_status_through_core_resets();
     int lengths [4] = '{400, 100, 40, 16};
     logic [31:0] value;
     logic [31:0] count;
     int stall_saved;
+    int pushed;
+    int processed;
     int reads;
     int edges;
     int late_ones;
+    int cleared_reads;
     int first_late;
     int back_edges;
     bit applied;
     bit configured;
-    bit status_read;
 
     stall_saved = stall_level;
     stall_level = 0;
@@ -1210,44 +1219,56 @@ module hsscch_detector_tb;
       read_register(ADDR_STATUS, value);
       if (value[1] !== 1'b1) report_error($sformatf("STATUS reads %0h before a core reset, the core is not configured", value));
 
-      // Start the reset and read until the core has applied and reported it
+      // Start the reset, keep two reads queued and judge each as it completes
       core_fall_reg_cycle = -1;
       fork
         pulse_core_reset(lengths[k]);
       join_none
+      pushed = 0;
+      processed = reg_reads_done;
       reads = 0;
       edges = 0;
       late_ones = 0;
+      cleared_reads = 0;
       first_late = 0;
       back_edges = 0;
       applied = 1'b0;
       configured = 1'b0;
-      do begin
-        status_read = !(core_fall_reg_cycle >= 0 && !core_rst_n && reads % 8 == 7);
-        if (status_read) begin
-          read_register(ADDR_STATUS, value);
-        end else begin
-          read_register(ADDR_COUNT_DETECT, value);
-          if (value !== count) report_error($sformatf("COUNT_DETECT reads %0d during a core reset, %0d before it", value, count));
+      while (!(configured && edges > back_edges + 40) && edges < 2000) begin
+        while (reg_tail - reg_head < 2) begin
+          push_reg(HOST_READ, core_fall_reg_cycle >= 0 && !core_rst_n && pushed % 8 == 7 ? ADDR_COUNT_DETECT : ADDR_STATUS, 32'h0);
+          pushed++;
         end
-        reads++;
-        if (core_fall_reg_cycle >= 0 && reg_read_cycle >= core_fall_reg_cycle) begin
-          edges = int'(reg_read_cycle + 1 - core_fall_reg_cycle);
+        @(posedge reg_clk);
+        while (processed < reg_reads_done) begin
+          processed++;
+          reads++;
+          value = read_log_value[processed % READ_LOG_DEPTH];
+          if (read_log_address[processed % READ_LOG_DEPTH] == ADDR_COUNT_DETECT) begin
+            if (value !== count) report_error($sformatf("COUNT_DETECT reads %0d during a core reset, %0d before it", value, count));
+            continue;
+          end
+          if (core_fall_reg_cycle < 0 || read_log_cycle[processed % READ_LOG_DEPTH] < core_fall_reg_cycle) continue;
+          edges = int'(read_log_cycle[processed % READ_LOG_DEPTH] + 1 - core_fall_reg_cycle);
           if (core_rst_n && ready_since_release) applied = 1'b1;
-          if (status_read && !applied && edges >= STATUS_CLEAR_CYCLES && value[1]) begin
+          if (!applied && edges >= STATUS_CLEAR_CYCLES && value[1]) begin
             late_ones++;
             if (first_late == 0) first_late = edges;
+          end else if (!applied && edges >= STATUS_CLEAR_CYCLES) begin
+            cleared_reads++;
           end
-          if (status_read && applied && value[1]) begin
+          if (applied && value[1]) begin
             if (!configured) back_edges = edges;
             configured = 1'b1;
-          end else if (status_read && configured && !value[1]) begin
+          end else if (configured && !value[1]) begin
             report_error($sformatf("STATUS [1] fell to 0 again %0d reg_clk edges after a core reset fell", edges));
           end
         end
-      end while (!(configured && edges > back_edges + 40) && edges < 2000);
+      end
+      wait_reg_idle();
 
-      $display("core reset of %0d cycles: %0d STATUS reads, bit 1 back at 1 after %0d reg_clk edges", lengths[k], reads, back_edges);
+      $display("core reset of %0d cycles: %0d reads, %0d of STATUS with bit 1 at 0 before the core applied, bit 1 back at 1 after %0d reg_clk edges",
+        lengths[k], reads, cleared_reads, back_edges);
       if (late_ones > 0) report_error($sformatf("core reset of %0d cycles: STATUS [1] read 1 in %0d reads from edge %0d after the fall, before the core had applied",
         lengths[k], late_ones, first_late));
       if (!configured) report_error($sformatf("core reset of %0d cycles: STATUS [1] never read 1 again", lengths[k]));
@@ -1404,7 +1425,6 @@ module hsscch_detector_tb;
     offer_active = '0;
     core_fall_reg_cycle = -1;
     ready_since_release = 1'b0;
-    reg_read_cycle = 0;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("errors=%d", error_limit)) error_limit = 20;
