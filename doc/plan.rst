@@ -508,11 +508,17 @@ The reference model (``model/hsscch_model.py``) implements this specification at
 mask, unmask, depuncturing, bank words, the Viterbi decoder with the tie rule, selection, part 2,
 the UE-masked CRC, result words and the subframe rules. Its self-test (``make model-check``)
 checks a noiseless round trip (metric S exactly, the right bits), a CRC that passes with the
-right H-RNTI and fails with another, the selection rules and one subframe through the whole
-model. ``make cases`` runs it and writes the bench cases into ``tests/cases/``, whose README
+right H-RNTI and fails with another, the selection rules, one subframe through the whole
+model and part 2 closed by a code of a newer snapshot. ``make cases`` runs it and writes the bench cases into ``tests/cases/``, whose README
 gives the file format.
 
 The top-level testbench compares every result word with the model and the decoder's own bench
 compares every report. A unit bench of the crossbar and banks measures the access latency from
-every decoder to every bank. The runs that cover each review finding are listed in
-*Design review*.
+every decoder to every bank. RTL simulation has no wire delays, so ``config_sync`` also has a
+bench of its own (``make crossing-delays``, Icarus) in which every wire between its clocks has a
+transport delay: 600 ps on the request and acknowledge wires with 50 to 400 ps on the bits of the
+words, then 1,200 ps with 50 to 1,200 ps, then 50 ps with 50 to 1,200 ps. At six phases of
+``reg_clk`` against ``core_clk`` it walks core resets across the status copies and register
+resets around the core's first edge out of reset and across a snapshot transfer, and fails on
+any status copy or applied snapshot that is not a whole word. The runs that cover each review
+finding are listed in *Design review*.

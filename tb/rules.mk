@@ -2,10 +2,10 @@
 
 BENCH_CORES ?= 4
 
-.PHONY: bench bench-viterbi_decoder bench-hsscch_detector crossbar
+.PHONY: bench bench-viterbi_decoder bench-hsscch_detector crossbar crossing-delays
 
 # Run each level's bench through the sign-off tool
-bench: bench-viterbi_decoder bench-hsscch_detector crossbar
+bench: bench-viterbi_decoder bench-hsscch_detector crossbar crossing-delays
 
 bench-viterbi_decoder:
 	signoff run signoff/viterbi_decoder.toml --only design,bench -j $(BENCH_CORES) --out build/signoff/bench_viterbi_decoder
@@ -50,7 +50,6 @@ CROSSING_DELAY_OUT ?= build/config_sync_delay
 CROSSING_DELAY_SETS ?= 600,50,400 1200,50,1200 50,50,1200
 CROSSING_DELAY_TRIALS ?= 400
 
-.PHONY: crossing-delays
 crossing-delays:
 	mkdir -p $(CROSSING_DELAY_OUT)
 	$(PYTHON) tb/crossing_wires.py rtl/top/config_sync.sv $(CROSSING_DELAY_OUT)/config_sync.sv \
