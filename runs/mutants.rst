@@ -23,10 +23,15 @@ level                        all (bar 26)     control (bar 14) lines            
 ``hsscch_detector`` after    29 of 30         15 of 20         99.73%           99.45%
 ``viterbi_decoder`` ac79a91  28 of 30         19 of 20         not run          not run
 ``hsscch_detector`` ac79a91  29 of 30         15 of 20         not run          not run
+``hsscch_detector`` 331dcab  29 of 30         15 of 20         99.73%           99.46%
 ============================ ================ ================ ================ =============
 
 The decoder's draw changed with the new ``path_metric_store`` and now includes a chip enable of
-the survivor RAMs (``survivor_memory.sv:35``). Coverage was not run again.
+the survivor RAMs (``survivor_memory.sv:35``). Coverage was not run again at ac79a91.
+
+The top's row at 331dcab is the mended top level with the tests of *Tests for five defects of
+the top's RTL*, run with ``--only coverage,mutants -j 3``. Its six survivors are among those
+argued below, with ``config_sync.sv:154`` and ``:225`` now at lines 172 and 251.
 
 Counter reads after a register reset
 ------------------------------------
