@@ -1136,9 +1136,11 @@ select and part-2 bit [16], which feeds all eight entries. The entries already h
 since part-2 results use it.
 
 The second change sets THRESHOLD's reset value to 0x20 instead of 0x18. Only two registers have
-a reset: the shadow register in the register block and the snapshot in ``u_config_sync``. The
-core's copies (snapshot capture, latest and carrier copies) load from the snapshot and have
-none. Bits 3 and 4 change their reset from 1 to 0, and bit 5 from 0 to 1:
+a reset: the shadow register in the register block and the queued snapshot
+(``snapshot_queued``) in ``u_config_sync``, from which every snapshot sent to the core is
+loaded. The held snapshot and the core's copies (snapshot capture, latest and carrier copies)
+have none. Bits 3 and 4 change their reset from 1 to 0, and bit 5 from 0 to 1. The gates below
+are those of release 1.1's netlist, in which the held snapshot carried the reset:
 
 ======== =========================================== ==========================================
 bit      release 1.1 next state                      new next state, from spares
