@@ -292,14 +292,15 @@ module input_unit (
         end
       end
       // A part-1 transfer that either snapshot enables closes part 2, so that a new code set
-      // never leaves it open.
+      // never leaves it open. Once the close is requested it is kept until the result is
+      // queued, whatever snapshot lands in between.
       OPEN2: begin
         if (held_valid && held_part && held_code == part2_code && held_count <= PART2_LAST) begin
           held_process = 1'b1;
           if (held_count == PART2_LAST) begin
             state_next = WAIT2;
           end
-        end else if (held_valid && !held_part && (code_enable[held_code] || opens_subframe)) begin
+        end else if (held_valid && !held_part && (code_enable[held_code] || opens_subframe || part2_close_request)) begin
           part2_closing = 1'b1;
           if (part2_queued) begin
             state_next = IDLE;
