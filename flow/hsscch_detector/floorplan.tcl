@@ -78,8 +78,10 @@ puts $report [format "starting utilization of all levels: %.2f%%" [expr {100.0 *
 close $report
 puts [format "hsscch_detector: top cells %.1f um2 with scan flops, all levels %.1f um2, %.2f%% of the die" \
   $cell_area $all_levels [expr {100.0 * $start}]]
+# The outline is frozen, so cells added after the freeze raise the starting utilization. The
+# layout goes on and the floorplan check (scripts/check_floorplan.py) fails on it.
 if {$start > 0.56} {
-  error [format "all levels fill %.2f%% of the die, more than 56%%" [expr {100.0 * $start}]]
+  puts [format "Warning: all levels fill %.2f%% of the frozen outline, more than 56%%" [expr {100.0 * $start}]]
 }
 
 # Check that the partitions and a bank fit one above the other
