@@ -208,7 +208,9 @@ result is queued and the carrier becomes idle.
 
 If a part-1 transfer arrives while the carrier still waits for part-2 transfers, and its code
 is enabled in the subframe's snapshot or in the newest snapshot that the core has applied
-(``CARRIER_EN`` bit and ``CODE_EN`` bit both set there), part 2 closes first. A part-2 result
+(``CARRIER_EN`` bit and ``CODE_EN`` bit both set there), part 2 closes first. The close is
+decided when the transfer reaches the carrier, and a snapshot applied after that does not undo
+it. A part-2 result
 with crc_ok = 0 and incomplete = 1 is queued and the count is cleared. The transfer is then
 treated as the first part-1 transfer of a new subframe with the newest snapshot, which drops it
 if that snapshot does not enable its code.

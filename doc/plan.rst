@@ -460,6 +460,7 @@ four copies of the path metric store's read-select register                   on
 ``config_sync`` clears STATUS [1] through a synchronizer of the core reset    the core sends no status while in reset, so STATUS [1] read 1 through the whole reset
 ``config_sync`` sends the shadow values taken at the APPLY write              a queued APPLY took the shadow values as its transfer started, with later writes in them
 ``config_sync`` keeps each held word through its sender's reset               the reset changed the word under a capture, and a slow request wire let the mixture be applied
+``input_unit`` keeps a requested part-2 close until its result is queued     a snapshot landing during the close dropped the transfer, and the subframe gave a second part-2 result
 ============================================================================= ========================================================================================================
 
 Placement
