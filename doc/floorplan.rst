@@ -522,8 +522,13 @@ is the one its floorplan stage reports, and the top's is that of the top's synth
 partition's placed views (``make synth-hsscch_detector``), in which the partitions are black
 boxes, so the top's 2,202.9 um\ :sup:`2` does not depend on the views. The floorplan stage reads
 the partition's report, counts the top's cells and banks, writes all the figures above to
-``build/hsscch_detector/reports/2_1_floorplan_area.txt`` and stops if all levels fill more than
-56% of the die.
+``build/hsscch_detector/reports/2_1_floorplan_area.txt``.
+
+The outline stays as frozen. The changes after the freeze (*HS-SCCH detector*, section RTL
+freeze) add top cells, so all levels now fill more than 56% of the die: 56.11% in the release
+1.2 run at commit fddba20, with decoder cells of 3 x 4,296.6 um\ :sup:`2` and top cells of
+2,265.5 um\ :sup:`2`. The floorplan stage reports this and goes on, and the floorplan check fails
+on it. The miss is listed in ``signoff/pending``.
 
 The outline bounds each partition. Three partitions and four channels of at least 1.08 um must
 fit the core's width, and a bank of 11.20 um with its clearance must fit above them, so a

@@ -445,7 +445,9 @@ die at 56%                                          44,516.7
 
 A 1.6:1 rectangle of 44,516.7 um\ :sup:`2` is sqrt(44,516.7 x 1.6) = 266.883 um wide and
 166.802 um tall. On whole sites (0.054 um) and rows (0.27 um), keeping at least that area, the
-die is 266.868 x 166.860 um, 44,529.6 um\ :sup:`2`, and all levels fill 55.98% of it.
+die is 266.868 x 166.860 um, 44,529.6 um\ :sup:`2`, and all levels fill 55.98% of it. The
+outline stays fixed after the freeze, and with the changes listed below all levels fill 56.11%
+of it (release 1.2 run at fddba20), over the 56% of the statement of work.
 *Floorplan* derives the partitions and the band from this outline.
 
 Changes after the freeze:

@@ -77,7 +77,7 @@ timing views, are estimates.
 | request and return slack at SS, every pair | reported | request +251.4 to +463.4 ps, return +355.6 to +638.3 ps (flat timing of both levels) | `doc/bank_access.rst`, `make signoff` at bf4ab09 (release 1.1), `runs/make_signoff.rst` |
 | placed cells | about 52,000 | about 121,000: the corrected size is in `doc/plan.rst` | `doc/plan.rst`, section Corrected size |
 | SRAM macros | 14 | 14 (6 fakeram7_64x256, 8 fakeram7_64x21) | |
-| outline | 1.6:1, long side east-west, 56% at RTL freeze | 266.868 x 166.860 um, 44,529.6 um2, 55.98% (frozen) | `doc/plan.rst`, section RTL freeze |
+| outline | 1.6:1, long side east-west, 56% at RTL freeze | 266.868 x 166.860 um, 44,529.6 um2, 55.98% at the freeze; 56.11% with the changes after it (release 1.2 run at fddba20), a listed miss | `doc/plan.rst`, section RTL freeze |
 | partition placed utilization | at most 70% (floorplan check) | 68.9% (86.40 x 134.19 um, 63.9% at the floorplan) | `scripts/check_floorplan.py`, `runs/viterbi_decoder_final.rst` |
 | SLVT share | at most 32% of all cells | 7.53% of all cells (partition 3,140 of 35,727, swap budget 12%; top 0 of 17,979) | `make targets` in `make signoff` at bf4ab09 (release 1.1) |
 | pins | soft bits west, result east, register port and strobe north | as specified; partition ports on its north edge, clock pin in its middle | `scripts/check_floorplan.py`, `doc/pin_order.rst` |
