@@ -11,11 +11,15 @@ set block [ord::get_db_block]
 remove_buffers
 global_placement -density 0.60 -pad_left 1 -pad_right 1
 
-# Flops of one clock in a snake along the rows, alternating direction
+# Flops of one clock in a snake along strips of eight rows, alternating direction.
+# The placement is not yet legal, so keying rows by exact y gave nearly a row per flop,
+# and the chains zigzagged across the band (338 scan nets over one cut at x = 92 um).
 proc snake {flops} {
+  global block
+  set strip [expr {8 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
   set rows [dict create]
   foreach flop [lsort -integer -index 1 $flops] {
-    dict lappend rows [lindex $flop 0] [lindex $flop 2]
+    dict lappend rows [expr {[lindex $flop 0] / $strip}] [lindex $flop 2]
   }
   set order {}
   set forward 1
