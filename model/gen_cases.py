@@ -11,9 +11,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from hsscch_model import (  # noqa: E402
     ADDRESS_APPLY, ADDRESS_CARRIER_EN, ADDRESS_CODE_EN, ADDRESS_COUNT_CRC_FAIL, ADDRESS_COUNT_CRC_OK,
     ADDRESS_COUNT_DETECT, ADDRESS_FLOOR, ADDRESS_HRNTI, ADDRESS_ID, ADDRESS_STATUS, ADDRESS_THRESHOLD,
-    CARRIERS, CODES, IDLE, PART1_KEPT, PART1_STEPS, PART1_TRANSFERS, PART2_KEPT, PART2_STEPS,
-    PART2_TRANSFERS, Detector, decode_result, decoder_report, depuncture, encode_part1, encode_part2,
-    pack_transfer, pack_word, random_message, saturate, soft_values, unmask,
+    CARRIERS, CLOSING, CODES, IDLE, PART1, PART1_KEPT, PART1_STEPS, PART1_TRANSFERS, PART2_KEPT,
+    PART2_STEPS, PART2_TRANSFERS, RESULT_QUEUE_DEPTH, Detector, decode_result, decoder_report, depuncture,
+    encode_part1, encode_part2, pack_transfer, pack_word, random_message, saturate, soft_values, unmask,
 )
 
 GENERATOR = "model/gen_cases.py"
@@ -33,6 +33,7 @@ RESET_REG = 0x9
 WAIT_RESULTS = 0xA
 MARK = 0xB
 STROBE_OFFER = 0xC
+READY_HOLD = 0xD
 END = 0x0
 
 CORE_RESET_MINIMUM = 16
@@ -87,7 +88,10 @@ class Case:
 
     def soft(self, carrier, code, part, data):
         before = self.model.carriers[carrier].state
-        self.model.transfer(carrier, code, part, data)
+        try:
+            self.model.transfer(carrier, code, part, data)
+        except ValueError as error:
+            raise CaseError(f"{self.name}: {error}")
         after = self.model.carriers[carrier].state
         opened = part == 0 and after != IDLE and (before == IDLE or before == "part2")
         if opened:
@@ -158,7 +162,25 @@ class Case:
         self.model.reg_reset()
         self.apply_state = "written"
 
+    def ready_hold(self, hold):
+        self.entry(READY_HOLD, int(hold))
+        before = [carrier.state for carrier in self.model.carriers]
+        try:
+            self.model.hold_results(hold)
+        except ValueError as error:
+            raise CaseError(f"{self.name}: {error}")
+
+        # a transfer kept behind a part-2 close opens its subframe at the release
+        for carrier, state in zip(self.model.carriers, before):
+            if state == CLOSING and carrier.state == PART1:
+                if self.apply_state != "clean":
+                    raise CaseError(f"{self.name}: carrier {carrier.index} opens a subframe while a snapshot "
+                                    "is in flight")
+                self.opened_since_sync = True
+
     def wait_results(self):
+        if self.model.holding:
+            raise CaseError(f"{self.name}: WAIT_RESULTS while result_ready is held")
         required = sum(1 for result in self.model.results if not result.optional)
         self.entry(WAIT_RESULTS, required)
         self.model.delivered()
@@ -200,6 +222,8 @@ class Case:
 
     # output
     def end(self):
+        if self.model.holding:
+            raise CaseError(f"{self.name}: END while result_ready is held")
         self.entry(END)
         self.settle()
 
@@ -733,6 +757,77 @@ def case_apply_queue():
     return case
 
 
+def case_close_snapshot():
+    case = Case("close_snapshot", 1818, "part-2 close waiting for a full result queue while a snapshot lands")
+
+    def enables(carrier, code):
+        return (0x1111 & ~(0xF << (4 * carrier))) | (1 << (4 * carrier + code))
+
+    # carrier 0 gets its late part-2 transfers after the close, carrier 1 its next subframe
+    for closer in (0, 1):
+        case.configure(0xF, 0x1111, HRNTI)
+        case.sync()
+        case.ready_hold(True)
+
+        # Fill the result queue with the closer's detection and 7 silent subframes on carriers above
+        # it, so that a wrong word of carrier 0 cannot shift the comparison of the second round.
+        part1, part2 = collect(case, {closer: {0: message(HRNTI, amplitude=30, noise=0)}})
+        silent = {1: 3, 2: 2, 3: 2} if closer == 0 else {2: 4, 3: 3}
+        case.stream({(closer, 0): part1[closer, 0],
+                     **{(carrier, 0): [0] * (PART1_TRANSFERS * count) for carrier, count in silent.items()}}, 0)
+
+        # A dropped transfer after the last silent subframe is taken only after that subframe's
+        # decision, so the SYNC below also waits for the queue to fill.
+        case.stream({(closer, 0): part2[closer, 0][:10]}, 1)
+        case.stream({(carrier, 3): [0] for carrier in silent}, 0)
+        case.sync()
+        if case.model.waiting != RESULT_QUEUE_DEPTH:
+            raise CaseError(f"{case.name}: {case.model.waiting} results wait, not a full queue")
+
+        # close part 2 with a code of the newest snapshot, then apply one that enables it nowhere
+        case.reg_write(ADDRESS_CODE_EN, enables(closer, 1))
+        case.reg_write(ADDRESS_APPLY, 1)
+        case.wait_applied()
+        case.sync()
+        case.soft(closer, 1, 0, 0)
+        if case.model.carriers[closer].state != CLOSING:
+            raise CaseError(f"{case.name}: carrier {closer} closed part 2 without waiting for the queue")
+        case.sync()
+        case.reg_write(ADDRESS_CODE_EN, enables(closer, 2))
+        case.reg_write(ADDRESS_APPLY, 1)
+        case.wait_applied()
+        case.sync()
+        case.ready_hold(False)
+
+        # Send the last transfers once the incomplete result has left the port. A transfer held
+        # before that would be taken by the close already under way.
+        case.wait_results()
+
+        # Wait past a part-2 decode after the late transfers, so that a result of them, which must
+        # not come, leaves the port before the next hold.
+        if closer == 0:
+            case.stream({(closer, 0): part2[closer, 0][10:]}, 1)
+            case.sync()
+            case.idle(2000)
+        else:
+            case.subframe({closer: {2: message(HRNTI, amplitude=30, noise=0)}})
+        case.check_counters()
+
+    expect(case, 0, "detected", 1, 0)
+    expect(case, 0, "incomplete", 1, 1)
+    expect(case, 1, "detected", 0, 2)
+    expect(case, 1, "detected", 1, 3)
+    expect(case, 1, "incomplete", 1, 4)
+    expect(case, 1, "code", 2, 5)
+    expect(case, 1, "crc_ok", 1, 6)
+    for carrier in range(CARRIERS):
+        count = len([result for result in case.model.results if result.carrier == carrier])
+        if count != (2, 7, 6, 5)[carrier]:
+            raise CaseError(f"{case.name}: carrier {carrier} gave {count} results")
+    case.end()
+    return case
+
+
 def collect(case, signals):
     part1 = {}
     part2 = {}
@@ -744,7 +839,8 @@ def collect(case, signals):
 
 CASES = (case_smoke, case_workload, case_silent_code, case_r8_floor, case_lone_candidate, case_r3_close,
          case_part2_close, case_r2_config, case_low_snr, case_core_reset, case_reg_reset, case_near_ties,
-         case_noise_metrics, case_strobe_close, case_late_part1, case_snapshot_part2, case_apply_queue)
+         case_noise_metrics, case_strobe_close, case_late_part1, case_snapshot_part2, case_apply_queue,
+         case_close_snapshot)
 
 
 # Decoder cases
@@ -875,6 +971,8 @@ opcode name           fields                             action
                                                          ``slot_strobe`` high in that cycle alone.
                                                          A part-1 offer is withdrawn after the next
                                                          edge, a part-2 offer stays until taken.
+0xD    READY_HOLD     [0] hold                           hold ``result_ready`` at 0 from the next
+                                                         cycle (hold = 1), or release it (hold = 0)
 ====== ============== ================================== ==========================================
 
 The workload case puts MARK 1 before its second subframe, which the testbench labels in its
@@ -893,6 +991,11 @@ The generator keeps every expected word independent of stalls and latencies. A S
 before every strobe and reset. A configuration change (register writes, APPLY, WAIT_APPLIED) is
 completed before the subframe that must use it opens, and starts only after a SYNC that follows
 the opening transfer of every subframe that must not use it.
+
+READY_HOLD fixes one order on purpose. It starts with no result outstanding, and the model counts
+the results produced while it holds. A part-1 transfer that closes part 2 while 8 results wait
+(the result queue is full) keeps the close until the release. The incomplete result is queued
+then, and the transfer is judged by the newest snapshot at that point. No further result may wait.
 
 Decoder cases
 -------------

@@ -30,6 +30,9 @@ START_METRIC = 8192
 METRIC_LIMIT = 1 << 14
 SOFT_MAX = 63
 
+# Result queue entries, output register included
+RESULT_QUEUE_DEPTH = 8
+
 # Registers
 ADDRESS_ID = 0x0000
 ADDRESS_CARRIER_EN = 0x0004
@@ -281,6 +284,7 @@ class Config:
 IDLE = "idle"
 PART1 = "part1"
 PART2 = "part2"
+CLOSING = "closing"
 
 
 class Carrier:
@@ -319,6 +323,9 @@ class Detector:
         self.count_crc_ok = 0
         self.count_crc_fail = 0
         self.log = []
+        self.holding = False
+        self.waiting = 0
+        self.deferred = {}
 
     # register port
     def reg_write(self, address, data):
@@ -365,6 +372,8 @@ class Detector:
         self.count_crc_ok = 0
         self.count_crc_fail = 0
         self.latest = self.applied.copy()
+        self.waiting = 0
+        self.deferred = {}
 
     def reg_reset(self):
         self.shadow = Config()
@@ -375,6 +384,10 @@ class Detector:
         self.in_flight = []
 
     def emit(self, carrier, word):
+        if self.holding:
+            if self.waiting == RESULT_QUEUE_DEPTH:
+                raise ValueError(f"carrier {carrier}: a result behind the full result queue")
+            self.waiting += 1
         result = Result(carrier, word)
         self.results.append(result)
         self.in_flight.append(result)
@@ -390,6 +403,8 @@ class Detector:
 
     def transfer(self, index, code, part, data):
         carrier = self.carriers[index]
+        if carrier.state == CLOSING:
+            raise ValueError(f"carrier {index}: a transfer behind a part-2 close that waits for the result queue")
         if part == 0:
             self.part1_transfer(carrier, code, data)
         else:
@@ -402,9 +417,14 @@ class Detector:
             newest = self.latest.active(carrier.index) and code in self.latest.codes(carrier.index)
             if code not in carrier.config.codes(carrier.index) and not newest:
                 return
-            self.emit(carrier.index, part2_result(carrier.index, False, carrier.code, 0, True))
-            self.count_crc_fail += 1
-            carrier.clear()
+
+            # A close that finds the result queue full is kept until the release, whatever snapshot
+            # lands meanwhile, and its transfer is judged then.
+            if self.holding and self.waiting == RESULT_QUEUE_DEPTH:
+                carrier.state = CLOSING
+                self.deferred[carrier.index] = (code, data)
+                return
+            self.close_part2(carrier)
         if carrier.state == IDLE:
             if not self.latest.active(carrier.index) or code not in self.latest.codes(carrier.index):
                 return
@@ -419,6 +439,27 @@ class Detector:
         received.extend(saturate(value) for value in unpack_transfer(data))
         if all(len(carrier.part1_soft[k]) == 2 * PART1_TRANSFERS for k in enabled):
             self.decide(carrier)
+
+    def close_part2(self, carrier):
+        self.emit(carrier.index, part2_result(carrier.index, False, carrier.code, 0, True))
+        self.count_crc_fail += 1
+        carrier.clear()
+
+    def hold_results(self, hold):
+        """result_ready held at 0 from an empty port, or released"""
+        if hold:
+            if self.in_flight:
+                raise ValueError("result_ready held while results are still to leave")
+            self.holding = True
+            self.waiting = 0
+            return
+        self.holding = False
+        for index in sorted(self.deferred):
+            code, data = self.deferred[index]
+            carrier = self.carriers[index]
+            self.close_part2(carrier)
+            self.part1_transfer(carrier, code, data)
+        self.deferred = {}
 
     def strobe_offer(self, index, code, part, data):
         """A strobe with a transfer offered in its cycle, while softN_ready is 0, and in the next"""
@@ -599,6 +640,29 @@ def selftest(flip_crc=False):
     check(words == [part2_result(0, False, 0, 0, True)], f"part 2 not closed: {[f'{word:08x}' for word in words]}")
     check(detector.carriers[0].state == PART1 and detector.carriers[0].config.codes(0) == [2],
           "the closing transfer did not open a subframe under the newest snapshot")
+
+    print("selftest: a part-2 close that waits for the full result queue is kept")
+    detector = Detector()
+    for address, data in ((ADDRESS_CARRIER_EN, 0x3), (ADDRESS_CODE_EN, 0x11), (ADDRESS_HRNTI, hrnti),
+                          (ADDRESS_APPLY, 1)):
+        detector.reg_write(address, data)
+    detector.hold_results(True)
+    sent = soft_values(encode_part1(part1, hrnti), 30, 0, 0, rng)
+    for index in range(PART1_TRANSFERS):
+        detector.transfer(0, 0, 0, pack_transfer(sent[2 * index], sent[2 * index + 1]))
+    for _ in range(RESULT_QUEUE_DEPTH - 1):
+        for index in range(PART1_TRANSFERS):
+            detector.transfer(1, 0, 0, 0)
+    detector.reg_write(ADDRESS_CODE_EN, 0x12)
+    detector.reg_write(ADDRESS_APPLY, 1)
+    detector.transfer(0, 1, 0, 0)
+    detector.reg_write(ADDRESS_CODE_EN, 0x14)
+    detector.reg_write(ADDRESS_APPLY, 1)
+    detector.hold_results(False)
+    detector.transfer(0, 0, 1, 0)
+    words = [result.word for result in detector.results if result.carrier == 0]
+    check(words[1:] == [part2_result(0, False, 0, 0, True)], f"part 2 gave {[f'{word:08x}' for word in words[1:]]}")
+    check(detector.carriers[0].state == IDLE, "the closing transfer opened a subframe that no snapshot enables")
     print("selftest: PASS")
 
 
@@ -652,6 +716,8 @@ def replay_case(directory, name):
             detector.reg_reset()
         elif opcode == 0xC:
             detector.strobe_offer((value >> 56) & 3, (value >> 52) & 3, (value >> 48) & 1, value & 0x3FFF)
+        elif opcode == 0xD:
+            detector.hold_results(bool(value & 1))
         elif opcode == 0xA:
             check(sum(not result.optional for result in detector.results) == low, f"{name}: WAIT_RESULTS {low}")
             detector.delivered()
