@@ -40,6 +40,7 @@ module hsscch_detector_tb;
   localparam logic [3:0] OP_WAIT_RESULTS = 4'hA;
   localparam logic [3:0] OP_MARK = 4'hB;
   localparam logic [3:0] OP_STROBE_OFFER = 4'hC;
+  localparam logic [3:0] OP_READY_HOLD = 4'hD;
 
   // Register host operations
   localparam logic [1:0] HOST_READ = 2'd0;
@@ -278,6 +279,7 @@ module hsscch_detector_tb;
   int reg_pulse_delay;
   int reg_pulse_length;
   bit result_hold;
+  bit case_hold;
   bit [CARRIERS-1:0] offer_active;
   longint soft_accepted;
   longint last_part1_cycle;
@@ -415,7 +417,7 @@ module hsscch_detector_tb;
     logic [31:0] draw;
     if (result_valid && result_ready && core_reset_acted) check_result(result_data);
     draw = draw_result();
-    if (result_hold || !core_reset_acted) begin
+    if (result_hold || case_hold || !core_reset_acted) begin
       result_ready <= 1'b0;
     end else if (stall_level == 0) begin
       result_ready <= 1'b1;
@@ -915,12 +917,17 @@ module hsscch_detector_tb;
           if (variant == VARIANT_ROTATE) entry[57:56] = 2'(int'(entry[57:56]) + copy_to);
           strobe_offer(int'(entry[57:56]), entry[53:52], entry[48], entry[13:0]);
         end
+        OP_READY_HOLD: begin
+          case_hold = entry[0];
+          $display("result_ready %0s at cycle %0d", entry[0] ? "held at 0" : "released", cycle);
+        end
         default: begin
           report_error($sformatf("case %s: unknown opcode %h at entry %0d", name, entry[63:60], stim_pc - 1));
           done = 1'b1;
         end
       endcase
     end
+    case_hold = 1'b0;
     case_running = 1'b0;
   endtask
 
@@ -1398,6 +1405,7 @@ module hsscch_detector_tb;
     soft_flush = 1'b0;
     flush_in_reset = 1'b0;
     result_hold = 1'b0;
+    case_hold = 1'b0;
     reg_flush = 1'b0;
     reg_head = 0;
     reg_tail = 0;
@@ -1490,6 +1498,7 @@ module hsscch_detector_tb;
         run_variant("late_part1", VARIANT_ROTATE, 0, seed % 2 == 1 ? 3 : 2);
         run_case("apply_queue", 300);
         run_case("snapshot_part2", 300);
+        run_case("close_snapshot", 300);
       end
       "config": begin
         stall_level = 1;
