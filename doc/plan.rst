@@ -513,8 +513,9 @@ The reference model (``model/hsscch_model.py``) implements this specification at
 mask, unmask, depuncturing, bank words, the Viterbi decoder with the tie rule, selection, part 2,
 the UE-masked CRC, result words and the subframe rules. Its self-test (``make model-check``) checks
 a noiseless round trip (metric S exactly, the right bits), a CRC that passes with the right H-RNTI
-and fails with another, the selection rules, one subframe through the whole model and part 2 closed
-by a code of a newer snapshot. ``make cases`` runs it and writes the bench cases into
+and fails with another, the selection rules, one subframe through the whole model, part 2 closed
+by a code of a newer snapshot, and a close that waits for a full result queue and is kept through a
+later snapshot. ``make cases`` runs it and writes the bench cases into
 ``tests/cases/``, whose README gives the file format.
 
 The top-level testbench compares every result word with the model and the decoder's own bench
