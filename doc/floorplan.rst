@@ -651,15 +651,22 @@ chains         clock                          flops
 ============== ============================== ============================================
 0 to 11        ``core_clk``                   inside the partitions, four each, in
                                               decoder order (``scan_in[4d+3:4d]``)
-12 to 14       ``core_clk``                   the top's, in one snake along the rows, cut
-                                              into three of 817 or 818 flops
-15             ``reg_clk``                    the top's register side, 280 flops
+12 to 14       ``core_clk``                   the top's, in one snake along strips of
+                                              eight rows (2.16 um), cut into three of 817
+                                              or 818 flops
+15             ``reg_clk``                    the top's register side, 341 flops
 ============== ============================== ============================================
 
 A chain never mixes clocks, and one that would end on a synchronizer's first stage ends on the
 flop before it instead. Every chain output reaches its ``scan_out`` port through an AND gate
 with ``scan_en``, so the scan outputs stay low in functional mode, where the constraints time
-no scan path. ``make scan-flush-hsscch_detector`` shifts data through all 16 chains of the final
+no scan path.
+
+The snake runs along strips because the first placement is not legal, and rows keyed by exact y
+hold one flop each. Until release 1.2 the top's chains ran in y order across the whole band. In
+the release 1.2 run the top's global routes took 341,930 um of wire with 1,700 tiles over, at
+the gap between the first two partitions, and 163,944 um with none once the snake used strips
+(``runs/make_signoff.rst``, section Release 1.2). ``make scan-flush-hsscch_detector`` shifts data through all 16 chains of the final
 netlist, and ``make scan-flush-viterbi_decoder`` through the partition's four chains of 1,107
 flops. Both passed in
 ``make signoff`` at commit 2715c6e (``runs/hsscch_detector_final.rst``).
