@@ -147,6 +147,11 @@ spares-fault:
 	grep -q '^FAIL  cells: .*spare_traceback_0_nand2_0' $(SPARES_OUT)/fault.txt
 	@echo "spares-fault: the check failed on the counts, distances and cells of the copy, as it must"
 
+# The spare plan's change set mapped onto the top's final database, spare by spare
+.PHONY: change-set
+change-set:
+	openroad -python -exit scripts/change_set.py $(HSSCCH_BUILD)/results/6_final.odb doc/generated/change_set_$(RELEASE).rst
+
 # Pictures of the routed levels
 routed_image = QT_QPA_PLATFORM=offscreen IMAGE_DB=$(1) IMAGE_PNG=$(2) IMAGE_WIDTH=$(3) \
 	openroad -gui -no_splash -threads 2 flow/common/routed_image.tcl -exit

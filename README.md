@@ -164,6 +164,7 @@ Icarus Verilog, KLayout and Python 3. The project's sign-off is the installed co
 | `make handoff` | both levels to GDS and their hand-off views in `build/handoff/LEVEL` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode), checked for missing or foreign files |
 | `make pin-order` | `doc/pin_order.rst` from the top's final layout |
 | `make spares` | the spare cells of both final databases against the plan: counts by region and kind, each spare's cell, FIRM status, supplies, tie net and `dont_touch`, each spare flop's clock source, and the distance from every cell of the named units to the nearest spare of each kind (35 um at most); `SPARES_USED=FILE` leaves out the spares that a later change uses |
+| `make change-set RELEASE=X` | `doc/generated/change_set_X.rst`: each gate of the spare plan's two changes (*Floorplan*, section The change set on paper) mapped onto the nearest free spare of its kind in the top's final database, with the distance from the cells it sits by. A map, not a check: it stops only on a database of another level, a missing cell or spare, or spares off the plan's names |
 | `make spares-fault` | the spare check on a copy of the partition's final database with five clusters removed and one spare's `dont_touch` lifted; passes only if the check fails on the counts, the distances and the cells |
 | `make release-bars` | `signoff run signoff/LEVEL.toml --release` at both levels, one after the other, on the layouts in `build/` (reports in `build/signoff/release_LEVEL`); run it alone, since the top's proofs take about 40 GB |
 | `make release-notes RELEASE=X` | `doc/generated/release_X_status.rst`: verdicts (with `make release-bars`' verdicts, which must have read the same layouts, unless `RELEASE_BARS=none`), main figures, both clock trees (insertion, skew and worst slew by kind of pin, each mode at SS, TT and FF), steps, judged layout files and pending rows of the last `make signoff` in `build/` (`RELEASE_RUN` names that run, `RELEASE_TIMING` another folder of `make clock-tree` reports) |
