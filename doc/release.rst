@@ -11,8 +11,21 @@ Release 1.2
 -----------
 
 Release 1.2 adds spare cells to the base layers of both levels, so that a later functional
-change can be made in the metal and via layers alone. Its RTL, constraints, outlines and
-sign-off configurations are those of 1.1. What changed in the flow and the checks:
+change can be made in the metal and via layers alone, and lays the top out again with six mends
+of its RTL. The partition's RTL, constraints and outline are those of 1.1. At the top:
+
+- The RTL carries the six changes listed last in *HS-SCCH detector*, section RTL freeze: a
+  part-1 transfer taken in the cycle after part 1 closes is dropped, a part-1 transfer that the
+  newest snapshot enables closes part 2 and the close is kept once requested, STATUS [1] is
+  cleared through a synchronizer of the core reset, APPLY sends the shadow values taken at its
+  write, and each word that crosses ``config_sync`` is held through its sender's reset.
+- The constraints of both modes add the core reset synchronizer's first stage to the
+  core-to-register crossing, and the sign-off configuration lists it as a crossing.
+- The outline stays as frozen, and all levels now fill 56.11% of it against the 56% at which it
+  was fixed. The floorplan stage reports this and goes on, and the floorplan check fails on it
+  (``signoff/pending``).
+
+What changed in the flow and the checks:
 
 - A ``spares-`` stage at each level, after global placement (the partition's) or after global
   placement and its repair (the top's), places the planned clusters by a query of the named
@@ -24,8 +37,12 @@ sign-off configurations are those of 1.1. What changed in the flow and the check
 - The clock tree stage of each level builds the tree in one session and repairs in a second,
   since the resizer stopped on a stale pin (ORD-2018) in the session whose script had edited the
   tree.
+- The top's scan snake runs along strips of eight rows (commit 28d0205). Keyed by the exact y of
+  an unlegalized placement, it had run the chains across the band in y order, and the top's
+  global route overflowed with the mended RTL (*Floorplan*, section Scan).
 - ``make spares`` measures the spares on both final databases, and ``make spares-fault`` shows
   the check failing on a damaged copy. Both run in ``make signoff`` as the step ``spare cells``.
+  ``make change-set`` maps the plan's two changes onto the top's final database.
 - The floorplan check, the scan chain trace and the scan flush leave the spare flops out of the
   chains' counts and fail if one is on a chain. ``make clock-tree`` counts them as sinks.
 - The pictures draw the spares in magenta, and *Integration*, section Spare cells, tells the
@@ -36,21 +53,78 @@ their fixes in *Design review*, section Spare cell review. Before the release ru
 placement was judged at global route on builds of 7 threads, with the plan as first written
 (``runs/spares_global_route.rst``).
 
-The release run is ``make signoff SIGNOFF_CORES=7 SIGNOFF_TIMING_JOBS=2 SIGNOFF_RECORD=--record``
-on a fresh clone with an empty ``build`` folder and an empty HOME. Its first start, at commit
-a296160 at 18:23 UTC on 2026-12-28, stopped in the partition's clock tree stage, where
-``repair_design`` failed on a stale pin (ORD-2018) after the stage's own edits of the tree. The
-stage of each level now builds the tree and repairs in two sessions (commits 8a497bf and
-6ce87fc), and the run was started again from an empty folder at 6ce87fc at 19:53 UTC
-(``runs/make_signoff.rst``, section Release 1.2). By 21:25 UTC it had built the partition
-through global route (setup -19.7 ps at SS, hold +11.3 ps at FF, 73% of the core), and its
-detailed route was running. The run had not ended when this section was written, so release
-1.2 has no verdict, no sign-off figures and no change-set mapping on its final layouts yet. It
-resumes in the same folder at the same commit.
+The release run is ``make signoff SIGNOFF_CORES=8 SIGNOFF_TIMING_JOBS=2 SIGNOFF_RECORD=--record``
+on a fresh clone with an empty ``build`` folder and an empty HOME, on a machine of 15 cores and
+47 GB (``runs/make_signoff.rst``, section Release 1.2). Its starts at a296160 and 6ce87fc on
+2026-12-28 stopped in the partition's clock tree stage and on the machine's replacement. It was
+started again from an empty folder at cdd72e0 at 06:24 UTC on 2026-12-29, built the partition to
+its views by 09:53, and was brought to 8257952, fddba20 and 28d0205 on the stamps. The partition
+stages have the same input contents at all four commits. The top's floorplan stage stopped at
+8257952 on the outline's 56%, and its global route overflowed at fddba20. At 28d0205 the top was
+built from its global placement and the run ended at 17:56 UTC with every step but ``floorplan
+hsscch_detector`` passing. The release is the flow of commit 28d0205, which is in main's
+history.
 
-Not run for this release yet: the partition's route, ECO and sign-off, the whole top, ``make
-spares`` on final databases, ``make clock-tree``, flat timing, ``make targets``, ``make
-release-bars``, the bank-access measurement, the pin order and the hand-off views.
+Verdicts and figures
+~~~~~~~~~~~~~~~~~~~~
+
+Both levels give SIGNOFF PASS. Every project step of ``make signoff`` passes, ``spare cells`` and
+``clock trees`` included, but the top's floorplan check, which fails on the starting
+utilization alone, so the command ends with status 2. After it, on the same layouts:
+
+- ``make release-bars`` (``signoff run signoff/NAME.toml --release`` at each level alone) gave
+  ``SIGNOFF PASS viterbi_decoder: 28 passed`` and ``SIGNOFF PASS hsscch_detector: 30 passed``,
+  with ``lock`` and ``record`` passing at both levels;
+- ``make bank-access-gates`` gave 4 cycles for all 24 decoder-bank pairs
+  (``doc/bank_access.rst``);
+- ``make pin-order`` gave the same pins (``doc/pin_order.rst``, whose header alone changed), and
+  ``make handoff-gather`` found every hand-off file of both levels (GDS, LEF, Liberty at SS, TT
+  and FF, netlist, SPEF and the SDC of each mode).
+
+Partition setup +11.8 ps at SS and hold +7.9 ps at FF; top setup +163.0 ps and hold +10.0 ps
+(estimates on the partition's timing view); flat timing of both netlists +11.8 ps and +10.0 ps.
+The top's wire is 130,923 um (release 1.1: 219,592 um), and its routed ECO needed four rounds.
+The clock trees at SS: the whole design 342.9 ps of insertion and 43.1 ps of skew, the
+partition alone 225.4 ps and 15.1 ps. ``make targets`` gives 7.28% SLVT cells over all levels
+with the spares among the cells (7.40% without them) and IR sums of 1.87% (VDD) and 2.25%
+(VSS). The tables below are generated by ``make release-notes``; slacks at the RAM pins rest on
+the typical-only RAM models, and the top's slacks and power on the partition's timing view and
+power run, so they are estimates.
+
+.. include:: generated/release_1.2_status.rst
+
+Spares on the final layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make spares`` in the release run found every planned spare and tie cell in place (150 and 150
+in the partition, 600 and 600 at the top), FIRM, ``dont_touch``, tied and unloaded, and every
+spare flop clocked from a source that clocks at least a fifth of its region's registers. The greatest distance from a cell
+of a named unit to the nearest spare of a kind is 20.1 um in the partition (traceback, to a
+mux2) and 22.7 um at the top (result queue, to an aoi21), against 35 um.
+
+``make change-set RELEASE=1.2`` on the top's final database maps the two changes of *Floorplan*,
+section The change set on paper, gate by gate onto the nearest free spare of each kind. The
+THRESHOLD reset is mapped on its two registers of this release's RTL, the register block's
+shadow and ``snapshot_queued`` in ``u_config_sync`` (bits 18 to 20). Entry 0's bit [16] of the
+result queue has no flop of that name in the netlist, so the push data's gates are placed by the
+other seven entries. No spare is farther than 12.1 um from the cells it would serve:
+
+.. include:: generated/change_set_1.2.rst
+
+What is open, and what was not run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- All levels fill 56.11% of the frozen outline, over the 56% at which it was fixed. The top's
+  floorplan check fails on it, and ``signoff/pending`` lists it.
+- The margins aimed at since release 1.1 were reached in part: hold at FF +10.0 ps at the top
+  in sign-off, but +7.9 ps in the partition's sign-off (its flow's timer read +10.5 ps); worst
+  slew at SS 300.7 ps in the partition and 307.7 ps at the top, against an aim of 300 ps (limit
+  320).
+- The change set is mapped, not made: no metal change was drawn, routed or timed.
+- The ECO rounds' detailed routes do not repeat from run to run, so a rebuild at 28d0205 gives
+  layouts that differ in detail from these.
+- What release 1.0 lists under "What was not run or not judged" holds for 1.2 too, but for
+  ``signoff run --release``, which was run.
 
 Release 1.1
 -----------

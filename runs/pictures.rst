@@ -2,7 +2,7 @@ Layout pictures
 ===============
 
 These pictures show where the units, the clock tree and the static IR drop of each level sit in
-the release 1.1 layouts, which ``make signoff`` built at commit bf4ab09. Each picture is drawn
+the release 1.2 layouts, which ``make signoff`` built at commit 28d0205. Each picture is drawn
 from the level's final database and names that run in its second line. The top's pictures show
 its north band only, cut into a west and an east half at twice the scale of the whole die,
 because the three decoder partitions fill the rest as abstract views. The partition is shown
@@ -13,27 +13,27 @@ Pictures
 
 .. figure:: hsscch_detector_units.png
 
-   Top level, cells by unit in the north band, with the bank RAMs numbered (release 1.1, make signoff at commit bf4ab09, ``scripts/level_pictures.py``).
+   Top level, cells by unit in the north band, with the bank RAMs numbered (release 1.2, make signoff at commit 28d0205, ``scripts/level_pictures.py``).
 
 .. figure:: hsscch_detector_clock.png
 
-   Top level, routed ``core_clk`` and ``reg_clk`` trees, with the RAM and partition clock pins ringed (release 1.1, make signoff at commit bf4ab09, ``scripts/level_pictures.py``).
+   Top level, routed ``core_clk`` and ``reg_clk`` trees, with the RAM and partition clock pins ringed (release 1.2, make signoff at commit 28d0205, ``scripts/level_pictures.py``).
 
 .. figure:: hsscch_detector_ir.png
 
-   Top level, static IR drop per instance on VDD and VSS from the sign-off IR run, an estimate because the partitions enter as abstract views (release 1.1, make signoff at commit bf4ab09, ``scripts/level_pictures.py``).
+   Top level, static IR drop per instance on VDD and VSS from the sign-off IR run, an estimate because the partitions enter as abstract views (release 1.2, make signoff at commit 28d0205, ``scripts/level_pictures.py``).
 
 .. figure:: viterbi_decoder_units.png
 
-   Decoder partition, cells by unit beside the two survivor RAMs (release 1.1, make signoff at commit bf4ab09, ``scripts/level_pictures.py``).
+   Decoder partition, cells by unit beside the two survivor RAMs (release 1.2, make signoff at commit 28d0205, ``scripts/level_pictures.py``).
 
 .. figure:: viterbi_decoder_clock.png
 
-   Decoder partition, routed clock tree from ``core_clk`` through the clock gate, with the RAM clock pins ringed (release 1.1, make signoff at commit bf4ab09, ``scripts/level_pictures.py``).
+   Decoder partition, routed clock tree from ``core_clk`` through the clock gate, with the RAM clock pins ringed (release 1.2, make signoff at commit 28d0205, ``scripts/level_pictures.py``).
 
 .. figure:: viterbi_decoder_ir.png
 
-   Decoder partition, static IR drop per instance on VDD and VSS from the sign-off IR run (release 1.1, make signoff at commit bf4ab09, ``scripts/level_pictures.py``).
+   Decoder partition, static IR drop per instance on VDD and VSS from the sign-off IR run (release 1.2, make signoff at commit 28d0205, ``scripts/level_pictures.py``).
 
 .. figure:: viterbi_decoder_spares_placed.png
 
@@ -47,13 +47,13 @@ Units
 -----
 
 A cell's unit comes from its instance name. The decoder's synthesis keeps the hierarchy, so
-34,340 of its 34,767 cells outside the clock tree carry a unit name (``u_acs_array/...``). The
+34,365 of its 34,796 cells outside the clock tree carry a unit name (``u_acs_array/...``). The
 top's synthesis flattens its logic, and only the registers and the cells that drive a named net
-keep a name, which is 3,007 of 17,354 cells (``g_carrier[2].u_input_unit...``). Every other cell
+keep a name, which is 3,069 of 17,639 cells (``g_carrier[2].u_input_unit...``). Every other cell
 takes the most common unit of the cells it drives, one level of logic at a time, and a cell that
 reaches no named cell that way takes the unit of its drivers. Nets with more than 24 loads (scan
-enable and the resets) are not followed, because they would join every unit. The 156 top cells
-and 10 decoder cells that are still without a unit are drawn grey. Clock-tree cells are drawn
+enable and the resets) are not followed, because they would join every unit. The 143 top cells
+and 9 decoder cells that are still without a unit are drawn grey. Clock-tree cells are drawn
 black.
 
 The rule puts logic that has no registers of its own with the registers it feeds. To measure
@@ -75,13 +75,14 @@ for the top and 1% (7 mV) for the decoder. The two levels' drops add, so read th
 ===============  ====================  ====================
 level            worst VDD drop        worst VSS drop
 ===============  ====================  ====================
-hsscch_detector  9.05 mV (1.29%)       10.57 mV (1.51%)
-viterbi_decoder  4.05 mV (0.58%)       4.70 mV (0.67%)
+hsscch_detector  9.03 mV (1.29%)       11.03 mV (1.58%)
+viterbi_decoder  4.05 mV (0.58%)       4.68 mV (0.67%)
 ===============  ====================  ====================
 
-The top's worst nodes are at the supply pins of bank RAMs 1 (VDD) and 6 (VSS), which draw the
-0.4 mW that the sign-off configuration gives each bank RAM. The decoder's worst instances are
-timing buffers beside the survivor RAM ``g_ram[0]`` (``place3534`` on VDD, ``place3504`` on VSS). These figures agree with the sign-off's own
+The top's worst VDD node is at the supply pin of bank RAM 1, which draws the 0.4 mW that the
+sign-off configuration gives each bank RAM, and its worst VSS node at a clock load cell
+(``clkload183``) between bank RAMs 4 and 5. The decoder's worst instances are timing buffers beside the
+survivor RAM ``g_ram[0]`` (``place3461`` on VDD, ``place3499`` on VSS). These figures agree with the sign-off's own
 results for the run.
 
 Making the pictures
@@ -99,7 +100,7 @@ To draw another build folder (``OTHER`` here), name its levels, its sign-off run
 that made it, as for these pictures::
 
     make pictures VITERBI_BUILD=OTHER/viterbi_decoder HSSCCH_BUILD=OTHER/hsscch_detector \
-        PICTURE_SIGNOFF=OTHER/signoff PICTURE_RUN="release 1.1, make signoff at commit bf4ab09"
+        PICTURE_SIGNOFF=OTHER/signoff PICTURE_RUN="release 1.2, make signoff at commit 28d0205"
 
 The drawing stops with an error when an IR run lacks voltages for more than 1% of the database's
 instances, which happens when it belongs to another layout.

@@ -13,54 +13,54 @@ survivor RAMs (14 SRAM macros in all).
 
 ![North band of the top level with its cells coloured by unit: input units, soft-bit banks, bank crossbar and scheduler, code selector, CRC checker and result queue beside the eight bank RAMs, over the three decoder partitions](runs/hsscch_detector_units.png)
 
-The routed top and its cells by unit in the release 1.1 layout (`make signoff` at commit
-bf4ab09, drawn by `make pictures` and the flow's routed image). The clock trees and IR-drop maps
+The routed top with its spare cells in magenta, and its cells by unit, in the release 1.2 layout
+(`make signoff` at commit 28d0205, drawn by the flow's routed image and `make pictures`). The clock trees and IR-drop maps
 of both levels are in `runs/pictures.rst`.
 
-Both levels give **SIGNOFF PASS** and meet every target of the statement of work. The newest
-release is 1.1 (`doc/release.rst`): `make signoff` from a fresh clone with an empty build folder
-and an empty HOME ran to its end at commit bf4ab09 (branch `release-1.1`, which main keeps
-reachable) with every step passing, `make clock-tree` included: SIGNOFF PASS for the partition
-`viterbi_decoder` and for the top level `hsscch_detector`, and both clock trees within the plan's
-insertion, skew and clock-slew targets at SS, TT and FF. `signoff run --release` then passed at
-both levels on the same layouts (28 and 30 checks, run as `make release-bars` does). The record
-of the run, with each stage's time and peak memory, is `runs/make_signoff.rst`, section Release
-1.1. The figures below come from that run unless they name another.
+Both levels give **SIGNOFF PASS**. The newest release is 1.2 (`doc/release.rst`): spare cells in
+the base layers of both levels, for metal-only functional changes (10 clusters of 15 spares in
+the partition and 40 at the top, each spare with a tie cell of its own, `doc/floorplan.rst`,
+section Spare cells, reviewed in `doc/design_review.rst`, rows SC1 to SC24), and a new layout of
+the top with six mends of its RTL. `make signoff`, started from a fresh clone with an empty
+build folder and an empty HOME at cdd72e0 and brought to commit 28d0205 on its content stamps
+(the partition's inputs are the same at every commit of the run, and the top's stages before
+global placement, built at fddba20, have the same inputs at 28d0205), ran to its end: SIGNOFF
+PASS for the partition `viterbi_decoder` and for the top level `hsscch_detector`, and every
+project step passing, `make clock-tree` and `make spares` included, but the top's floorplan
+check, which fails on the starting utilization alone (56.11% of the frozen outline against 56%,
+a listed miss). `signoff run --release` then passed at both levels on the same layouts (28 and
+30 checks, run as `make release-bars` does). The record of the run, with each stage's time and
+peak memory, is `runs/make_signoff.rst`, section Release 1.2. The figures below come from that
+run unless they name another.
 
-Release 1.2 adds spare cells to the base layers of both levels, for metal-only functional
-changes: 10 clusters of 15 spares in the partition and 40 at the top, each spare with a tie cell
-of its own, placed after global placement by a query of the named units' data flow
-(`doc/floorplan.rst`, section Spare cells, reviewed in `doc/design_review.rst`, rows SC1 to
-SC24). Its release run, `make signoff` from a fresh clone at commit 6ce87fc, is not finished;
-what it has built so far is in `doc/release.rst`, section Release 1.2. No figure in this README
-comes from release 1.2 yet.
+- **Partition** (five ECO rounds, each a make step): setup +11.8 ps at SS, hold +7.9 ps at FF,
+  no slew, capacitance or fanout miss (worst slew 300.7 ps against 320), IR drop 0.67% at the
+  worst rail.
+- **Top** (built from synthesis on that partition's views, four ECO rounds): setup +163.0 ps
+  at SS and hold +10.0 ps at FF, estimates because the top is timed with the partition as its
+  timing view. IR drop 1.58% at the worst rail, no slew miss (worst slew 307.7 ps against 320).
+- **Project checks**: scan flush and four-state at both levels, the partition's floorplan check,
+  flat timing (setup +11.8 ps at SS, hold +10.0 ps at FF), `make targets` (IR sums 1.87% and
+  2.25%, SLVT 7.28%) and `make spares` pass; the top's floorplan check fails on its starting
+  utilization. `make bank-access-gates` on the same netlists gives 4 cycles on all 24 pairs.
+- **Clock trees** (`make clock-tree`): the whole design at SS has 342.9 ps of insertion against
+  400 and 43.1 ps of skew against 60, and the partition alone 225.4 ps against 270 and 15.1 ps
+  against 20.
 
-- **Partition** (five ECO rounds, each a make step; two routed): setup +15.7 ps at SS, hold
-  +10.0 ps at FF, no slew, capacitance or fanout miss (worst slew 307.3 ps against 320), IR drop
-  0.67% at the worst rail.
-- **Top** (built from synthesis on that partition's views, four ECO rounds): setup +89.8 ps at
-  SS and hold +8.1 ps at FF, estimates because the top is timed with the partition as its
-  timing view. IR drop 1.51% at the worst rail, no slew miss (worst slew 318.0 ps against 320).
-- **Project checks**: floorplan, scan flush and four-state at both levels, flat timing (setup
-  +15.7 ps at SS, hold +5.0 ps at FF, at a soft-bit input port), and `make targets` (IR sums
-  1.87% and 2.18%, SLVT 7.53%) pass. `make bank-access-gates` on the same netlists gives 4
-  cycles on all 24 pairs.
-- **Clock trees** (`make clock-tree`): the whole design at SS has 341.7 ps of insertion against
-  400 and 28.4 ps of skew against 60, and the partition alone 227.4 ps against 270 and 17.7 ps
-  against 20 (release 1.0.1: 491.9, 174.1, 269.9 and 44.5 ps).
-
-The release run took 559 minutes of stage time over several starts in the same folder, each on
-content stamps. The ECO rounds' detailed routes do not repeat from run to run, even at one
-thread count, so a rebuild gives layouts that differ in detail from these. Release 1.1 aimed at
-300 ps of worst slew at SS and +10 ps of hold at FF at both levels: the partition reached the
-hold aim, neither level the slew aim, and the top's hold at FF is +8.1 ps (release 1.0.1: +4.8
-ps). Release 1.0.1 (commit 3272482) stays buildable; its figures are in `doc/release.rst`.
+The release run built the partition from 06:24 to 09:53 UTC on 2026-12-29 and the top at
+28d0205 from 16:45 to 17:34, and its checks ended at 17:56 (`runs/make_signoff.rst`, section
+Release 1.2). The top's scan chains now snake along strips of eight rows, which halved its wire
+(130,923 um against 219,592 in release 1.1) and let its global route finish with no overflow.
+The ECO rounds' detailed routes do not repeat from run to run, even at one thread count, so a
+rebuild gives layouts that differ in detail from these. Releases 1.0.1 (commit 3272482) and 1.1
+(commit bf4ab09) stay buildable; their figures are in `doc/release.rst`.
 
 The RTL was frozen at commit baae1ca. The later RTL changes are two simulation-only assertion
-guards, four copies of the path metric store's read-select register (commit ac79a91), and five
+guards, four copies of the path metric store's read-select register (commit ac79a91), and six
 mends of the top level's input unit and configuration crossing, each listed with its reason in
-`doc/plan.rst`, section RTL freeze. The five mends are not in any layout yet: the figures below
-come from the RTL before them.
+`doc/plan.rst`, section RTL freeze. All of them are in the release 1.2 layouts. No ECO script or
+metal-change patch of an earlier layout was needed to carry them, since the top was laid out
+again from synthesis on the partition's final views.
 
 ## Targets and measured results
 
@@ -70,79 +70,80 @@ timing views, are estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 800 MHz (1.25 ns), slack >= 0 | partition +15.7 ps (sign-off); top +89.8 ps (sign-off, with the partition as its timing view, estimate); flat timing of both levels +15.7 ps, every decoder-bank path at least +251.4 ps | `make signoff` at bf4ab09 (release 1.1), `runs/make_signoff.rst` |
-| hold at SS and FF | slack >= 0 | partition +10.0 ps at FF, +16.8 ps at SS; top +8.1 ps at FF, +32.4 ps at SS (sign-off, estimate); flat timing +5.0 ps at FF (a soft-bit input port; +10.0 ps between registers) | `make signoff` at bf4ab09 (release 1.1), `runs/make_signoff.rst` |
+| core clock, setup at SS with 5% OCV | 800 MHz (1.25 ns), slack >= 0 | partition +11.8 ps (sign-off); top +163.0 ps (sign-off, with the partition as its timing view, estimate); flat timing of both levels +11.8 ps, every decoder-bank path at least +340.9 ps | `make signoff` at 28d0205 (release 1.2), `runs/make_signoff.rst` |
+| hold at SS and FF | slack >= 0 | partition +7.9 ps at FF, +14.2 ps at SS; top +10.0 ps at FF, +31.8 ps at SS (sign-off, estimate); flat timing +10.0 ps at FF | `make signoff` at 28d0205 (release 1.2), `runs/make_signoff.rst` |
 | part-1 decision | at most 1,024 cycles | 808 cycles | top testbench, `+test=workload`, `runs/mutants.rst` |
-| bank access, every decoder-bank pair | at most 4 cycles | 4 cycles for all 24 pairs on the RTL and on the netlists of both levels built by `make signoff` at bf4ab09 (and at 3272482 and 053c8f0); 5 on bank 7 with one extra return stage | `make bank-access`, `make bank-access-gates`, `make bank-access-late`, `doc/bank_access.rst` |
-| request and return slack at SS, every pair | reported | request +251.4 to +463.4 ps, return +355.6 to +638.3 ps (flat timing of both levels) | `doc/bank_access.rst`, `make signoff` at bf4ab09 (release 1.1), `runs/make_signoff.rst` |
+| bank access, every decoder-bank pair | at most 4 cycles | 4 cycles for all 24 pairs on the RTL and on the netlists of both levels built by `make signoff` at 28d0205 (and at bf4ab09, 3272482 and 053c8f0); 5 on bank 7 with one extra return stage | `make bank-access`, `make bank-access-gates`, `make bank-access-late`, `doc/bank_access.rst` |
+| request and return slack at SS, every pair | reported | request +340.9 to +546.6 ps, return +512.7 to +684.6 ps (flat timing of both levels, `doc/generated/pair_slack.rst`) | `doc/bank_access.rst`, `make signoff` at 28d0205 (release 1.2), `runs/make_signoff.rst` |
 | placed cells | about 52,000 | about 121,000: the corrected size is in `doc/plan.rst` | `doc/plan.rst`, section Corrected size |
 | SRAM macros | 14 | 14 (6 fakeram7_64x256, 8 fakeram7_64x21) | |
 | outline | 1.6:1, long side east-west, 56% at RTL freeze | 266.868 x 166.860 um, 44,529.6 um2, 55.98% at the freeze; 56.11% with the changes after it (release 1.2 run at fddba20), a listed miss | `doc/plan.rst`, section RTL freeze |
 | partition placed utilization | at most 70% (floorplan check) | 68.9% (86.40 x 134.19 um, 63.9% at the floorplan) | `scripts/check_floorplan.py`, `runs/viterbi_decoder_final.rst` |
-| SLVT share | at most 32% of all cells | 7.53% of all cells (partition 3,140 of 35,727, swap budget 12%; top 0 of 17,979) | `make targets` in `make signoff` at bf4ab09 (release 1.1) |
+| SLVT share | at most 32% of all cells | 7.28% of all cells with the spares among them, 7.40% without (partition 3,097 of 36,066, swap budget 12%; top 0 of 19,502) | `make targets` in `make signoff` at 28d0205 (release 1.2) |
 | pins | soft bits west, result east, register port and strobe north | as specified; partition ports on its north edge, clock pin in its middle | `scripts/check_floorplan.py`, `doc/pin_order.rst` |
-| routing | signals M2 to M7, M8 and M9 for power | 0 violations and 0 shorts at both levels; DRC deck 0 violations at both levels, on the windows that `signoff` draws; LVS clean at both levels (metal and vias traced, the kit has no device deck) | `make signoff` at bf4ab09 (release 1.1), `runs/make_signoff.rst` |
-| static IR drop | 3% per rail (2% top, 1% partition) | partition 0.58% VDD, 0.67% VSS; top 1.29% VDD, 1.51% VSS (sign-off); sum 1.87% VDD, 2.18% VSS (`make targets`) | `make signoff` at bf4ab09 (release 1.1), `runs/make_signoff.rst` |
-| scan | 16 chains, each flushes in shift | partition: 4 chains flush on its netlist; top: 16 chains flush on the netlists of both levels | `make scan-flush-viterbi_decoder`, `make scan-flush-hsscch_detector` in `make signoff` at bf4ab09 (release 1.1), `runs/make_signoff.rst` |
-| reset | no control output unknown after reset | none unknown on the netlists of both levels | `make four-state-viterbi_decoder`, `make four-state-hsscch_detector` in `make signoff` at bf4ab09 (release 1.1), `runs/make_signoff.rst` |
-| clock trees | insertion 400 ps, skew 60 ps (whole), partition 270 ps and 20 ps, clock slew 80 ps and 60 ps (plan) | met: whole design at SS insertion 341.7 ps, skew 28.4 ps, clock slew 65.1 ps at a spine buffer; partition alone 227.4 ps, 17.7 ps and 50.6 ps; TT and FF in the table below | `make clock-tree` in `make signoff` at bf4ab09 (release 1.1), `runs/make_signoff.rst` |
-| electrical | slew at most 320 ps, capacitance within Liberty | no slew, capacitance or fanout miss at either level (sign-off); worst slew at SS 307.3 ps in the partition, 318.0 ps at the top | `make signoff` at bf4ab09 (release 1.1), `runs/make_signoff.rst` |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (27 checks in the run, 28 with the release bars); top SIGNOFF PASS (29 in the run, 30 with the release bars); whole recorded runs in one `make signoff` from an empty build folder | `make signoff` at bf4ab09 (release 1.1) and `signoff run --release` at both levels on its layouts, `runs/make_signoff.rst`, `runs/signoff.csv` |
+| routing | signals M2 to M7, M8 and M9 for power | 0 violations and 0 shorts at both levels; DRC deck 0 violations at both levels, on the windows that `signoff` draws; LVS clean at both levels (metal and vias traced, the kit has no device deck) | `make signoff` at 28d0205 (release 1.2), `runs/make_signoff.rst` |
+| static IR drop | 3% per rail (2% top, 1% partition) | partition 0.58% VDD, 0.67% VSS; top 1.29% VDD, 1.58% VSS (sign-off); sum 1.87% VDD, 2.25% VSS (`make targets`) | `make signoff` at 28d0205 (release 1.2), `runs/make_signoff.rst` |
+| scan | 16 chains, each flushes in shift | partition: 4 chains flush on its netlist; top: 16 chains flush on the netlists of both levels | `make scan-flush-viterbi_decoder`, `make scan-flush-hsscch_detector` in `make signoff` at 28d0205 (release 1.2), `runs/make_signoff.rst` |
+| reset | no control output unknown after reset | none unknown on the netlists of both levels | `make four-state-viterbi_decoder`, `make four-state-hsscch_detector` in `make signoff` at 28d0205 (release 1.2), `runs/make_signoff.rst` |
+| clock trees | insertion 400 ps, skew 60 ps (whole), partition 270 ps and 20 ps, clock slew 80 ps and 60 ps (plan) | met: whole design at SS insertion 342.9 ps, skew 43.1 ps, clock slew 65.0 ps at a spine buffer; partition alone 225.4 ps, 15.1 ps and 50.7 ps; TT and FF in the table below | `make clock-tree` in `make signoff` at 28d0205 (release 1.2), `runs/make_signoff.rst` |
+| electrical | slew at most 320 ps, capacitance within Liberty | no slew, capacitance or fanout miss at either level (sign-off); worst slew at SS 300.7 ps in the partition, 307.7 ps at the top | `make signoff` at 28d0205 (release 1.2), `runs/make_signoff.rst` |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (27 checks in the run, 28 with the release bars); top SIGNOFF PASS (29 in the run, 30 with the release bars), in one `make signoff` started from an empty build folder | `make signoff` at 28d0205 (release 1.2) and `signoff run --release` at both levels on its layouts, `runs/make_signoff.rst`, `runs/signoff.csv` |
 
 ### Clock trees
 
-`make clock-tree` on release 1.1's layouts (`make signoff` at bf4ab09), in ps. Insertion is the
+`make clock-tree` on release 1.2's layouts (`make signoff` at 28d0205), in ps. Insertion is the
 latest arrival at a register or RAM clock pin, skew the spread of the arrivals, slew the worst at
 any pin of the clock path. The targets are the plan's (*Floorplan*, sections Clock tree and Clock
 budget): 400 ps of insertion and 60 ps of skew for the whole design, 270 and 20 ps for the
 partition alone, clock slew 80 ps (top) and 60 ps (partition). The shift mode gives the same
-figures. Release 1.0.1's trees, which missed, are in `doc/release.rst`.
+figures. The spare flops are counted among the sinks. Release 1.0.1's trees, which missed, are
+in `doc/release.rst`.
 
 | level | corner | insertion | skew | worst clock slew | where |
 |---|---|---|---|---|---|
-| whole design (`hsscch_detector`) | SS | 341.7 | 28.4 | 65.1 | a spine buffer to the bank pairs |
-| whole design | TT | 262.9 | 24.1 | 61.4 | a spine buffer's input in the band |
-| whole design | FF | 218.9 | 22.3 | 61.0 | the same |
-| partition alone (`viterbi_decoder`) | SS | 227.4 | 17.7 | 50.6 | a survivor RAM's clock buffer |
-| partition alone | TT | 174.8 | 15.8 | 35.1 | the same |
-| partition alone | FF | 146.8 | 16.0 | 33.4 | a leaf buffer behind the clock gate |
+| whole design (`hsscch_detector`) | SS | 342.9 | 43.1 | 65.0 | a spine buffer to the bank pairs |
+| whole design | TT | 263.5 | 34.7 | 55.6 | a spine buffer's input in the band |
+| whole design | FF | 220.4 | 32.2 | 54.6 | the same |
+| partition alone (`viterbi_decoder`) | SS | 225.4 | 15.1 | 50.7 | a survivor RAM's clock buffer |
+| partition alone | TT | 173.6 | 14.6 | 35.1 | the same |
+| partition alone | FF | 145.2 | 14.6 | 27.7 | the clock gate's clock pin |
 
-At SS the top's registers are clocked at 324.1 to 340.4 ps (mean 333.1), the bank RAMs at 313.3
-to 320.5 ps, and the partitions' sinks at 315.2 to 341.7 ps (mean 327.9); the difference of the
-two levels' means is 5.2 ps.
+At SS the top's registers are clocked at 303.9 to 322.4 ps (mean 313.4), the bank RAMs at 299.9
+to 305.2 ps, and the partitions' sinks at 316.2 to 342.9 ps (mean 331.2); the difference of the
+two levels' means is -17.8 ps (release 1.1: +5.2 ps). The cause of the larger
+difference was not traced.
 
 ## What is closed and what is open
 
 Closed:
-- the specification, the reference model and its cases, and the RTL of both levels;
+- the specification, the reference model and its cases, and the RTL of both levels, with the six
+  top-level mends after the freeze and a case for each that fails on the RTL before it
+  (`runs/top_rtl_defects.rst`, `runs/top_close_snapshot.rst`);
 - the testbenches: every run passes on the RTL, and the mutants are above their bars;
 - the four-cycle bank access on the whole design, on the RTL and on the netlists;
 - the constraints of both modes;
 - `make signoff` from an empty build folder, with SIGNOFF PASS at both levels and the
-  project's floorplan, scan, four-state, flat-timing and target checks passing;
-- the pin order, the hand-off views and the integration notes, and releases 1.0, 1.0.1 and 1.1
-  (`doc/release.rst`); releases 1.0.1 and 1.1 rebuilt from a fresh clone and passed the release
-  bars (`signoff run --release`) at both levels;
+  project's scan, four-state, flat-timing, clock-tree, spare and target checks passing;
+- the pin order, the hand-off views and the integration notes, and releases 1.0 to 1.2
+  (`doc/release.rst`); releases 1.0.1, 1.1 and 1.2 rebuilt from a fresh clone and passed the
+  release bars (`signoff run --release`) at both levels;
 - the clock trees of both levels, rebuilt in release 1.1 from the clock plan (`doc/floorplan.rst`,
   sections Clock tree, Clocking and Clock budget, reviewed in `doc/design_review.rst`, rows C1 to
-  C18): `make clock-tree` passes at SS, TT and FF in both modes on release 1.1's layouts;
-- the spare cell plan of release 1.2 and its review (rows SC1 to SC24), the spares stage of
-  both levels and the checks that measure the spares (`make spares`, `make spares-fault`, the
-  floorplan and scan checks), each seen failing on a damaged copy.
+  C18): `make clock-tree` passes at SS, TT and FF in both modes on release 1.2's layouts;
+- the spare cells of release 1.2 on both final layouts, measured by `make spares` (greatest
+  distance 20.1 um in the partition and 22.7 um at the top, against 35 um), and the plan's change
+  set mapped onto the top's spares by `make change-set` (`doc/release.rst`, section Release 1.2).
 
 Open:
-- Release 1.2 (spare cells): its release run at 6ce87fc has not ended, so neither level is
-  signed off with spares yet, and `make spares`, the release bars and the change-set mapping
-  onto its final layouts have not run (`doc/release.rst`, section Release 1.2).
-- Margins that release 1.1 aimed at and did not reach: worst slew at SS 318.0 ps at the top and
-  307.3 ps in the partition, against an aim of 300 ps (limit 320); the top's hold at FF +8.1 ps
-  in sign-off, against an aim of +10 ps. The flow's own timer read +10.0 ps at the top's final
-  stage. At the same endpoint (``g_carrier[2].u_input_unit.held_data[1]``, from the input port
-  ``soft2_data[1]``) both give the same required time (227.2 ps), and sign-off's data arrival is
-  2.1 ps earlier, so the gap lies in the data path's delays on the two extractions; it was read
-  from the two reports, not traced wire by wire.
-- Flat timing's hold at FF is +5.0 ps, at a soft-bit input port of the top whose hold rests on
-  the input delay in the constraints.
+- The outline fixed at the RTL freeze at 55.98% is now filled to 56.11% by all levels, since
+  the top's cells grew from 2,202.9 to 2,265.5 um2 with the mends after the freeze. The outline stays, and the top's
+  floorplan check fails on its starting utilization, a row of `signoff/pending`.
+- Margins aimed at since release 1.1 and not reached: worst slew at SS 300.7 ps in the partition
+  and 307.7 ps at the top, against an aim of 300 ps (limit 320); the partition's hold at FF +7.9
+  ps in sign-off, from the port `scan_in[1]` to the first flop of its chain, whose hold rests on
+  the input delay in the constraints (the flow's own timer read +10.5 ps), against an aim of +10
+  ps. The top reached +10.0 ps.
+- The change set is mapped onto spares but not drawn: no metal change was routed or timed.
 
 ## Using the repository
 
