@@ -199,26 +199,28 @@ The only combinational paths from an input port to an output port run from ``sca
 ``scan_out`` bit, through the AND gate that the flow places after each chain. No budget applies
 to them, because ``scan_en`` is a constant in both modes (0 in ``func``, 1 in ``shift``), so
 ``scan_out`` is 0 in functional operation and follows the last flop of its chain in shift. The
-delays below are from the previous layout at SS, with its extracted parasitics, the BUFx4 driver
-and 10 fF:
+delays below were measured at SS, by the search given at the end of this section, on release
+1.2's layout (``make signoff`` at 28d0205) with its extracted parasitics, a BUFx4 driver on
+every input and 10 fF on every output:
 
-=================================== ======================= ================
-path                                delay at SS             final layout
-=================================== ======================= ================
-``scan_en`` to ``scan_out[3:0]``    149.3 to 159.6 ps
-``scan_en`` to ``scan_out[7:4]``    1,858.3 to 1,869.6 ps
-``scan_en`` to ``scan_out[11:8]``   672.0 to 796.3 ps
-``scan_en`` to ``scan_out[14:12]``  796.9 to 850.3 ps
-``scan_en`` to ``scan_out[15]``     2,244.5 ps
-=================================== ======================= ================
+=================================== =======================
+path                                delay at SS
+=================================== =======================
+``scan_en`` to ``scan_out[3:0]``    109.7 to 170.7 ps
+``scan_en`` to ``scan_out[7:4]``    1,670.6 to 1,786.8 ps
+``scan_en`` to ``scan_out[11:8]``   750.1 to 771.7 ps
+``scan_en`` to ``scan_out[14:12]``  320.3 to 754.3 ps
+``scan_en`` to ``scan_out[15]``     1,514.1 ps
+=================================== =======================
 
 No other path leads from an input to an output. Every other port meets a register as
-*Interface*, section Top-level ports, describes. In release 1.1's layout (``make signoff`` at
-bf4ab09) ``result_ready`` reaches the result queue's registers through seven cells (456.5 ps at
-SS). The partition has no path from an input to an output, as its timing views hold no
-combinational arc. To repeat the search on a new layout, read the slow libraries, the views of
-the partition and the bank RAM, the netlist and the SPEF into ``sta``, link ``hsscch_detector``
-and run ``report_checks -from [all_inputs] -to [all_outputs] -unconstrained``.
+*Interface*, section Top-level ports, describes. In release 1.2's layout ``result_ready``
+reaches the result queue's registers through eight cells (399.8 ps at SS). The partition has
+no path from an input to an output, as its timing views hold no combinational arc. To repeat the
+search on a new layout, read the slow libraries, the bank RAM's view, the netlists and SPEF
+files of both levels (the partition's into each copy, as ``scripts/timing_setup.tcl`` does)
+into ``sta``, link ``hsscch_detector``, create the two clocks without other constraints and run
+``report_checks -from [all_inputs] -to [all_outputs] -unconstrained``.
 
 Resets
 ------
