@@ -418,7 +418,7 @@ the top's standard-cell area without macros.
      - 0
      - not routed
      - not recorded
-   * - make_signoff.rst, release 1.2 partition (6ce87fc), running
+   * - make_signoff.rst, release 1.2 partition (6ce87fc), ended with the machine
      - global route
      - -19.7
      - -226.5
@@ -426,6 +426,30 @@ the top's standard-cell area without macros.
      - 0
      - not routed
      - 8,086
+   * - make_signoff.rst, release 1.2 from empty at cdd72e0, partition
+     - final GDS, sign-off in make signoff (recorded), SIGNOFF PASS; release bar PASS
+     - +11.8 (sign-off)
+     - 0
+     - +7.9 (FF, sign-off)
+     - 0
+     - 0 (sign-off deck)
+     - 4,937.9
+   * - make_signoff.rst, release 1.2, top at fddba20
+     - global route, stopped on overflow (1,700 tiles)
+     - n/a
+     - n/a
+     - n/a
+     - 2,112
+     - not routed
+     - n/a
+   * - make_signoff.rst, release 1.2, top at 28d0205 (scan snake in strips)
+     - final GDS, sign-off in make signoff (recorded), SIGNOFF PASS; release bar PASS; make clock-tree passes (whole-design skew 43.1 ps); floorplan check fails on starting utilization (56.11%)
+     - +163.0 (sign-off, estimate)
+     - 0
+     - +10.0 (FF, sign-off, estimate)
+     - 0
+     - 0 (sign-off deck)
+     - 2,637.3
    * - mutants.rst
      - bench and mutants
      - n/a
