@@ -58,8 +58,8 @@ command                     what it runs
                             and 4 for the other banks.
 =========================== ==================================================================
 
-``make bank-access`` on the RTL of commit ac79a91 gives the counts below. ``make
-bank-access-gates`` gives the same 24 counts on the netlists of both levels that ``make
+``make bank-access`` on the RTL of commit 6431ab5, the last RTL change, gives the counts below,
+as it did on the RTL of ac79a91 before the six top-level mends. ``make bank-access-gates`` gives the same 24 counts on the netlists of both levels that ``make
 signoff`` built for release 1.2 (commit 28d0205, ``runs/make_signoff.rst``, section Release
 1.2), for release 1.1 (commit bf4ab09), for release 1.0.1 (commit 3272482) and for release 1.0
 (commit 053c8f0). It gave
