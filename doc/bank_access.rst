@@ -59,11 +59,11 @@ command                     what it runs
 =========================== ==================================================================
 
 ``make bank-access`` on the RTL of commit 6431ab5, the last RTL change, gives the counts below,
-as it did on the RTL of ac79a91 before the six top-level mends. ``make bank-access-gates`` gives the same 24 counts on the netlists of both levels that ``make
-signoff`` built for release 1.2 (commit 28d0205, ``runs/make_signoff.rst``, section Release
-1.2), for release 1.1 (commit bf4ab09), for release 1.0.1 (commit 3272482) and for release 1.0
-(commit 053c8f0). It gave
-the same counts on every earlier netlist it was run on, among them the layouts recorded in
+as it did on the RTL of ac79a91 before the six top-level mends. ``make bank-access-gates`` gives
+the same 24 counts on the netlists of both levels that ``make signoff`` built for release 1.2
+(commit 28d0205, ``runs/make_signoff.rst``, section Release 1.2), for release 1.1 (commit
+bf4ab09), for release 1.0.1 (commit 3272482) and for release 1.0 (commit 053c8f0). It gave the
+same counts on every earlier netlist it was run on, among them the layouts recorded in
 ``runs/viterbi_decoder_final.rst`` and ``runs/hsscch_detector_final.rst`` (commit 2715c6e).
 
 ========= ===== ===== ===== ===== ===== ===== ===== =====
