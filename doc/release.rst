@@ -121,6 +121,10 @@ What is open, and what was not run
   slew at SS 300.7 ps in the partition and 307.7 ps at the top, against an aim of 300 ps (limit
   320).
 - The change set is mapped, not made: no metal change was drawn, routed or timed.
+- The release run was brought between commits on its stamps. A run of the same command from an
+  empty folder at one commit, df7c2b0, whose flow is that of 28d0205, was started at 18:55 UTC on
+  2026-12-29 and had not ended when this section was written. It resumes in the same folder at
+  the same commit.
 - The ECO rounds' detailed routes do not repeat from run to run, so a rebuild at 28d0205 gives
   layouts that differ in detail from these.
 - What release 1.0 lists under "What was not run or not judged" holds for 1.2 too, but for
