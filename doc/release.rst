@@ -122,7 +122,7 @@ What is open, and what was not run
   320).
 - The change set is mapped, not made: no metal change was drawn, routed or timed.
 - The release run was brought between commits on its stamps. A run of the same command from an
-  empty folder at one commit, df7c2b0, whose flow is that of 28d0205, was started at 18:55 UTC on
+  empty folder at one commit, df7c2b0, whose layout flow is that of 28d0205 (the testbench's READY_HOLD case and ``make change-set`` are added), was started at 18:55 UTC on
   2026-12-29 and had not ended when this section was written. It resumes in the same folder at
   the same commit.
 - The ECO rounds' detailed routes do not repeat from run to run, so a rebuild at 28d0205 gives
