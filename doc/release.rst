@@ -121,6 +121,8 @@ What is open, and what was not run
   slew at SS 300.7 ps in the partition and 307.7 ps at the top, against an aim of 300 ps (limit
   320).
 - The change set is mapped, not made: no metal change was drawn, routed or timed.
+- The top's sign-off in the run at 28d0205 ran its bench without the case close_snapshot, which
+  landed later (da80b12). The bench with it passed on the same RTL in ``make ci`` at 0bf7b98.
 - The release run was brought between commits on its stamps. A run of the same command from an
   empty folder at one commit, df7c2b0, whose layout flow is that of 28d0205 (the testbench's READY_HOLD case and ``make change-set`` are added), was started at 18:55 UTC on
   2026-12-29 and had not ended when this section was written. It resumes in the same folder at
