@@ -164,19 +164,16 @@ class Case:
 
     def ready_hold(self, hold):
         self.entry(READY_HOLD, int(hold))
-        before = [carrier.state for carrier in self.model.carriers]
         try:
-            self.model.hold_results(hold)
+            opened = self.model.hold_results(hold)
         except ValueError as error:
             raise CaseError(f"{self.name}: {error}")
 
         # a transfer kept behind a part-2 close opens its subframe at the release
-        for carrier, state in zip(self.model.carriers, before):
-            if state == CLOSING and carrier.state == PART1:
-                if self.apply_state != "clean":
-                    raise CaseError(f"{self.name}: carrier {carrier.index} opens a subframe while a snapshot "
-                                    "is in flight")
-                self.opened_since_sync = True
+        for index in opened:
+            if self.apply_state != "clean":
+                raise CaseError(f"{self.name}: carrier {index} opens a subframe while a snapshot is in flight")
+            self.opened_since_sync = True
 
     def wait_results(self):
         if self.model.holding:
@@ -828,6 +825,54 @@ def case_close_snapshot():
     return case
 
 
+def case_close_strobes():
+    case = Case("close_strobes", 1919, "two strobes while a part-1 transfer waits behind a part-2 close")
+    case.configure(0xF, 0x1111, HRNTI)
+    case.sync()
+    case.ready_hold(True)
+
+    # Fill the result queue with carrier 0's detection and 7 silent subframes on carriers 1 to 3,
+    # as in close_snapshot, with 10 of the detection's part-2 transfers
+    part1, part2 = collect(case, {0: {0: message(HRNTI, amplitude=30, noise=0)}})
+    silent = {1: 3, 2: 2, 3: 2}
+    case.stream({(0, 0): part1[0, 0],
+                 **{(carrier, 0): [0] * (PART1_TRANSFERS * count) for carrier, count in silent.items()}}, 0)
+    case.stream({(0, 0): part2[0, 0][:10]}, 1)
+    case.stream({(carrier, 3): [0] for carrier in silent}, 0)
+    case.sync()
+    if case.model.waiting != RESULT_QUEUE_DEPTH:
+        raise CaseError(f"{case.name}: {case.model.waiting} results wait, not a full queue")
+
+    # A code-0 part-1 transfer closes part 2 and is kept until the release. Two strobes pass while
+    # it waits, so the subframe that it opens at the release closes part 1 at once, with no complete
+    # candidate.
+    case.soft(0, 0, 0, 0)
+    if case.model.carriers[0].state != CLOSING:
+        raise CaseError(f"{case.name}: carrier 0 closed part 2 without waiting for the queue")
+    case.strobe()
+    case.strobe()
+    case.ready_hold(False)
+    if case.model.carriers[0].state != IDLE:
+        raise CaseError(f"{case.name}: the subframe opened at the release is still open")
+
+    # A clean subframe follows at once. Had part 1 stayed open, its transfers would complete the
+    # candidate of the kept one.
+    case.subframe({0: {0: message(HRNTI, amplitude=30, noise=0)}})
+    case.check_counters()
+
+    expect(case, 0, "detected", 1, 0)
+    expect(case, 0, "incomplete", 1, 1)
+    expect(case, 0, "detected", 0, 2)
+    expect(case, 0, "metric", 0, 2)
+    expect(case, 0, "detected", 1, 3)
+    expect(case, 0, "crc_ok", 1, 4)
+    for carrier in range(CARRIERS):
+        count = len([result for result in case.model.results if result.carrier == carrier])
+        if count != (5, 3, 2, 2)[carrier]:
+            raise CaseError(f"{case.name}: carrier {carrier} gave {count} results")
+    case.end()
+    return case
+
 def collect(case, signals):
     part1 = {}
     part2 = {}
@@ -840,7 +885,7 @@ def collect(case, signals):
 CASES = (case_smoke, case_workload, case_silent_code, case_r8_floor, case_lone_candidate, case_r3_close,
          case_part2_close, case_r2_config, case_low_snr, case_core_reset, case_reg_reset, case_near_ties,
          case_noise_metrics, case_strobe_close, case_late_part1, case_snapshot_part2, case_apply_queue,
-         case_close_snapshot)
+         case_close_snapshot, case_close_strobes)
 
 
 # Decoder cases
@@ -995,7 +1040,9 @@ the opening transfer of every subframe that must not use it.
 READY_HOLD fixes one order on purpose. It starts with no result outstanding, and the model counts
 the results produced while it holds. A part-1 transfer that closes part 2 while 8 results wait
 (the result queue is full) keeps the close until the release. The incomplete result is queued
-then, and the transfer is judged by the newest snapshot at that point. No further result may wait.
+then, and the transfer is judged by the newest snapshot at that point. Strobes while it waits come
+after the transfer, so a second one closes part 1 of the subframe that it opens as it opens. No
+further result may wait.
 
 Decoder cases
 -------------

@@ -400,6 +400,9 @@ class Detector:
                 carrier.strobes += 1
                 if carrier.strobes == 2:
                     self.decide(carrier)
+            elif carrier.state == CLOSING:
+                # the kept transfer opens the next subframe, and strobes after it count for that one
+                carrier.strobes += 1
 
     def transfer(self, index, code, part, data):
         carrier = self.carriers[index]
@@ -422,6 +425,7 @@ class Detector:
             # lands meanwhile, and its transfer is judged then.
             if self.holding and self.waiting == RESULT_QUEUE_DEPTH:
                 carrier.state = CLOSING
+                carrier.strobes = 0
                 self.deferred[carrier.index] = (code, data)
                 return
             self.close_part2(carrier)
@@ -446,20 +450,31 @@ class Detector:
         carrier.clear()
 
     def hold_results(self, hold):
-        """result_ready held at 0 from an empty port, or released"""
+        """result_ready held at 0 from an empty port, or released. Returns the carriers whose kept
+        transfer opened a subframe at the release."""
         if hold:
             if self.in_flight:
                 raise ValueError("result_ready held while results are still to leave")
             self.holding = True
             self.waiting = 0
-            return
+            return []
         self.holding = False
+        opened = []
         for index in sorted(self.deferred):
             code, data = self.deferred[index]
             carrier = self.carriers[index]
+            strobes = carrier.strobes
             self.close_part2(carrier)
             self.part1_transfer(carrier, code, data)
+            if carrier.state == PART1:
+                # Strobes while the transfer was kept came after it, so a second one closes part 1
+                # of the subframe that it opens at once.
+                opened.append(index)
+                carrier.strobes = strobes
+                if carrier.strobes >= 2:
+                    self.decide(carrier)
         self.deferred = {}
+        return opened
 
     def strobe_offer(self, index, code, part, data):
         """A strobe with a transfer offered in its cycle, while softN_ready is 0, and in the next"""
@@ -663,6 +678,26 @@ def selftest(flip_crc=False):
     words = [result.word for result in detector.results if result.carrier == 0]
     check(words[1:] == [part2_result(0, False, 0, 0, True)], f"part 2 gave {[f'{word:08x}' for word in words[1:]]}")
     check(detector.carriers[0].state == IDLE, "the closing transfer opened a subframe that no snapshot enables")
+
+    print("selftest: two strobes while a part-2 close waits close part 1 of the subframe it opens")
+    detector = Detector()
+    for address, data in ((ADDRESS_CARRIER_EN, 0x3), (ADDRESS_CODE_EN, 0x11), (ADDRESS_HRNTI, hrnti),
+                          (ADDRESS_APPLY, 1)):
+        detector.reg_write(address, data)
+    detector.hold_results(True)
+    for index in range(PART1_TRANSFERS):
+        detector.transfer(0, 0, 0, pack_transfer(sent[2 * index], sent[2 * index + 1]))
+    for _ in range(RESULT_QUEUE_DEPTH - 1):
+        for index in range(PART1_TRANSFERS):
+            detector.transfer(1, 0, 0, 0)
+    detector.transfer(0, 0, 0, 0)
+    detector.strobe()
+    detector.strobe()
+    detector.hold_results(False)
+    words = [result.word for result in detector.results if result.carrier == 0]
+    check(words[1:] == [part2_result(0, False, 0, 0, True), part1_result(0, False, 0, 0, 0)],
+          f"after the release carrier 0 gave {[f'{word:08x}' for word in words[1:]]}")
+    check(detector.carriers[0].state == IDLE, "part 1 of the subframe opened at the release is still open")
     print("selftest: PASS")
 
 

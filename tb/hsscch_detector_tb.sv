@@ -301,6 +301,7 @@ module hsscch_detector_tb;
   logic [31:0] read_log_value [READ_LOG_DEPTH];
   logic [15:0] read_log_address [READ_LOG_DEPTH];
   longint read_log_cycle [READ_LOG_DEPTH];
+  bit read_log_core_low [READ_LOG_DEPTH];
 
   // Part-1 decision measurement
   bit measure_armed;
@@ -342,6 +343,7 @@ module hsscch_detector_tb;
   logic prior_req;
   logic prior_ack;
   longint core_fall_reg_cycle;
+  longint core_rise_reg_cycle;
   bit ready_since_release;
 
   // Report how soon the first access follows each reset
@@ -522,6 +524,7 @@ module hsscch_detector_tb;
           read_log_value[reg_reads_done % READ_LOG_DEPTH] = reg_rdata;
           read_log_address[reg_reads_done % READ_LOG_DEPTH] = reg_queue[reg_head][47:32];
           read_log_cycle[reg_reads_done % READ_LOG_DEPTH] = reg_cycle;
+          read_log_core_low[reg_reads_done % READ_LOG_DEPTH] = !core_rst_n;
         end
         if (operation == HOST_CHECK && reg_rdata !== reg_queue[reg_head][31:0]) begin
           report_error($sformatf("register %04h read %08h, expected %08h", reg_queue[reg_head][47:32], reg_rdata, reg_queue[reg_head][31:0]));
@@ -1284,6 +1287,81 @@ module hsscch_detector_tb;
     stall_level = stall_saved;
   endtask
 
+  // An APPLY written while the core is held in reset cannot be applied before the reset ends, so
+  // APPLY [0] and STATUS [0] must read 1 in every read that completes while core_rst_n is still
+  // low, and the flag must clear once the core has left the reset and applied the snapshot. The
+  // bound for the clear is that of an APPLY write (40 reg_clk cycles), counted from the rise of
+  // core_rst_n, where the transfer that waited can first complete.
+  task automatic check_apply_through_core_reset();
+    localparam int LENGTH = 400;
+    localparam int CLEAR_CYCLES = 40;
+    localparam int MIN_READS = 16;
+    logic [31:0] value;
+    int stall_saved;
+    int pushed;
+    int processed;
+    int judged;
+    int zeros;
+    int cycles;
+    bit cleared;
+
+    stall_saved = stall_level;
+    stall_level = 0;
+    wait_reg_idle();
+    read_register(ADDR_STATUS, value);
+    if (value[1:0] !== 2'b10) report_error($sformatf("STATUS reads %0h before the APPLY in core reset, not configured and idle", value));
+
+    // Write APPLY once the core's reset has acted (two core_clk edges after the fall)
+    core_rise_reg_cycle = -1;
+    fork
+      pulse_core_reset(LENGTH);
+    join_none
+    wait (!core_rst_n);
+    repeat (2) @(posedge reg_clk);
+    push_reg(HOST_WRITE, ADDR_APPLY, 32'h1);
+
+    // Read APPLY and STATUS in turn, two reads queued, until the reset ends and every queued read
+    // has completed
+    pushed = 0;
+    processed = reg_reads_done;
+    judged = 0;
+    zeros = 0;
+    while (!core_rst_n || !reg_idle()) begin
+      while (!core_rst_n && reg_tail - reg_head < 2) begin
+        push_reg(HOST_READ, pushed % 2 == 0 ? ADDR_APPLY : ADDR_STATUS, 32'h0);
+        pushed++;
+      end
+      @(posedge reg_clk);
+      while (processed < reg_reads_done) begin
+        processed++;
+        if (!read_log_core_low[processed % READ_LOG_DEPTH]) continue;
+        judged++;
+        if (read_log_value[processed % READ_LOG_DEPTH][0] !== 1'b1) begin
+          zeros++;
+          if (zeros <= 3) report_error($sformatf("register %04h reads %08h while the core is in reset after an APPLY, pending bit not 1",
+            read_log_address[processed % READ_LOG_DEPTH], read_log_value[processed % READ_LOG_DEPTH]));
+        end
+      end
+    end
+    if (judged < MIN_READS) report_error($sformatf("APPLY in core reset: only %0d reads completed during the reset", judged));
+
+    // Then STATUS must show the snapshot applied: bit 0 at 0 and bit 1 at 1
+    cleared = 1'b0;
+    cycles = 0;
+    while (!cleared && cycles <= 4 * CLEAR_CYCLES) begin
+      read_register(ADDR_STATUS, value);
+      cycles = int'(reg_cycle - core_rise_reg_cycle);
+      cleared = value[1:0] == 2'b10;
+    end
+    if (!cleared) report_error($sformatf("APPLY in core reset: STATUS reads %0h %0d reg_clk cycles after the reset", value, cycles));
+    else if (cycles > CLEAR_CYCLES) report_error($sformatf("APPLY in core reset: pending cleared %0d reg_clk cycles after the reset, limit %0d", cycles, CLEAR_CYCLES));
+    $display("APPLY in core reset of %0d cycles: %0d reads during the reset with bit 0 at 1, %0d at 0; STATUS %0h %0d reg_clk cycles after the reset",
+      LENGTH, judged - zeros, zeros, value, cycles);
+    stall_level = stall_saved;
+  endtask
+
+  always @(posedge core_rst_n) core_rise_reg_cycle = reg_cycle;
+
   // Protocol checks on the core side
   always @(negedge core_rst_n) begin
     core_fell = 1'b1;
@@ -1499,6 +1577,7 @@ module hsscch_detector_tb;
         run_case("apply_queue", 300);
         run_case("snapshot_part2", 300);
         run_case("close_snapshot", 300);
+        run_case("close_strobes", 300);
       end
       "config": begin
         stall_level = 1;
@@ -1509,6 +1588,7 @@ module hsscch_detector_tb;
         stall_level = seed % 2 == 0 ? 1 : 0;
         run_case("core_reset", QUIET_CYCLES);
         check_status_through_core_resets();
+        check_apply_through_core_reset();
       end
       "reg_reset": begin
         stall_level = seed % 2 == 0 ? 1 : 0;

@@ -119,7 +119,10 @@ Closed:
 - the specification, the reference model and its cases, and the RTL of both levels, with the six
   top-level mends after the freeze and a case for each that fails on the RTL before it
   (`runs/top_rtl_defects.rst`, `runs/top_close_snapshot.rst`);
-- the testbenches: every run passes on the RTL, and the mutants are above their bars;
+- the testbenches: every run passes on the RTL, and the mutants are above their bars. Two
+  one-line faults of the top that once passed every run (the strobe count of `input_unit` and the
+  apply-pending flag of `config_sync`) now fail the case close_strobes and the check of an APPLY
+  written in core reset (`runs/top_strobe_apply_tests.rst`);
 - the four-cycle bank access on the whole design, on the RTL and on the netlists;
 - the constraints of both modes;
 - `make signoff` from an empty build folder, with SIGNOFF PASS at both levels and the
