@@ -157,7 +157,7 @@ Icarus Verilog, KLayout and Python 3. The project's sign-off is the installed co
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test and case replay, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the crossbar unit bench, the `config_sync` bench with wire delays, the decoder flow through detailed placement with its placed-database gate (constraints that match nothing, unconstrained endpoints, illegal macros, unconnected supply pins), its floorplan check and early sign-off, and the top's synthesis with its early sign-off. Each step leaves its result, and the closing line counts them. At 79dbebb (spare cells in the partition's placement and its checks), `.ci/run` on a clean clone with an empty HOME ended `ci: 6 passed, 0 failed` after 28.2 minutes, beside a release run of 7 threads. At 02c696b (the five top-level RTL mends, their tests and the `config_sync` delay bench), the same ended `ci: 7 passed, 0 failed` after 19.1 minutes, beside a partition layout run of 8 threads. At da80b12 (the kept part-2 close and its case), with `CI_FLOW_CORES=4` beside the release run of 8 threads, it ended `ci: 7 passed, 0 failed` after 18.3 minutes. At 0bf7b98 (release 1.2 documented, the top's scan snake in strips), with the defaults beside an RTL bank-access run, it ended `ci: 7 passed, 0 failed` after 18.3 minutes |
+| `make ci` | the test command: model self-test and case replay, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the crossbar unit bench, the `config_sync` bench with wire delays, the decoder flow through detailed placement with its placed-database gate (constraints that match nothing, unconstrained endpoints, illegal macros, unconnected supply pins), its floorplan check and early sign-off, and the top's synthesis with its early sign-off. Each step leaves its result, and the closing line counts them. At 79dbebb (spare cells in the partition's placement and its checks), `.ci/run` on a clean clone with an empty HOME ended `ci: 6 passed, 0 failed` after 28.2 minutes, beside a release run of 7 threads. At 02c696b (the five top-level RTL mends, their tests and the `config_sync` delay bench), the same ended `ci: 7 passed, 0 failed` after 19.1 minutes, beside a partition layout run of 8 threads. At da80b12 (the kept part-2 close and its case), with `CI_FLOW_CORES=4` beside the release run of 8 threads, it ended `ci: 7 passed, 0 failed` after 18.3 minutes. At 0bf7b98 (release 1.2 documented, the top's scan snake in strips), with the defaults beside an RTL bank-access run, it ended `ci: 7 passed, 0 failed` after 18.3 minutes. At c704e1f (the case close_strobes and the check of an APPLY written in core reset), on a clean clone with an empty HOME and the defaults, it ended `ci: 7 passed, 0 failed` after 24.8 minutes |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make bench` | both levels' testbenches through `signoff`, the crossbar unit bench and the `config_sync` bench with wire delays |
 | `make crossing-delays` | `config_sync` with delays on the wires between its clocks, resets walked across its handshakes (about 20 s) |
